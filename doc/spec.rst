@@ -1,0 +1,253 @@
+Clarence-VXE specification
+==========================
+
+Clarence-VXE is the voxel encoder of the lidar SoC. It takes the sensor's
+points two per beat, groups them into voxels of a configurable grid, and sends
+the NPU one record of sixteen learned features per occupied voxel. The work is
+done by eight identical lanes, each owning one octant of the sensor's field,
+under a top that steers points to the lanes and merges their records. All of it
+runs on clk_core at 1.0 GHz, except the AXI4-Lite configuration port on
+clk_cfg at 500 MHz.
+
+What is visible at the ports (formats, registers, the arithmetic, resets) is
+given in the Clarence-VXE interface document, which a testbench can be written
+from. This document describes how the block is built and derives its sizes.
+
+Data flow
+---------
+
+A point enters on the west edge and is registered in a two-entry skid buffer.
+The distributor head finds its octant from the signs of x and y and from
+|x| > |y|, checks that the owning lane has a FIFO credit, and sends the beat
+east along a chain of four column stations. Station k hands points to lane k
+in the lower row and lane k+4 in the upper row.
+
+Inside a lane a tile of up to 512 points is processed in five steps:
+
+#. Ingest reads the lane FIFO, computes each point's 12-bit key (three 4-bit
+   digits), drops points outside the grid, writes the rest into SRAM pair A and
+   counts a 16-bucket histogram for each digit.
+#. Scatter sorts the tile with three stable counting passes, one per digit:
+   x from pair A to pair B, y from B to A, z from A to B. The sorted tile
+   always ends in pair B.
+#. Scan runs a sum pass over pair B that accumulates each voxel's coordinate
+   sums and count, divides for the mean, and then a re-read pass that forms
+   eight INT8 features per point.
+#. The linear unit multiplies the features by a 16 x 8 INT8 weight matrix
+   held in flops, adds the biases, applies ReLU and the output shift, in
+   ``LINEAR_COLUMNS`` output columns a cycle.
+#. The segmented max keeps the per-voxel maximum of each output and sends one
+   record per voxel.
+
+Records flow east along the same stations. Each station merges its two lanes
+with the chain from the west, and the collector's tail drives the record
+stream from a register at the east edge.
+
+Lane units
+----------
+
+=================  ==========================================================
+unit               job
+=================  ==========================================================
+``vxe_lane_fifo``  8 entries (point or tile-end marker), two writes and one
+                   read a cycle, one credit returned per read
+``vxe_ingest``     tile open and grid copy, key, drops, writes into pair A,
+                   three histograms, frame number
+``vxe_scatter``    three radix passes with the bucket-offset loop
+``vxe_scan``       sum pass, mean FIFO and divider, re-read pass, features
+``vxe_linear``     weights and biases in flops, ``LINEAR_COLUMNS`` slots,
+                   19-bit accumulation, ReLU, shift and saturation
+``vxe_segmax``     per-voxel maximum, record credits, lane record port
+``vxe_lane_cfg``   lane configuration port, grid staging and commit, status
+                   and counters, read-back
+=================  ==========================================================
+
+Two loops are single-cycle by architecture, so that points of one bucket or
+voxel never stall:
+
+* The bucket-offset loop in scatter reads the offset of the point's digit
+  through a 16:1 select, uses it as the write address and writes it back
+  incremented by one.
+* The segment accumulate in scan compares the key with the previous point's,
+  then either restarts or adds into the 25-bit sums.
+
+The SRAM read data and the digit are registered ahead of each loop, so only
+the loop itself shares a cycle.
+
+Keys are recomputed from the stored point wherever they are needed, so an SRAM
+word holds exactly one 64-bit point. Ingest copies the active grid when it
+opens a tile, and scatter and scan use that copy, so a grid commit never splits
+a tile's sort order.
+
+The linear unit computes one point in P = ceil(16/C) cycles, where C is
+``LINEAR_COLUMNS``. Slot s serves outputs s, s+C, s+2C and so on, and selects
+its eight weights through a P:1 multiplexer beside its multiplier tree. At
+three columns P is 6 and two slots are idle in the last cycle. The largest sum,
+8 x 128 x 128 + 32,767 = 163,839, needs 19 bits with sign, so the shift and
+saturation come after the ReLU.
+
+Top units
+---------
+
+=====================  ======================================================
+unit                   job
+=====================  ======================================================
+``vxe_distributor``    point skid buffer, octant, per-lane credits and tile
+                       counts, tile-end markers
+``vxe_station``        one per column: point delivery to lanes k and k+4,
+                       credit return, record merge with a weighted
+                       round-robin, configuration chain, lane reset stage
+``vxe_collector``      record stream register and skid buffer, frame-end
+                       counting
+``vxe_cfg``            AXI4-Lite slave on clk_cfg, top registers, the
+                       request and response toggles to clk_core
+``vxe_reset_sync``     reset synchronizers with test bypass
+=====================  ======================================================
+
+Tiles close together. The head ends the open tile of every lane at once, ahead
+of any beat that would take a lane's tile past 512 points and at every frame
+end, by sending a tile-end marker to all eight lanes. A marker takes a FIFO
+entry of its own and is sent only when every lane has a credit. The eight
+scatters therefore overlap and the stream waits for at most one scatter per
+round. Closed lane by lane, one lane's scatter would stop the stream for every
+lane in turn and a round would take about 14,800 cycles.
+
+The stations merge records by a round-robin weighted by the lanes behind each
+input: 2k for the chain into station k and one for each of its two lanes. Every
+busy lane then gets an eighth of the stream. The lane port uses credits in both
+directions, so every lane port is a flop on each side of the boundary.
+
+Memories
+--------
+
+Each lane has four ``fakeram_256x64`` macros (16.72 x 42.0 um, single port,
+wrapped by ``vxe_sram_256x64``). Pair A is ``u_sram_a0`` and ``u_sram_a1``,
+pair B ``u_sram_b0`` and ``u_sram_b1``. Point i of a tile sits in macro i[8]
+at word i[7:0]. Each macro sees at most one read or one write a cycle. The
+scan's two readers share pair B by a fixed priority to the re-read pass.
+
+Only a typical timing view exists for the macro. Its read data arrives 218 ps
+after the clock, and sign-off adds a 10% derate to it. Figures that rest on
+this view are estimates.
+
+Throughput
+----------
+
+Ingest of the next tile into pair A overlaps the scan of the current tile in
+pair B. Scatter of the next tile waits until scan has released pair B. In steady
+state a tile therefore takes the scatter, the sum pass's lead until the first
+voxel's mean is ready, and the linear work:
+
+=======  =====  ========  ========  ===========  ========
+columns  P      scatter   lead      linear       total
+=======  =====  ========  ========  ===========  ========
+1        16     1,590     552       8,192        10,334
+2        8      1,590     552       4,096        6,238
+3        6      1,590     552       3,072        5,214
+4        4      1,590     552       2,048        4,190
+=======  =====  ========  ========  ===========  ========
+
+Scatter is three passes of 512 points and about 18 cycles of prefix sum and
+pipeline each. The lead is 512 cycles of sum pass and at most 40 cycles of
+divider latency, taken for the worst case where the first voxel holds every
+point. The requirement's budgets are 11,000 cycles at one column, 7,000 at two
+and 4,800 at four.
+
+The record stream carries one record a cycle. At two columns eight lanes offer
+at most one record a cycle, so even a tile of 512 single-point voxels stays
+within budget. At three or four columns the stream bounds that sparse case to
+about 1,590 + 8 x 512 = 5,686 cycles. The bench prints the sparse and dense
+figures separately.
+
+The throughput figure is measured by the bench's sustained workload (points
+over all eight octants, about four points per occupied voxel, ``rec_tready``
+high) as the longest interval between two tile completions of any one lane
+after each lane's first tile.
+
+Clocks
+------
+
+=========  ======  ========  =================================================
+clock      mode    period    source
+=========  ======  ========  =================================================
+clk_core   func    1.0 ns    port ``clk_core``
+clk_cfg    func    2.0 ns    port ``clk_cfg``, clk_core divided by two in the
+                             SoC, rising edges aligned
+clk_scan   shift   10 ns     both clock ports
+=========  ======  ========  =================================================
+
+The two functional clocks are related and every path between them is timed.
+The integration holds their pin skew within 20 ps, and the constraints add it to
+the uncertainty between them. A request crosses from clk_cfg to clk_core as a
+toggle that the core side compares with its delayed copy, so each request is
+seen exactly once. The response returns the same way and is held until clk_cfg
+has taken it.
+
+Timing is signed off at SS, 0.63 V, 100 C for setup and at FF for hold, with
+5% OCV on cells and nets, 30 ps of setup and 8 ps of hold uncertainty. The
+clk_core tree is rooted at the spine's centre, entered from the south pin
+through the central channel, and runs along the spine to the stations and the
+eight lane clock pins. The top's tree is balanced against the lanes' own
+insertion delay from their timing views.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous at the ports. Each goes
+through a two-stage ``vxe_reset_sync`` (asynchronous assertion, synchronous
+release, bypassed by ``test_mode``). The core reset then travels to the
+distributor, the stations, the collector and each lane's ``rst_n`` through
+registered stages. Every other register uses a synchronous reset, because
+ASAP7's scan flops have no asynchronous reset.
+
+The minimum lengths in the interface document are derived as follows.
+
+* Core reset, 32 clk_core cycles: the synchronizer's release takes 2 cycles
+  and the reset pipeline to the farthest lane a few more, and every lane
+  pipeline clears in one cycle once its ``rst_n`` is low. The figure leaves
+  margin for all of them.
+* Configuration reset, 16 clk_cfg cycles: it must outlast the longest lane
+  read round trip, so that a response on its way when the reset arrives is
+  discarded before the reset ends.
+
+Floorplan
+---------
+
+The die holds two rows of four lanes around a horizontal spine. The lower row
+is placed R0 and the upper row MX, so every lane's north edge faces the spine,
+and lane k of the lower row sits under lane k+4. Channels between neighbouring
+lanes are plain (routing only) and 10 um wide, within the 12 um limit. Points
+enter on the west edge at the spine's height, records leave on the east edge
+at the spine's height, and AXI4-Lite, clocks, resets and test ports come in on
+the south edge at the central channel.
+
+Inside a lane, pair A stands on the west side (two macros stacked, MY, pins
+facing east) and pair B on the east side (stacked, R0, pins facing west). Logic
+fills the band between them. Lane pins sit on the north edge, grouped as points
+west, configuration, clock and test in the middle, and records east.
+
+Standard-cell utilization is the cells' area over the core less the macros and
+their 2 um keep-outs, and starts at 56%.
+
+Power
+-----
+
+Lanes route M1 to M6 and expose their supply pins as M6 straps. The top routes
+M1 to M7, with M7 straps that drop onto the lanes' M6 and carry the M8 and M9
+mesh down. M8 and M9 carry only VDD and VSS. Bumps are taken 50 um apart for
+each rail, and the top's sign-off enters each bump as several feed points along
+the M9 straps under its pad.
+
+The static drop budget of 3% per rail is shared between the levels, whose
+drops add: 0.75% inside the lane, fed at its pins, and 2.25% in the top. Each
+macro is taken at 3 mW.
+
+Test
+----
+
+Every flop is a scan flop. Clock gating goes through ``vxe_clock_gate``, whose
+test enable is ``scan_en``. Each lane has four chains and the top three of its
+own on clk_core and one on clk_cfg, so no chain crosses between the clocks.
+``scan_en`` reaches the scan enables and clock gates as a buffered net that is
+timed in the shift mode, since a flop on it would itself be shifted. The reset
+synchronizers are bypassed by ``test_mode``.
