@@ -67,8 +67,9 @@
       "+test=saturate",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=random +seed=3"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

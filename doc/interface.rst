@@ -11,42 +11,46 @@ model can be written from it alone.
 Top ports
 ---------
 
-============================  =====  ========  ==========================================
-port                          dir    clock     use
-============================  =====  ========  ==========================================
-``clk_core``                  in               1.0 GHz core clock
-``clk_cfg``                   in               500 MHz, clk_core divided by two, rising
-                                               edges aligned
-``rst_core_n``                in     async     core domain reset, active low
-``rst_cfg_n``                 in     async     configuration domain reset, active low
-``pts_tdata[127:0]``          in     clk_core  two points a beat
-``pts_tkeep[15:0]``           in     clk_core  byte qualifiers
-``pts_tlast``                 in     clk_core  frame end
-``pts_tvalid``                in     clk_core
-``pts_tready``                out    clk_core  from a flop
-``rec_tdata[255:0]``          out    clk_core  sixteen 16-bit features
-``rec_tuser[31:0]``           out    clk_core  record fields
-``rec_tlast``                 out    clk_core  last record of a lane's tile
-``rec_tvalid``                out    clk_core
-``rec_tready``                in     clk_core
-``cfg_awaddr[15:0]``          in     clk_cfg   AXI4-Lite write address (bytes)
-``cfg_awvalid``, ``cfg_awready``    clk_cfg
-``cfg_wdata[31:0]``           in     clk_cfg
-``cfg_wstrb[3:0]``            in     clk_cfg   must be 4'hF
-``cfg_wvalid``, ``cfg_wready``      clk_cfg
-``cfg_bresp[1:0]``            out    clk_cfg   OKAY or SLVERR
-``cfg_bvalid``, ``cfg_bready``      clk_cfg
-``cfg_araddr[15:0]``          in     clk_cfg
-``cfg_arvalid``, ``cfg_arready``    clk_cfg
-``cfg_rdata[31:0]``           out    clk_cfg
-``cfg_rresp[1:0]``            out    clk_cfg   OKAY or SLVERR
-``cfg_rvalid``, ``cfg_rready``      clk_cfg
-``cfg_irq``                   out    clk_cfg   level, from a flop
-``test_mode``                 in     static    1 in scan test, 0 in use
-``scan_en``                   in     clk_scan  shift enable
-``scan_in[35:0]``             in     clk_scan  chain inputs
-``scan_out[35:0]``            out    clk_scan  chain outputs
-============================  =====  ========  ==========================================
+========================  =====  =========  ========================================
+port                      dir    clock      use
+========================  =====  =========  ========================================
+``clk_core``              in                1.0 GHz core clock
+``clk_cfg``               in                500 MHz, clk_core divided by two
+``rst_core_n``            in     async      core domain reset, active low
+``rst_cfg_n``             in     async      configuration domain reset, active low
+``pts_tdata[127:0]``      in     clk_core   two points a beat
+``pts_tkeep[15:0]``       in     clk_core   point qualifiers
+``pts_tlast``             in     clk_core   frame end
+``pts_tvalid``            in     clk_core
+``pts_tready``            out    clk_core   from a flop
+``rec_tdata[255:0]``      out    clk_core   sixteen 16-bit features
+``rec_tuser[31:0]``       out    clk_core   record fields
+``rec_tlast``             out    clk_core   last record of a lane's tile
+``rec_tvalid``            out    clk_core
+``rec_tready``            in     clk_core
+``cfg_awaddr[15:0]``      in     clk_cfg    write address (bytes)
+``cfg_awvalid``           in     clk_cfg
+``cfg_awready``           out    clk_cfg
+``cfg_wdata[31:0]``       in     clk_cfg
+``cfg_wstrb[3:0]``        in     clk_cfg    must be 4'hF
+``cfg_wvalid``            in     clk_cfg
+``cfg_wready``            out    clk_cfg
+``cfg_bresp[1:0]``        out    clk_cfg    OKAY or SLVERR
+``cfg_bvalid``            out    clk_cfg
+``cfg_bready``            in     clk_cfg
+``cfg_araddr[15:0]``      in     clk_cfg    read address (bytes)
+``cfg_arvalid``           in     clk_cfg
+``cfg_arready``           out    clk_cfg
+``cfg_rdata[31:0]``       out    clk_cfg
+``cfg_rresp[1:0]``        out    clk_cfg    OKAY or SLVERR
+``cfg_rvalid``            out    clk_cfg
+``cfg_rready``            in     clk_cfg
+``cfg_irq``               out    clk_cfg    level, from a flop
+``test_mode``             in     static     1 in scan test, 0 in use
+``scan_en``               in     clk_scan   shift enable
+``scan_in[35:0]``         in     clk_scan   chain inputs
+``scan_out[35:0]``        out    clk_scan   chain outputs
+========================  =====  =========  ========================================
 
 Every data port is captured by or launched from a register in the top, and
 no input reaches an output through logic alone. ``pts_tready``, ``rec_tvalid``
@@ -215,8 +219,9 @@ Configuration port
 The AXI4-Lite slave serves one transaction at a time. A write needs both its
 address and its data, which may come in either order; the slave raises
 ``cfg_awready`` and ``cfg_wready`` together for one cycle when it takes them.
-A read is taken with ``cfg_arready`` for one cycle. When a write and a read
-are both waiting in the same cycle, the write is taken first. The response is
+A read is taken with ``cfg_arready`` for one cycle. A write is waiting once
+both its address and its data are present; when a write and a read are both
+waiting in the same cycle, the write is taken first. The response is
 held until the master takes it. A write with ``cfg_wstrb`` other than 4'hF
 changes nothing and is answered SLVERR.
 
@@ -228,7 +233,8 @@ range              target
 0x0000 to 0x0FFF   top registers
 0x1000 to 0x8FFF   lane L at 0x1000 * (L + 1); word W of the lane at 4 * W
 0x9000 to 0xEFFF   none: SLVERR
-0xF000 to 0xFFFF   write to all eight lanes at once; a read gives SLVERR
+0xF000 to 0xFFFF   write to all eight lanes at once, word W at 0xF000 + 4 * W;
+                   a read gives SLVERR
 =================  ==============================================================
 
 Addresses are taken word-aligned (bits [1:0] are ignored). Inside the top and
@@ -248,7 +254,9 @@ address  name             access  fields
 0x014    CORE_STATUS      RO      [0] core domain in reset
 =======  ===============  ======  ===========================================
 
-A frame is done when every lane has sent a frame-end record for it. The top
+A frame is done when every lane has sent a frame-end record for it. FRAME_COUNT
+and IRQ_STATUS change within 16 clk_core cycles after that record leaves the
+record stream. The top
 counts frame-end records per lane and, whenever every lane has at least one
 counted, takes one from each, adds one to FRAME_COUNT and sets IRQ_STATUS[0].
 ``cfg_irq`` is ``IRQ_STATUS & IRQ_ENABLE`` from a flop. IRQ_STATUS and
@@ -269,7 +277,8 @@ word    name                access  fields
 0x028   GRID_ORIGIN_XY      RW      [15:0] ox, [31:16] oy (staged)
 0x029   GRID_ORIGIN_Z       RW      [15:0] oz (staged)
 0x02A   GRID_SHIFT          RW      [3:0] sx, [7:4] sy, [11:8] sz (staged)
-0x02B   GRID_COMMIT         WO      any write makes the staged grid active
+0x02B   GRID_COMMIT         WO      any write makes the staged grid active;
+                                    reads 0
 0x02C   ACTIVE_ORIGIN_XY    RO      active grid
 0x02D   ACTIVE_ORIGIN_Z     RO      active grid
 0x02E   ACTIVE_SHIFT        RO      active grid
@@ -329,11 +338,14 @@ between the two clocks.
 Resets
 ------
 
-Both resets are asynchronous, active low, and synchronized inside the block;
-their release takes effect after the synchronizer. While a domain is in reset,
-no port of that domain accepts a transfer: ``pts_tready`` is 0 and
-``rec_tvalid`` is 0 during a core reset, and the AXI4-Lite ready and valid
-outputs are 0 during a configuration reset.
+Both resets are asynchronous, active low, and synchronized inside the block.
+The synchronizer's output asserts at once, and the domain's registers clear
+through one registered stage, so the ready and valid outputs of a domain are 0
+from the second edge of its clock after the reset port falls. Release takes
+effect after the two synchronizer stages. While a domain is in reset, no port
+of that domain accepts a transfer: ``pts_tready`` is 0 and ``rec_tvalid`` is 0
+during a core reset, and the AXI4-Lite ready and valid outputs are 0 during a
+configuration reset.
 
 ================  =========================================================
 reset             effect
@@ -347,6 +359,11 @@ core alone        Clears the distributor, the collector and every lane,
                   (read data 0). A new lane access is not taken
                   (``cfg_awready``/``cfg_arready`` stay 0) until the core
                   domain has left reset; top register accesses go on.
+                  The configuration side sees the core reset within 4
+                  clk_core cycles after ``rst_core_n`` falls, so a lane
+                  access taken in that window also completes with SLVERR.
+                  Whether a lane write answered SLVERR took effect in the
+                  lane is not specified.
 configuration     Clears the AXI4-Lite slave, IRQ_STATUS and IRQ_ENABLE.
 alone             A transaction in progress is abandoned without a
                   response. The core domain goes on streaming. A lane

@@ -18,7 +18,7 @@ Data flow
 
 A point enters on the west edge and is registered in a two-entry skid buffer.
 The distributor head finds its octant from the signs of x and y and from
-|x| > |y|, checks that the owning lane has a FIFO credit, and sends the beat
+``|x| > |y|``, checks that the owning lane has a FIFO credit, and sends the beat
 east along a chain of four column stations. Station k hands points to lane k
 in the lower row and lane k+4 in the upper row.
 

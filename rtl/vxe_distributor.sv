@@ -1,9 +1,8 @@
 // Point distributor at the west end of the spine.
-// A beat passes a skid buffer, then the octant stage finds the lane of each
-// point, then the issue stage holds the beat until every lane it feeds has a
-// credit and room in its open tile. The issue stage sends a tile-end marker to
-// all eight lanes ahead of a beat that would overfill a tile and a frame-end
-// marker after a pts_tlast beat, and registers what it sends for station 0.
+// Each beat passes a skid buffer and an octant stage that finds the lane of
+// each point, and then waits in the issue stage until every lane it feeds has
+// a credit and room in its open tile. The issue stage also sends the tile-end
+// markers to all eight lanes and registers whatever it sends for station 0.
 module vxe_distributor
   import vxe_pkg::*;
 (
@@ -75,12 +74,22 @@ module vxe_distributor
     assign beat_lane[p] = {y[15], x[15], x_wider};
   end
 
+  // points each lane would take, decoded here to shorten the issue loop
+  logic [LANES-1:0][1:0] beat_need;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      beat_need[k] = 2'(beat[128] && beat_lane[0] == 3'(k)) + 2'(beat[129] && beat_lane[1] == 3'(k));
+    end
+  end
+
   // issue stage registers
   logic            issue_valid;
   logic [127:0]    issue_data;
   logic [1:0]      issue_points;
   logic            issue_last;
   logic [1:0][2:0] issue_lane;
+  logic [LANES-1:0][1:0] need;
   logic            issue_points_sent;
   logic            issue_done;
   logic            issue_clk;
@@ -100,6 +109,7 @@ module vxe_distributor
       issue_points <= beat[129:128];
       issue_last <= beat[130];
       issue_lane <= beat_lane;
+      need <= beat_need;
     end
   end
 
@@ -113,8 +123,7 @@ module vxe_distributor
   always_ff @(posedge issue_clk)
     issue_data <= beat[127:0];
 
-  // points each lane would take
-  logic [LANES-1:0][1:0] need;
+  // credit and room checks
   logic [LANES-1:0]      credit_one;
   logic [LANES-1:0]      credit_two;
   logic [LANES-1:0]      room_one;
@@ -127,7 +136,6 @@ module vxe_distributor
     credits_fit = 1'b1;
     rooms_fit = 1'b1;
     for (int k = 0; k < LANES; k++) begin
-      need[k] = 2'(issue_points[0] && issue_lane[0] == 3'(k)) + 2'(issue_points[1] && issue_lane[1] == 3'(k));
       if ((need[k] == 2'd1 && !credit_one[k]) || (need[k] == 2'd2 && !credit_two[k]))
         credits_fit = 1'b0;
       if ((need[k] == 2'd1 && !room_one[k]) || (need[k] == 2'd2 && !room_two[k]))

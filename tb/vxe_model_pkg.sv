@@ -386,7 +386,6 @@ package vxe_model_pkg;
     vxe_frame current [LANES];
     vxe_frame in_flight [LANES][$];
     vxe_tile tiles [LANES][$];
-    int points_sent [LANES];
 
     function new();
       for (int lane = 0; lane < LANES; lane++) begin
@@ -404,7 +403,6 @@ package vxe_model_pkg;
       frame_open = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         count[lane] = 0;
-        points_sent[lane] = 0;
         in_flight[lane].delete();
         tiles[lane].delete();
         open_tile[lane] = null;
@@ -465,7 +463,6 @@ package vxe_model_pkg;
       end
       open_tile[lane].points.push_back(point);
       count[lane]++;
-      points_sent[lane]++;
     endfunction
 
     // tile-end marker to every lane
@@ -520,6 +517,122 @@ package vxe_model_pkg;
     function void retire_frame(int lane);
       if (in_flight[lane].size() != 0)
         void'(in_flight[lane].pop_front());
+    endfunction
+  endclass
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0] keep;
+    logic last;
+  } vxe_beat_t;
+
+  // Points for the bench and the beats that carry them. Mixed beats add
+  // single points in either slot, idle beats, stray strobe bits and junk in
+  // empty slots.
+  class vxe_stimulus;
+    vxe_random random;
+    logic [63:0] points[$];
+    vxe_beat_t beats[$];
+
+    function new(int unsigned seed);
+      random = new(seed);
+    endfunction
+
+    function logic [63:0] junk();
+      return {random.next(), random.next()};
+    endfunction
+
+    function logic [63:0] voxel_point(vxe_lane_config setup, int key);
+      int x;
+      int y;
+      int z;
+      x = setup.origin_x() + ((key % 16) << setup.shift_x()) + random.range(0, (1 << setup.shift_x()) - 1);
+      y = setup.origin_y() + (((key / 16) % 16) << setup.shift_y()) + random.range(0, (1 << setup.shift_y()) - 1);
+      z = setup.origin_z() + ((key / 256) << setup.shift_z()) + random.range(0, (1 << setup.shift_z()) - 1);
+      return make_point(x, y, z, random.range(0, 255), random.range(0, 255));
+    endfunction
+
+    function void add_voxel(vxe_lane_config setup, int key, int count);
+      for (int index = 0; index < count; index++)
+        points.push_back(voxel_point(setup, key));
+    endfunction
+
+    // distinct voxels of 1 to 2 * mean - 1 points, up to total points
+    function void add_lane_points(vxe_lane_config setup, int total, int mean);
+      bit used [4096];
+      int placed;
+      foreach (used[key])
+        used[key] = 0;
+      placed = 0;
+      while (placed < total) begin
+        int key;
+        int count;
+        key = random.range(0, 4095);
+        while (used[key])
+          key = (key + 1) % 4096;
+        used[key] = 1;
+        count = mean <= 1 ? 1 : random.range(1, 2 * mean - 1);
+        if (count > total - placed)
+          count = total - placed;
+        add_voxel(setup, key, count);
+        placed += count;
+      end
+    endfunction
+
+    function void shuffle();
+      for (int index = points.size() - 1; index > 0; index--) begin
+        int other;
+        logic [63:0] held;
+        other = random.range(0, index);
+        held = points[index];
+        points[index] = points[other];
+        points[other] = held;
+      end
+    endfunction
+
+    function void push_beat(logic [127:0] data, logic [15:0] keep, logic last);
+      vxe_beat_t beat;
+      beat.data = data;
+      beat.keep = keep;
+      beat.last = last;
+      beats.push_back(beat);
+    endfunction
+
+    function void send(bit last, bit mixed);
+      int index;
+      bit separate;
+      separate = mixed && random.chance(40);
+      index = 0;
+      while (index < points.size()) begin
+        logic [127:0] data;
+        logic [15:0] keep;
+        bit final_beat;
+        if (mixed && random.chance(8)) begin
+          keep = 16'(random.next()) & 16'hFEFE;
+          push_beat({junk(), junk()}, keep, 1'b0);
+        end
+        if (index == points.size() - 1 || (mixed && random.chance(25))) begin
+          if (mixed && random.chance(50)) begin
+            data = {points[index], junk()};
+            keep = (16'(random.next()) & 16'hFEFE) | 16'h0100;
+          end
+          else begin
+            data = {mixed ? junk() : 64'h0, points[index]};
+            keep = mixed ? (16'(random.next()) & 16'hFEFE) | 16'h0001 : 16'h00FF;
+          end
+          index += 1;
+        end
+        else begin
+          data = {points[index + 1], points[index]};
+          keep = mixed ? 16'(random.next()) | 16'h0101 : 16'hFFFF;
+          index += 2;
+        end
+        final_beat = index >= points.size();
+        push_beat(data, keep, last && final_beat && !separate);
+      end
+      if (last && (separate || points.size() == 0))
+        push_beat({junk(), junk()}, mixed ? 16'(random.next()) & 16'hFEFE : 16'h0000, 1'b1);
+      points.delete();
     endfunction
   endclass
 

@@ -7,11 +7,18 @@ module vxe_top_tb;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int CFG_RESET_CYCLES = 16;
   localparam int READY_CYCLES = 8;
+  localparam int MEAN_CYCLES = 40;
 
-  // A reset at the port reaches the outputs through the synchronizer, so the
-  // ready and valid outputs are judged only from this many edges after it.
-  localparam int CORE_GRACE = 4;
-  localparam int CFG_GRACE = 3;
+  // The one-point tile starts its re-read a few cycles after its sum pass,
+  // and this much of that pipeline is allowed on top of the mean's latency.
+  localparam int MEAN_MARGIN = 16;
+
+  // A domain's ready and valid outputs are 0 from the second edge after its
+  // reset port falls. When the configuration side learns of a core reset is
+  // not given, so a lane access taken within a few edges of it may still
+  // come back SLVERR.
+  localparam int RESET_EDGES = 2;
+  localparam int LANE_ACCESS_GRACE = 4;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -116,24 +123,27 @@ module vxe_top_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk_core = 1'b0;
     clk_cfg = 1'b0;
+
+    // Both resets fall after time 0, so that a random start still sees the
+    // falling edge that asserts the synchronizers at once.
+    #(period_ns * 0.25ns);
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    #(period_ns * 0.25ns);
+
     forever begin
-      #(period_ns * 0.5ns);
       clk_core = 1'b1;
       clk_cfg = ~clk_cfg;
       #(period_ns * 0.5ns);
       clk_core = 1'b0;
+      #(period_ns * 0.5ns);
     end
   end
 
   // bench state
 
-  typedef struct packed {
-    logic [127:0] data;
-    logic [15:0] keep;
-    logic last;
-  } beat_t;
-
   vxe_model model;
+  vxe_stimulus generator;
   vxe_random stimulus;
   vxe_random timing;
   string test_name;
@@ -151,21 +161,19 @@ module vxe_top_tb;
   int core_reset_left;
   int cfg_reset_left;
   int reset_request;
-  int reset_request_length;
   longint reset_at;
   int reset_at_kind;
   int arm_reset_kind;
   int arm_reset_offset;
 
   // point stream
-  beat_t stream[$];
   bit stream_clear;
   int gap_percent;
   longint beats_accepted;
-  longint last_beat_cycle;
   longint last_tlast_cycle;
   bit first_beat_pending;
   longint first_beat_cycle;
+  longint stalled_cycles;
 
   // record stream
   int ready_mode;
@@ -200,6 +208,9 @@ module vxe_top_tb;
   longint unchecked_records;
   int fair_lanes_checked;
   int fair_least;
+  int sweep_okay;
+  int sweep_slverr;
+  int sweep_abandoned;
 
   // figures
   longint last_tile_end [LANES];
@@ -224,6 +235,7 @@ module vxe_top_tb;
   int write_delay;
   int write_wait;
   logic [7:0] write_lanes;
+  int write_expect;
   int write_finished;
   logic [1:0] write_response;
   bit write_abandoned;
@@ -234,6 +246,10 @@ module vxe_top_tb;
   bit read_request;
   logic [15:0] read_address;
   int read_delay;
+  int read_expect;
+  bit read_compare;
+  logic [31:0] read_expected;
+  string read_name;
   int read_wait;
   int read_finished;
   logic [1:0] read_response;
@@ -245,10 +261,6 @@ module vxe_top_tb;
   // configuration slave as seen from outside
   bit write_outstanding;
   bit read_outstanding;
-  logic [15:0] write_taken_address;
-  logic [15:0] read_taken_address;
-  longint write_outstanding_since;
-  longint read_outstanding_since;
   logic previous_bvalid;
   logic previous_bready;
   logic [1:0] previous_bresp;
@@ -256,7 +268,6 @@ module vxe_top_tb;
   logic previous_rready;
   logic [1:0] previous_rresp;
   logic [31:0] previous_rdata;
-  longint core_reset_fall_cycle;
 
   // reporting
 
@@ -519,7 +530,7 @@ module vxe_top_tb;
   // Every frame ends with a frame-end tile, which always gives a record, so
   // no tile left in the queue can be a silent one.
   function automatic bit scoreboard_empty();
-    if (stream.size() != 0 || pts_tvalid)
+    if (generator.beats.size() != 0 || pts_tvalid)
       return 0;
     for (int lane = 0; lane < LANES; lane++)
       if (!broken[lane] && (active_tile[lane] != null || loose[lane] || model.tiles[lane].size() != 0))
@@ -554,11 +565,9 @@ module vxe_top_tb;
 
   always @(posedge clk_core) begin
     bit cfg_edge;
-    bit core_releasing;
     bit cfg_releasing;
     cfg_edge = clk_cfg;
     cycle++;
-    core_releasing = 0;
     cfg_releasing = 0;
 
     if (cycle > watchdog_limit) begin
@@ -570,14 +579,13 @@ module vxe_top_tb;
     // core reset as seen at this edge
     if (!rst_core_n) begin
       if (core_low == 0) begin
-        core_reset_fall_cycle = cycle;
         model.reset_core();
         scoreboard_reset();
       end
       core_low++;
-      if (core_low > CORE_GRACE && pts_tready)
+      if (core_low > RESET_EDGES && pts_tready)
         fail("pts_tready is 1 during a core reset");
-      if (core_low > CORE_GRACE && rec_tvalid)
+      if (core_low > RESET_EDGES && rec_tvalid)
         fail("rec_tvalid is 1 during a core reset");
     end
     else begin
@@ -589,10 +597,11 @@ module vxe_top_tb;
     end
 
     // point stream
+    if (started && rst_core_n && pts_tvalid && !pts_tready)
+      stalled_cycles++;
     if (started && rst_core_n && pts_tvalid && pts_tready) begin
       model.accept_beat(pts_tdata, pts_tkeep, pts_tlast);
       beats_accepted++;
-      last_beat_cycle = cycle;
       if (first_beat_pending)
         first_beat_cycle = cycle;
       first_beat_pending = 0;
@@ -633,9 +642,9 @@ module vxe_top_tb;
           read_outstanding = 0;
         end
         cfg_low++;
-        if (cfg_low > CFG_GRACE && (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid))
+        if (cfg_low > RESET_EDGES && (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid))
           fail($sformatf("AXI4-Lite ready or valid is 1 during a configuration reset (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)", cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid));
-        if (cfg_low > CFG_GRACE + 1 && cfg_irq)
+        if (cfg_low > RESET_EDGES + 1 && cfg_irq)
           fail("cfg_irq is 1 during a configuration reset");
         cfg_awvalid <= 1'b0;
         cfg_wvalid <= 1'b0;
@@ -651,6 +660,21 @@ module vxe_top_tb;
         cfg_low = 0;
         if (started)
           cfg_checks();
+        if (write_state != CHANNEL_IDLE && cycle - write_raised_cycle > 3000) begin
+          fail($sformatf("no response to the write of %08h to %04h", write_data, write_address));
+          cfg_awvalid <= 1'b0;
+          cfg_wvalid <= 1'b0;
+          write_abandoned = 1;
+          write_finished++;
+          write_state = CHANNEL_IDLE;
+        end
+        if (read_state != CHANNEL_IDLE && cycle - read_raised_cycle > 3000) begin
+          fail($sformatf("no response to the read of %04h", read_address));
+          cfg_arvalid <= 1'b0;
+          read_abandoned = 1;
+          read_finished++;
+          read_state = CHANNEL_IDLE;
+        end
         write_channel();
         read_channel();
       end
@@ -676,10 +700,8 @@ module vxe_top_tb;
     else begin
       if (core_reset_left > 0) begin
         core_reset_left--;
-        if (core_reset_left == 0) begin
+        if (core_reset_left == 0)
           rst_core_n <= 1'b1;
-          core_releasing = 1;
-        end
       end
       if (cfg_reset_left > 0) begin
         cfg_reset_left--;
@@ -702,21 +724,21 @@ module vxe_top_tb;
 
     // drive the point stream
     if (stream_clear) begin
-      stream.delete();
+      generator.beats.delete();
       stream_clear = 0;
       pts_tvalid <= 1'b0;
     end
     else begin
-      if (pts_tvalid && pts_tready && stream.size() != 0)
-        void'(stream.pop_front());
-      if (pts_tvalid && !pts_tready && stream.size() != 0) begin
+      if (pts_tvalid && pts_tready && generator.beats.size() != 0)
+        void'(generator.beats.pop_front());
+      if (pts_tvalid && !pts_tready && generator.beats.size() != 0) begin
         // hold the beat on offer
       end
-      else if (stream.size() != 0 && !timing.chance(gap_percent)) begin
+      else if (generator.beats.size() != 0 && !timing.chance(gap_percent)) begin
         pts_tvalid <= 1'b1;
-        pts_tdata <= stream[0].data;
-        pts_tkeep <= stream[0].keep;
-        pts_tlast <= stream[0].last;
+        pts_tdata <= generator.beats[0].data;
+        pts_tkeep <= generator.beats[0].keep;
+        pts_tlast <= generator.beats[0].last;
       end
       else begin
         pts_tvalid <= 1'b0;
@@ -771,20 +793,16 @@ module vxe_top_tb;
     if (cfg_awvalid && cfg_awready) begin
       if (write_outstanding || read_outstanding)
         fail("a write was taken while another transaction was open");
-      if (is_lane_address(cfg_awaddr) && core_low > CORE_GRACE)
+      if (is_lane_address(cfg_awaddr) && core_low > LANE_ACCESS_GRACE)
         fail($sformatf("lane write to %04h taken during a core reset", cfg_awaddr));
       write_outstanding = 1;
-      write_taken_address = cfg_awaddr;
-      write_outstanding_since = cycle;
     end
     if (cfg_arvalid && cfg_arready) begin
       if (write_outstanding || read_outstanding)
         fail("a read was taken while another transaction was open");
-      if (is_lane_address(cfg_araddr) && cfg_araddr < 16'hF000 && core_low > CORE_GRACE)
+      if (is_lane_address(cfg_araddr) && cfg_araddr < 16'hF000 && core_low > LANE_ACCESS_GRACE)
         fail($sformatf("lane read of %04h taken during a core reset", cfg_araddr));
       read_outstanding = 1;
-      read_taken_address = cfg_araddr;
-      read_outstanding_since = cycle;
     end
     previous_bvalid = cfg_bvalid;
     previous_bready = cfg_bready;
@@ -801,6 +819,9 @@ module vxe_top_tb;
       CHANNEL_IDLE: begin
         if (write_request) begin
           write_request = 0;
+          write_order = write_together ? 0 : timing.range(0, 2);
+          write_lag = timing.range(0, 2);
+          write_delay = timing.chance(70) ? 0 : timing.range(1, 3);
           cfg_awaddr <= write_address;
           cfg_wdata <= write_data;
           cfg_wstrb <= write_strobe;
@@ -842,6 +863,8 @@ module vxe_top_tb;
       default: begin
         if (cfg_bvalid && cfg_bready) begin
           write_response = cfg_bresp;
+          if (write_expect >= 0 && cfg_bresp != 2'(write_expect))
+            fail($sformatf("write of %08h to %04h with strobe %h answered %0d, expected %0d", write_data, write_address, write_strobe, cfg_bresp, write_expect));
           cfg_bready <= 1'b0;
           if (write_lanes != 0 && cfg_bresp == OKAY)
             model.answer_write(write_lanes);
@@ -865,6 +888,7 @@ module vxe_top_tb;
       CHANNEL_IDLE: begin
         if (read_request) begin
           read_request = 0;
+          read_delay = timing.chance(70) ? 0 : timing.range(1, 3);
           cfg_araddr <= read_address;
           cfg_arvalid <= 1'b1;
           read_raised_cycle = cycle;
@@ -890,6 +914,10 @@ module vxe_top_tb;
         if (cfg_rvalid && cfg_rready) begin
           read_response = cfg_rresp;
           read_value = cfg_rdata;
+          if (read_expect >= 0 && cfg_rresp != 2'(read_expect))
+            fail($sformatf("%s: read of %04h answered %0d, expected %0d", read_name, read_address, cfg_rresp, read_expect));
+          else if (read_compare && cfg_rdata !== read_expected)
+            fail($sformatf("%s at %04h reads %08h, expected %08h", read_name, read_address, cfg_rdata, read_expected));
           cfg_rready <= 1'b0;
           read_abandoned = 0;
           read_finished++;
@@ -907,51 +935,37 @@ module vxe_top_tb;
 
   // configuration accesses
 
-  task automatic cfg_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] response, output bit abandoned);
+  // Each access is posted to the master in the monitor, which also checks the
+  // response. Verilator copies a task into every caller, so we keep these small.
+  task automatic cfg_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe, input int expect_response, output logic [1:0] response, output bit abandoned);
     int ticket;
-    longint limit;
     while (write_state != CHANNEL_IDLE || write_request)
       @(posedge clk_core);
     ticket = write_finished + 1;
     write_address = address;
     write_data = data;
     write_strobe = strobe;
-    write_order = write_together ? 0 : timing.range(0, 2);
-    write_lag = timing.range(0, 2);
-    write_delay = timing.chance(70) ? 0 : timing.range(1, 3);
+    write_expect = expect_response;
     write_request = 1;
-    limit = cycle + 3000;
-    while (write_finished < ticket && cycle < limit)
+    while (write_finished < ticket)
       @(posedge clk_core);
-    if (write_finished < ticket) begin
-      fail($sformatf("no response to the write of %08h to %04h", data, address));
-      response = 2'bxx;
-      abandoned = 1;
-      return;
-    end
     response = write_response;
     abandoned = write_abandoned;
   endtask
 
-  task automatic cfg_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response, output bit abandoned);
+  task automatic cfg_read(input logic [15:0] address, input int expect_response, input bit compare, input logic [31:0] expected, input string name, output logic [31:0] data, output logic [1:0] response, output bit abandoned);
     int ticket;
-    longint limit;
     while (read_state != CHANNEL_IDLE || read_request)
       @(posedge clk_core);
     ticket = read_finished + 1;
     read_address = address;
-    read_delay = timing.chance(70) ? 0 : timing.range(1, 3);
+    read_expect = expect_response;
+    read_compare = compare;
+    read_expected = expected;
+    read_name = name;
     read_request = 1;
-    limit = cycle + 3000;
-    while (read_finished < ticket && cycle < limit)
+    while (read_finished < ticket)
       @(posedge clk_core);
-    if (read_finished < ticket) begin
-      fail($sformatf("no response to the read of %04h", address));
-      data = 'x;
-      response = 2'bxx;
-      abandoned = 1;
-      return;
-    end
     data = read_value;
     response = read_response;
     abandoned = read_abandoned;
@@ -960,41 +974,33 @@ module vxe_top_tb;
   task automatic write_reg(input logic [15:0] address, input logic [31:0] data);
     logic [1:0] response;
     bit abandoned;
-    cfg_write(address, data, 4'hF, response, abandoned);
-    if (abandoned || response != OKAY)
-      fail($sformatf("write of %08h to %04h: response %0d%s", data, address, response, abandoned ? ", abandoned" : ""));
+    cfg_write(address, data, 4'hF, OKAY, response, abandoned);
   endtask
 
   task automatic read_reg(input logic [15:0] address, output logic [31:0] data);
     logic [1:0] response;
     bit abandoned;
-    cfg_read(address, data, response, abandoned);
-    if (abandoned || response != OKAY)
-      fail($sformatf("read of %04h: response %0d%s", address, response, abandoned ? ", abandoned" : ""));
+    cfg_read(address, OKAY, 0, 32'h0, "read", data, response, abandoned);
   endtask
 
   task automatic expect_reg(input logic [15:0] address, input logic [31:0] expected, input string name);
     logic [31:0] data;
-    read_reg(address, data);
-    if (data !== expected)
-      fail($sformatf("%s at %04h reads %08h, expected %08h", name, address, data, expected));
+    logic [1:0] response;
+    bit abandoned;
+    cfg_read(address, OKAY, 1, expected, name, data, response, abandoned);
   endtask
 
   task automatic expect_slverr_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe);
     logic [1:0] response;
     bit abandoned;
-    cfg_write(address, data, strobe, response, abandoned);
-    if (response != SLVERR)
-      fail($sformatf("write to %04h with strobe %h answered %0d, expected SLVERR", address, strobe, response));
+    cfg_write(address, data, strobe, SLVERR, response, abandoned);
   endtask
 
   task automatic expect_slverr_read(input logic [15:0] address);
     logic [31:0] data;
     logic [1:0] response;
     bit abandoned;
-    cfg_read(address, data, response, abandoned);
-    if (response != SLVERR)
-      fail($sformatf("read of %04h answered %0d, expected SLVERR", address, response));
+    cfg_read(address, SLVERR, 0, 32'h0, "read", data, response, abandoned);
   endtask
 
   // expected value of a lane's configuration word, with no write pending
@@ -1015,10 +1021,10 @@ module vxe_top_tb;
   task automatic wait_stream(input int limit);
     longint stop;
     stop = cycle + limit;
-    while ((stream.size() != 0 || pts_tvalid) && cycle < stop)
+    while ((generator.beats.size() != 0 || pts_tvalid) && cycle < stop)
       @(posedge clk_core);
-    if (stream.size() != 0)
-      fail($sformatf("%0d beats still waiting at pts after %0d cycles", stream.size(), limit));
+    if (generator.beats.size() != 0)
+      fail($sformatf("%0d beats still waiting at pts after %0d cycles", generator.beats.size(), limit));
   endtask
 
   task automatic wait_records(input int limit);
@@ -1049,107 +1055,28 @@ module vxe_top_tb;
 
   // points and beats
 
-  logic [63:0] points[$];
-
   function automatic logic [63:0] junk();
-    return {stimulus.next(), stimulus.next()};
-  endfunction
-
-  function automatic logic [63:0] voxel_point(int lane, int key);
-    vxe_lane_config setup;
-    int x;
-    int y;
-    int z;
-    setup = model.latest(lane);
-    x = setup.origin_x() + ((key % 16) << setup.shift_x()) + stimulus.range(0, (1 << setup.shift_x()) - 1);
-    y = setup.origin_y() + (((key / 16) % 16) << setup.shift_y()) + stimulus.range(0, (1 << setup.shift_y()) - 1);
-    z = setup.origin_z() + ((key / 256) << setup.shift_z()) + stimulus.range(0, (1 << setup.shift_z()) - 1);
-    return make_point(x, y, z, stimulus.range(0, 255), stimulus.range(0, 255));
+    return generator.junk();
   endfunction
 
   function automatic void add_voxel(int lane, int key, int count);
-    for (int index = 0; index < count; index++)
-      points.push_back(voxel_point(lane, key));
+    generator.add_voxel(model.latest(lane), key, count);
   endfunction
 
-  // about mean points a voxel, in distinct voxels, up to total points
   function automatic void add_lane_points(int lane, int total, int mean);
-    bit used [4096];
-    int placed;
-    foreach (used[key])
-      used[key] = 0;
-    placed = 0;
-    while (placed < total) begin
-      int key;
-      int count;
-      key = stimulus.range(0, 4095);
-      while (used[key])
-        key = (key + 1) % 4096;
-      used[key] = 1;
-      count = mean <= 1 ? 1 : stimulus.range(1, 2 * mean - 1);
-      if (count > total - placed)
-        count = total - placed;
-      add_voxel(lane, key, count);
-      placed += count;
-    end
+    generator.add_lane_points(model.latest(lane), total, mean);
   endfunction
 
   function automatic void shuffle_points();
-    for (int index = points.size() - 1; index > 0; index--) begin
-      int other;
-      logic [63:0] held;
-      other = stimulus.range(0, index);
-      held = points[index];
-      points[index] = points[other];
-      points[other] = held;
-    end
+    generator.shuffle();
+  endfunction
+
+  function automatic void send_points(bit last, bit mixed);
+    generator.send(last, mixed);
   endfunction
 
   function automatic void push_beat(logic [127:0] data, logic [15:0] keep, logic last);
-    beat_t beat;
-    beat.data = data;
-    beat.keep = keep;
-    beat.last = last;
-    stream.push_back(beat);
-  endfunction
-
-  // Turns the point list into beats. Mixed beats add single points in either
-  // slot, idle beats, stray strobe bits and junk in empty slots.
-  function automatic void send_points(bit last, bit mixed);
-    int index;
-    bit separate;
-    separate = mixed && stimulus.chance(40);
-    index = 0;
-    while (index < points.size()) begin
-      logic [127:0] data;
-      logic [15:0] keep;
-      bit final_beat;
-      if (mixed && stimulus.chance(8)) begin
-        keep = 16'(stimulus.next()) & 16'hFEFE;
-        push_beat({junk(), junk()}, keep, 1'b0);
-      end
-      if (index == points.size() - 1 || (mixed && stimulus.chance(25))) begin
-        if (mixed && stimulus.chance(50)) begin
-          data = {points[index], junk()};
-          keep = (16'(stimulus.next()) & 16'hFEFE) | 16'h0100;
-        end
-        else begin
-          data = {mixed ? junk() : 64'h0, points[index]};
-          keep = mixed ? (16'(stimulus.next()) & 16'hFEFE) | 16'h0001 : 16'h00FF;
-        end
-        index += 1;
-      end
-      else begin
-        data = {points[index + 1], points[index]};
-        keep = mixed ? 16'(stimulus.next()) | 16'h0101 : 16'hFFFF;
-        index += 2;
-      end
-      final_beat = index >= points.size();
-      push_beat(data, keep, last && final_beat && !separate);
-    end
-    if (last && (separate || points.size() == 0))
-      push_beat({junk(), junk()}, mixed ? 16'(stimulus.next()) & 16'hFEFE : 16'h0000, 1'b1);
-    points.delete();
+    generator.push_beat(data, keep, last);
   endfunction
 
   // configuration
@@ -1230,6 +1157,10 @@ module vxe_top_tb;
       expect_reg(lane_address(lane, 'h32), 32'h0, $sformatf("lane %0d STATUS when idle", lane));
       expect_reg(lane_address(lane, 'h34), 32'(tile_ends[lane] % 65536), $sformatf("lane %0d TILE_COUNT", lane));
       if (drops_known[lane])
+        $display("lane %0d: %0d tile ends, %0d frame ends, %0d drops", lane, tile_ends[lane], frame_ends[lane], drops[lane]);
+      else
+        $display("lane %0d: %0d tile ends, %0d frame ends, drops not known", lane, tile_ends[lane], frame_ends[lane]);
+      if (drops_known[lane])
         expect_reg(lane_address(lane, 'h33), 32'(drops[lane] > 65535 ? 65535 : drops[lane]), $sformatf("lane %0d DROP_COUNT", lane));
     end
     expect_reg(TOP_FRAME_COUNT, 32'(done % 65536), "FRAME_COUNT");
@@ -1253,7 +1184,7 @@ module vxe_top_tb;
     $finish;
   endtask
 
-  // sustained rounds of tiles in every lane, tile_cycles after the first
+  // sustained rounds of tiles in every lane
 
   task automatic run_rounds(input int rounds, input int per_lane, input int mean, input bit single_voxel);
     for (int round = 0; round < rounds; round++) begin
@@ -1268,11 +1199,10 @@ module vxe_top_tb;
     end
   endtask
 
-  // Tests ---------------------------------------------------------------
+  // tests
 
   task automatic test_workload();
     case_start("workload: sustained frame over all eight octants, about four points per voxel, rec_tready high");
-    configure(0, 4);
     ready_mode = READY_HIGH;
     gap_percent = 0;
     measure_start();
@@ -1283,7 +1213,6 @@ module vxe_top_tb;
 
   task automatic test_sparse();
     case_start("sparse tiles: 512 one-point voxels in every lane");
-    configure(0, 4);
     ready_mode = READY_HIGH;
     measure_start();
     run_rounds(3, 512, 1, 0);
@@ -1305,19 +1234,18 @@ module vxe_top_tb;
   task automatic test_dense();
     longint sparse_latency;
     longint dense_latency;
-    configure(0, 4);
     ready_mode = READY_HIGH;
 
-    // The two tiles differ only in the sum pass's lead, so the gap between
-    // them bounds the mean's latency after the voxel's last point.
+    // The two tiles differ only in how far the sum pass runs ahead, so we take
+    // the gap between them as the mean's latency after the voxel's last point.
     case_start("one-voxel tile: mean latency against a one-point-voxel tile");
     measure_start();
     single_tile(0, 0, sparse_latency);
     single_tile(0, 1, dense_latency);
     $display("lane 0 tile after its tlast beat: %0d cycles with 512 voxels, %0d with one voxel", sparse_latency, dense_latency);
     $display("FIGURE dense_lead_cycles %0d", dense_latency - sparse_latency);
-    if (dense_latency - sparse_latency > TILE_POINTS + 40 + 16)
-      fail($sformatf("the one-voxel tile takes %0d cycles longer than the sparse one, over 512 + 40 + 16", dense_latency - sparse_latency));
+    if (dense_latency - sparse_latency > TILE_POINTS + MEAN_CYCLES + MEAN_MARGIN)
+      fail($sformatf("the one-voxel tile takes %0d cycles longer than the sparse one, over %0d", dense_latency - sparse_latency, TILE_POINTS + MEAN_CYCLES + MEAN_MARGIN));
 
     case_start("dense tiles: one 512-point voxel in every lane");
     measure_start();
@@ -1336,7 +1264,6 @@ module vxe_top_tb;
   endtask
 
   task automatic test_frames();
-    configure(0, 4);
     ready_mode = READY_RANDOM;
     ready_percent = 70;
     gap_percent = 20;
@@ -1347,7 +1274,7 @@ module vxe_top_tb;
     for (int frame = 0; frame < 3; frame++) begin
       for (int lane = 0; lane < LANES; lane++)
         add_lane_points(lane, stimulus.range(1, 40), 3);
-      if (points.size() % 2 == 0)
+      if (generator.points.size() % 2 == 0)
         add_lane_points(stimulus.range(0, 7), 1, 1);
       shuffle_points();
       send_points(1, 0);
@@ -1391,33 +1318,39 @@ module vxe_top_tb;
       if (lane != 3)
         add_lane_points(lane, 30, 3);
     for (int index = 0; index < 20; index++)
-      points.push_back(make_point(-600 - index, index, 5, 9, 0));
+      generator.points.push_back(make_point(-600 - index, index, 5, 9, 0));
     shuffle_points();
     send_points(1, 0);
     for (int index = 0; index < 20; index++)
-      points.push_back(make_point(-700 - index, 3 * index, 5, 9, 0));
+      generator.points.push_back(make_point(-700 - index, 3 * index, 5, 9, 0));
     add_lane_points(5, 513, 2);
     shuffle_points();
     send_points(1, 0);
     wait_records(30000);
     lane_grid(3, 4, 4, 4, 1);
 
-    case_start("two frame ends in a row behind a stalled lane");
-    ready_mode = READY_LOW;
-    gap_percent = 0;
-    add_lane_points(2, 60, 1);
-    send_points(1, 0);
-    add_lane_points(2, 60, 1);
-    send_points(1, 0);
-    add_lane_points(2, 5, 1);
-    send_points(0, 0);
-    add_lane_points(0, 2, 1);
-    send_points(1, 0);
-    add_lane_points(0, 2, 1);
-    send_points(1, 0);
-    wait_cycles(3000);
-    ready_mode = READY_RANDOM;
-    wait_records(30000);
+    // Five points leave room for both markers in lane 2's FIFO, while forty
+    // fill it and the head holds both markers until the lane moves again.
+    for (int queued = 5; queued <= 40; queued += 35) begin
+      case_start($sformatf("two frame ends in a row behind a stalled lane with %0d points queued", queued));
+      ready_mode = READY_LOW;
+      gap_percent = 0;
+      add_lane_points(2, 300, 1);
+      send_points(1, 0);
+      add_lane_points(2, 300, 1);
+      send_points(1, 0);
+      add_lane_points(2, queued, 1);
+      send_points(0, 0);
+      add_lane_points(0, 2, 1);
+      send_points(1, 0);
+      add_lane_points(0, 2, 1);
+      send_points(1, 0);
+      stalled_cycles = 0;
+      wait_cycles(3000);
+      $display("the stream waited %0d of 3000 cycles with two frame ends queued", stalled_cycles);
+      ready_mode = READY_RANDOM;
+      wait_records(30000);
+    end
 
     case_start("random frames with gaps and random rec_tready");
     for (int frame = 0; frame < 4; frame++)
@@ -1428,7 +1361,6 @@ module vxe_top_tb;
     logic [31:0] data;
     logic [31:0] value;
     int lane;
-    configure(1, 4);
     ready_mode = READY_HIGH;
 
     case_start("top registers");
@@ -1523,15 +1455,11 @@ module vxe_top_tb;
       address = trial % 2 == 0 ? lane_address(trial, 'h22) : TOP_IRQ_ENABLE;
       value = trial % 2 == 0 ? stimulus.next() : 32'(trial / 2);
       fork
-        cfg_write(address, value, 4'hF, write_answer, write_lost);
-        cfg_read(address, data, read_answer, read_lost);
+        cfg_write(address, value, 4'hF, OKAY, write_answer, write_lost);
+        cfg_read(address, OKAY, 1, value, "read in the same cycle as a write", data, read_answer, read_lost);
       join
-      if (write_answer != OKAY || read_answer != OKAY)
-        fail("write and read in one cycle: a response was not OKAY");
       if (write_taken_cycle > read_taken_cycle)
         fail($sformatf("the read was taken at cycle %0d, before the write at %0d", read_taken_cycle, write_taken_cycle));
-      if (data !== value)
-        fail($sformatf("read in the same cycle as a write of %08h to %04h returned %08h", value, address, data));
     end
     write_together = 0;
     write_reg(TOP_IRQ_ENABLE, 32'h0);
@@ -1646,7 +1574,7 @@ module vxe_top_tb;
     write_reg(TOP_IRQ_ENABLE, 32'h0);
   endtask
 
-  // restores a lane's weights after the read-back test wrote random words
+  // a lane's grid and shifts again after the read-back test
   task automatic configure_lane_again(input int lane);
     for (int index = 'h28; index < 'h2B; index++)
       write_reg(lane_address(lane, index), 32'h0);
@@ -1656,7 +1584,6 @@ module vxe_top_tb;
   endtask
 
   task automatic test_backpressure();
-    configure(0, 4);
     gap_percent = 0;
 
     case_start("records held back in stretches of random length");
@@ -1729,9 +1656,9 @@ module vxe_top_tb;
         x = setup.origin_x() + (stimulus.range(0, 15) << 8);
         y = setup.origin_y() + (stimulus.range(0, 15) << 8);
         z = setup.origin_z() + (stimulus.range(1, 15) << 8);
-        points.push_back(make_point(x, y, z, 255, 0));
-        points.push_back(make_point(x + 255, y + 255, z + 255, voxel * 40, 0));
-        points.push_back(make_point(x + 255, y + 255, z + 255, 255, 0));
+        generator.points.push_back(make_point(x, y, z, 255, 0));
+        generator.points.push_back(make_point(x + 255, y + 255, z + 255, voxel * 40, 0));
+        generator.points.push_back(make_point(x + 255, y + 255, z + 255, 255, 0));
       end
       add_lane_points(lane, 40, 3);
     end
@@ -1763,13 +1690,19 @@ module vxe_top_tb;
     arm_reset_kind = kind;
     arm_reset_offset = offset;
     if (write)
-      cfg_write(lane_address(lane, index), value, 4'hF, response, abandoned);
+      cfg_write(lane_address(lane, index), value, 4'hF, -1, response, abandoned);
     else
-      cfg_read(lane_address(lane, index), data, response, abandoned);
+      cfg_read(lane_address(lane, index), -1, 0, 32'h0, "", data, response, abandoned);
     taken = write ? write_taken_cycle : read_taken_cycle;
     wait_reset_done();
 
     // the outcome each reset allows
+    if (abandoned)
+      sweep_abandoned++;
+    else if (response == SLVERR)
+      sweep_slverr++;
+    else
+      sweep_okay++;
     if (abandoned) begin
       if (kind == RESET_CORE)
         fail($sformatf("lane access abandoned by a core reset at offset %0d", offset));
@@ -1827,7 +1760,10 @@ module vxe_top_tb;
       add_lane_points(lane, 3, 1);
     send_points(1, 0);
     read_address = kind == RESET_CORE ? lane_address(6, 'h21) : TOP_ID;
-    read_delay = 0;
+    read_expect = OKAY;
+    read_compare = 1;
+    read_expected = kind == RESET_CORE ? lane_word(6, 'h21) : ID_VALUE;
+    read_name = "read offered at the end of a reset";
     read_request = 1;
     wait_reset_done();
     release_cycle = kind == RESET_CFG ? cfg_release_cycle : core_release_cycle;
@@ -1836,11 +1772,8 @@ module vxe_top_tb;
     release_cycle = kind == RESET_CFG ? cfg_release_cycle : core_release_cycle;
     if (read_taken_cycle - release_cycle > 2 * READY_CYCLES + 2)
       fail($sformatf("read offered at the end of a reset was taken %0d cycles after it", read_taken_cycle - release_cycle));
-    if (read_response != OKAY)
-      fail("read offered at the end of a reset was not answered OKAY");
-    if (read_value !== (kind == RESET_CORE ? lane_word(6, 'h21) : ID_VALUE))
-      fail($sformatf("read offered at the end of a reset returned %08h", read_value));
     wait_records(20000);
+    $display("after the reset: read taken in clk_core cycle %0d, first beat in cycle %0d", read_taken_cycle - release_cycle, first_beat_cycle - core_release_cycle);
     if (kind != RESET_CFG && first_beat_cycle - core_release_cycle > READY_CYCLES + 1)
       fail($sformatf("the first beat after a core reset was taken %0d cycles after it ended", first_beat_cycle - core_release_cycle));
   endtask
@@ -1878,19 +1811,26 @@ module vxe_top_tb;
     write_reg(lane_address(0, 0), 32'h5A5A_A5A5);
     measure_access(0, length);
     case_start($sformatf("reset asserted in each cycle of a lane read (%0d cycles)", length));
+    sweep_okay = 0;
+    sweep_slverr = 0;
+    sweep_abandoned = 0;
     for (int offset = 0; offset <= length + 2; offset++)
       sweep_access(kind, 0, 7, 4 + offset % 2, offset);
+    $display("lane reads: %0d OKAY, %0d SLVERR, %0d abandoned", sweep_okay, sweep_slverr, sweep_abandoned);
     measure_access(1, length);
     case_start($sformatf("reset asserted in each cycle of a lane write (%0d cycles)", length));
+    sweep_okay = 0;
+    sweep_slverr = 0;
+    sweep_abandoned = 0;
     for (int offset = 0; offset <= length + 2; offset++)
       sweep_access(kind, 1, offset % 2 == 0 ? 0 : 7, 6, offset);
+    $display("lane writes: %0d OKAY, %0d SLVERR, %0d abandoned", sweep_okay, sweep_slverr, sweep_abandoned);
   endtask
 
   task automatic test_reset_core();
     logic [31:0] data;
     logic [1:0] response;
     bit abandoned;
-    configure(0, 4);
     ready_mode = READY_RANDOM;
     ready_percent = 80;
 
@@ -1902,9 +1842,7 @@ module vxe_top_tb;
     wait_cycles(8);
     expect_reg(TOP_CORE_STATUS, 32'h1, "CORE_STATUS during a core reset");
     expect_reg(TOP_ID, ID_VALUE, "ID during a core reset");
-    cfg_read(lane_address(2, 'h22), data, response, abandoned);
-    if (response != OKAY || data !== lane_word(2, 'h22))
-      fail($sformatf("lane read offered during a core reset: response %0d data %08h", response, data));
+    cfg_read(lane_address(2, 'h22), OKAY, 1, lane_word(2, 'h22), "lane read offered during a core reset", data, response, abandoned);
     if (read_taken_cycle < core_release_cycle)
       fail("lane read taken before the core reset ended");
     expect_reg(TOP_CORE_STATUS, 32'h0, "CORE_STATUS after a core reset");
@@ -1918,7 +1856,6 @@ module vxe_top_tb;
   endtask
 
   task automatic test_reset_cfg();
-    configure(0, 4);
     ready_mode = READY_RANDOM;
     ready_percent = 80;
 
@@ -1946,7 +1883,6 @@ module vxe_top_tb;
   endtask
 
   task automatic test_reset_both();
-    configure(0, 4);
     ready_mode = READY_RANDOM;
     ready_percent = 80;
 
@@ -1969,7 +1905,6 @@ module vxe_top_tb;
 
   // frames of every kind mixed with configuration writes in flight
   task automatic test_random();
-    configure(1, 4);
     case_start("random frames, strobes, gaps, rec_tready and configuration writes");
     for (int frame = 0; frame < 10; frame++) begin
       ready_mode = timing.range(READY_HIGH, READY_STRETCH);
@@ -1998,7 +1933,6 @@ module vxe_top_tb;
   endtask
 
   task automatic test_columns();
-    configure(1, 4);
     ready_mode = READY_HIGH;
     case_start($sformatf("a small frame at %0d linear columns", LINEAR_COLUMNS));
     expect_reg(TOP_PARAMS, 32'(LINEAR_COLUMNS) | 32'(LANES << 8), "PARAMS");
@@ -2015,13 +1949,12 @@ module vxe_top_tb;
     errors = 0;
     started = 0;
     watchdog_limit = 400000;
-    rst_core_n = 1'b0;
-    rst_cfg_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
     core_low = 0;
     cfg_low = 0;
     core_release_cycle = 0;
     cfg_release_cycle = 0;
-    core_reset_fall_cycle = 0;
     core_reset_left = CORE_RESET_CYCLES;
     cfg_reset_left = 2 * CFG_RESET_CYCLES;
     reset_request = 0;
@@ -2032,10 +1965,10 @@ module vxe_top_tb;
     stream_clear = 0;
     gap_percent = 0;
     beats_accepted = 0;
-    last_beat_cycle = 0;
     last_tlast_cycle = 0;
     first_beat_pending = 0;
     first_beat_cycle = 0;
+    stalled_cycles = 0;
     ready_mode = READY_HIGH;
     ready_percent = 100;
     ready_stretch = 0;
@@ -2056,6 +1989,11 @@ module vxe_top_tb;
     write_state = CHANNEL_IDLE;
     write_request = 0;
     write_together = 0;
+    write_expect = -1;
+    read_expect = -1;
+    read_compare = 0;
+    read_expected = 0;
+    read_name = "";
     write_finished = 0;
     write_abandoned = 0;
     write_lanes = 0;
@@ -2106,7 +2044,8 @@ module vxe_top_tb;
       test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    stimulus = new(seed);
+    generator = new(seed);
+    stimulus = generator.random;
     timing = new(seed * 7 + 3);
     model = new();
     scoreboard_reset();
@@ -2115,6 +2054,9 @@ module vxe_top_tb;
     while (!started)
       @(posedge clk_core);
     wait_cycles(4);
+
+    // every test starts from random weights and each lane's own grid
+    configure(test_name == "config" || test_name == "random" || test_name == "columns", 4);
 
     case (test_name)
       "workload":

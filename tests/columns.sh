@@ -32,8 +32,10 @@ for columns in 1 2 3 4; do
     [ "$file" = "$copy/rtl/vxe_pkg.sv" ] || sources+=("$file")
   done
 
+  # The run is short, so unoptimized C++ saves most of the time.
   start=$SECONDS
   if ! verilator --binary --timing -Wno-fatal --build-jobs "$jobs" --top-module vxe_top_tb \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
       -I"$copy/rtl" "${sources[@]}" "$root/tb/fakeram_256x64.v" -v "$cells" \
       "$root/tb/vxe_model_pkg.sv" "$root/tb/vxe_top_tb.sv" \
       --Mdir "$copy/obj" > "$copy/build.log" 2>&1; then
