@@ -1,0 +1,31 @@
+# Shared pieces of the implementation flow
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build
+PYTHON_EXE ?= python3
+
+# Six threads, pinned so that runs repeat exactly
+NUM_CORES := 6
+
+# The platform bars SDF* and ICG*, which the scan swap and the RTL's clock
+# gates need, and DFFHQx4 has no scan twin. The platform overwrites this list,
+# so it goes on ORFS's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+# ORFS on one design: $(call orfs,DESIGN,TARGETS AND VARIABLES)
+orfs = $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	$(2)
+
+# Content hash of some files behind a prefix: $(call hash,PREFIX,FILES)
+hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
+
+# Stage stamps carry the hash of everything the stage read, so a stage reruns
+# when a content changes and never for a date. Later stages hash the earlier
+# stamp, and their prerequisites are order-only.
+stamp = $(BUILD)/$(1)/stamps/$(2)-$(3)
+
+# Replace a stage's old stamp: $(call restamp,TARGET)
+restamp = mkdir -p $(dir $(1)) && rm -f $(dir $(1))$(firstword $(subst -, ,$(notdir $(1))))-* && touch $(1)

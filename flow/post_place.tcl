@@ -1,0 +1,2 @@
+# Supply pins of the cells added by repair
+global_connect

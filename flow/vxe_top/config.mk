@@ -1,0 +1,57 @@
+# ORFS configuration of the top, with the lanes as placed abstracts
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_DIR)/../..)
+LANE_ABSTRACT ?= $(PROJECT_ROOT)/build/vxe_lane/abstract
+
+export PLATFORM = asap7
+export DESIGN_NAME = vxe_top
+export DESIGN_NICKNAME = vxe_top
+
+# design, the lane as a black box with its own views
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell cat $(TOP_DIR)/rtl.f))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = vxe_lane
+export SDC_FILE = $(PROJECT_ROOT)/constraints/vxe_top.sdc
+export VXE_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(LANE_ABSTRACT)/vxe_lane.lef
+export ADDITIONAL_LIBS = $(LANE_ABSTRACT)/vxe_lane_slow.lib
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# corners for repair and reports
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_ABSTRACT)/vxe_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_ABSTRACT)/vxe_lane_fast.lib
+
+# floorplan
+export TOP_CHANNEL = 10
+export TOP_SPINE = 25
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# routing layers, M8 and M9 for power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M3 M5 M7
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
+export PLACE_DENSITY = 0.40
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_place.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
