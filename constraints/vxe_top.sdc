@@ -92,8 +92,15 @@ set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # resets
-set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
-set_input_delay {*}$cfg_outside 0 [get_ports rst_cfg_n]
+if {$mode eq "shift"} {
+    # test_mode bypasses the synchronizers, so in shift the resets are plain
+    # inputs with the scan ports' budget.
+    set_input_delay {*}$core_outside -max $scan_budget [get_ports {rst_core_n rst_cfg_n}]
+    set_input_delay {*}$core_outside -min 0 [get_ports {rst_core_n rst_cfg_n}]
+} else {
+    set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+    set_input_delay {*}$cfg_outside 0 [get_ports rst_cfg_n]
+}
 if {$mode ne "shift"} {
     # Both resets assert asynchronously into their synchronizers, so their
     # arrival only needs a bound of one core cycle and has no hold check.

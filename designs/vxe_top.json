@@ -75,7 +75,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/vxe_model_pkg.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "vxe_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -2,7 +2,7 @@
 package vxe_pkg;
 
   // linear unit width, accepted range 1 to 4
-  localparam int LINEAR_COLUMNS = 2;
+  localparam int LINEAR_COLUMNS = 1;
   localparam int LINEAR_CYCLES = (16 + LINEAR_COLUMNS - 1) / LINEAR_COLUMNS;
 
   // lanes and tiles

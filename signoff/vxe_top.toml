@@ -35,10 +35,20 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = ["*"]
+name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# In shift the functional ports keep the delays they have in use, which the
+# 10 ns scan clock meets easily; only the scan ports get a shift budget.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
