@@ -236,6 +236,7 @@ module vxe_top_tb;
   int write_wait;
   logic [7:0] write_lanes;
   int write_expect;
+  int response_wait;
   int write_finished;
   logic [1:0] write_response;
   bit write_abandoned;
@@ -821,7 +822,10 @@ module vxe_top_tb;
           write_request = 0;
           write_order = write_together ? 0 : timing.range(0, 2);
           write_lag = timing.range(0, 2);
-          write_delay = timing.chance(70) ? 0 : timing.range(1, 3);
+          if (response_wait >= 0)
+            write_delay = response_wait;
+          else
+            write_delay = timing.chance(70) ? 0 : timing.range(1, 3);
           cfg_awaddr <= write_address;
           cfg_wdata <= write_data;
           cfg_wstrb <= write_strobe;
@@ -888,7 +892,10 @@ module vxe_top_tb;
       CHANNEL_IDLE: begin
         if (read_request) begin
           read_request = 0;
-          read_delay = timing.chance(70) ? 0 : timing.range(1, 3);
+          if (response_wait >= 0)
+            read_delay = response_wait;
+          else
+            read_delay = timing.chance(70) ? 0 : timing.range(1, 3);
           cfg_araddr <= read_address;
           cfg_arvalid <= 1'b1;
           read_raised_cycle = cycle;
@@ -1091,7 +1098,7 @@ module vxe_top_tb;
 
   // A grid inside the lane's own octant: the dominant axis starts two spans
   // out, so every digit of the grid maps to a point of this lane.
-  task automatic lane_grid(input int lane, input int shift_x, input int shift_y, input int shift_z, input bit commit);
+  function automatic void octant_origin(input int lane, input int shift_x, input int shift_y, input int shift_z, output int origin_x, output int origin_y, output int origin_z);
     int span_x;
     int span_y;
     int span_z;
@@ -1102,7 +1109,31 @@ module vxe_top_tb;
     span_z = 16 << shift_z;
     base_x = lane % 2 == 1 ? 2 * span_y : 0;
     base_y = lane % 2 == 1 ? 0 : 2 * span_x;
-    set_grid(lane, (lane / 2) % 2 == 1 ? -(base_x + span_x) : base_x, lane / 4 == 1 ? -(base_y + span_y) : base_y, -(span_z / 2), shift_x, shift_y, shift_z, commit);
+    origin_x = (lane / 2) % 2 == 1 ? -(base_x + span_x) : base_x;
+    origin_y = lane / 4 == 1 ? -(base_y + span_y) : base_y;
+    origin_z = -(span_z / 2);
+  endfunction
+
+  task automatic lane_grid(input int lane, input int shift_x, input int shift_y, input int shift_z, input bit commit);
+    int origin_x;
+    int origin_y;
+    int origin_z;
+    octant_origin(lane, shift_x, shift_y, shift_z, origin_x, origin_y, origin_z);
+    set_grid(lane, origin_x, origin_y, origin_z, shift_x, shift_y, shift_z, commit);
+  endtask
+
+  // The octant grid moved by up to two digits on each axis, so that the low
+  // origin bits are not all 0. Points near its edges may go to a neighbouring
+  // lane instead.
+  task automatic moved_grid(input int lane, input int shift_x, input int shift_y, input int shift_z);
+    int origin_x;
+    int origin_y;
+    int origin_z;
+    octant_origin(lane, shift_x, shift_y, shift_z, origin_x, origin_y, origin_z);
+    origin_x += stimulus.range(-(2 << shift_x), 2 << shift_x);
+    origin_y += stimulus.range(-(2 << shift_y), 2 << shift_y);
+    origin_z += stimulus.range(-(2 << shift_z), 2 << shift_z);
+    set_grid(lane, origin_x, origin_y, origin_z, shift_x, shift_y, shift_z, 1);
   endtask
 
   function automatic logic [31:0] random_bias_word();
@@ -1502,6 +1533,26 @@ module vxe_top_tb;
       lane_grid(other, 4, 4, 4, 1);
     wait_records(40000);
 
+    // The second round inverts the three low shift bits of the first, so
+    // every bit of every lane's shifts is 1 in one of the two frames.
+    case_start("a grid of its own in every lane: shifts 0 to 7 and origins off the span");
+    for (int round = 0; round < 2; round++) begin
+      for (int other = 0; other < LANES; other++) begin
+        int shift [3];
+        for (int axis = 0; axis < 3; axis++)
+          shift[axis] = round == 0 ? (other + 3 * axis) % 8 : 7 - (other + 3 * axis) % 8;
+        moved_grid(other, shift[0], shift[1], shift[2]);
+      end
+      for (int other = 0; other < LANES; other++)
+        add_lane_points(other, 60, 2);
+      shuffle_points();
+      send_points(1, 0);
+      wait_records(30000);
+    end
+    for (int other = 0; other < LANES; other++)
+      for (int index = 'h2C; index < 'h2F; index++)
+        expect_lane_word(other, index);
+
     case_start("weights, biases and shifts written between frames while lanes are busy");
     run_rounds(1, 200, 2, 0);
     wait_stream(20000);
@@ -1806,6 +1857,47 @@ module vxe_top_tb;
     end
   endtask
 
+  // The master leaves the response waiting and the reset falls a few clk_core
+  // cycles after it is offered, so cfg_bvalid or cfg_rvalid must drop on the
+  // reset alone. A lane write puts back the word's own value, because the
+  // reset may keep it from the lane.
+  task automatic reset_under_response(input int kind, input bit write, input logic [15:0] address, input int delay);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit abandoned;
+    response_wait = 200;
+    fork
+      if (write)
+        cfg_write(address, is_lane_address(address) ? lane_word(int'(address[15:12]) - 1, int'(address[11:2])) : 32'h1, 4'hF, -1, response, abandoned);
+      else
+        cfg_read(address, -1, 0, 32'h0, "", data, response, abandoned);
+      begin
+        @(posedge clk_core);
+        while (!cfg_bvalid && !cfg_rvalid)
+          @(posedge clk_core);
+        wait_cycles(delay);
+        reset_request = kind;
+      end
+    join
+    response_wait = -1;
+    wait_reset_done();
+    if (!abandoned)
+      fail($sformatf("the response to an access of %04h was taken although the master held it through the reset", address));
+  endtask
+
+  task automatic reset_responses(input int kind);
+    case_start("reset while a response waits for cfg_bready or cfg_rready");
+    for (int delay = 0; delay < 4; delay++) begin
+      reset_under_response(kind, 0, TOP_ID, delay);
+      reset_under_response(kind, 1, TOP_IRQ_ENABLE, delay);
+      reset_under_response(kind, 0, lane_address(delay, 'h30), delay);
+      reset_under_response(kind, 1, lane_address(7 - delay, 'h21), delay);
+    end
+    expect_reg(TOP_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a reset that met its write");
+    for (int lane = 0; lane < LANES; lane++)
+      expect_lane_word(lane, 'h21);
+  endtask
+
   task automatic reset_sweeps(input int kind);
     int length;
     write_reg(lane_address(0, 0), 32'h5A5A_A5A5);
@@ -1876,6 +1968,7 @@ module vxe_top_tb;
 
     case_start("configuration reset: accesses offered in the first cycle after it");
     check_first_access(RESET_CFG);
+    reset_responses(RESET_CFG);
     reset_sweeps(RESET_CFG);
 
     case_start("traffic after the sweeps");
@@ -1897,7 +1990,29 @@ module vxe_top_tb;
 
     case_start("both resets: accesses offered in the first cycle after them");
     check_first_access(RESET_BOTH);
+    reset_responses(RESET_BOTH);
     reset_sweeps(RESET_BOTH);
+
+    // test_mode changes only while both ports and both synchronizers are
+    // high, so the synchronized resets never glitch
+    case_start("both resets in mid-traffic with test_mode 1, which bypasses the synchronizers");
+    write_reg(TOP_IRQ_ENABLE, 32'h1);
+    for (int lane = 0; lane < LANES; lane++)
+      add_lane_points(lane, 200, 3);
+    shuffle_points();
+    send_points(1, 0);
+    wait_cycles(1000);
+    test_mode <= 1'b1;
+    reset_request = RESET_BOTH;
+    while (core_low == 0 && cfg_low == 0)
+      @(posedge clk_core);
+    stream_clear = 1;
+    wait_reset_done();
+    wait_cycles(8);
+    test_mode <= 1'b0;
+    expect_reg(TOP_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after both resets in test mode");
+    run_rounds(1, 60, 2, 0);
+    wait_records(30000);
 
     case_start("traffic after the sweeps");
     run_rounds(1, 100, 3, 0);
@@ -1991,6 +2106,7 @@ module vxe_top_tb;
     write_together = 0;
     write_expect = -1;
     read_expect = -1;
+    response_wait = -1;
     read_compare = 0;
     read_expected = 0;
     read_name = "";
