@@ -202,13 +202,18 @@ ASAP7's scan flops have no asynchronous reset.
 
 The minimum lengths in the interface document are derived as follows.
 
-* Core reset, 32 clk_core cycles: the synchronizer's release takes 2 cycles
-  and the reset pipeline to the farthest lane a few more, and every lane
-  pipeline clears in one cycle once its ``rst_n`` is low. The figure leaves
-  margin for all of them.
-* Configuration reset, 16 clk_cfg cycles: it must outlast the longest lane
+* Core reset, 32 clk_core cycles. The units of the top clear at the second
+  edge after ``rst_core_n`` falls, each lane's ``rst_n`` is low at its port at
+  the third edge (one stage in the top and one in the station), and the lane
+  acts on it one edge later. Every pipeline clears once its reset is seen, so
+  four cycles would do; the rest is margin.
+* Configuration reset, 16 clk_cfg cycles. It must outlast the longest lane
   read round trip, so that a response on its way when the reset arrives is
-  discarded before the reset ends.
+  discarded before the reset ends. From the request toggle to the response
+  toggle a read of the farthest lane takes 9 clk_core cycles (the broadcast
+  chain out from the centre, the lane's three cycles and the way back), and
+  14 clk_core cycles (7 clk_cfg) from the AXI4-Lite handshake, well inside 32
+  clk_core cycles.
 
 Floorplan
 ---------
@@ -228,6 +233,37 @@ west, configuration, clock and test in the middle, and records east.
 
 Standard-cell utilization is the cells' area over the core less the macros and
 their 2 um keep-outs, and starts at 56%.
+
+Sizes
+-----
+
+``LINEAR_COLUMNS`` is 1 in this implementation. The plan estimated 26,000
+cells a lane, and the column count is the one setting that moves the size
+much. Placed at one, two and three columns the lane has about 37,500, 42,500
+and 47,100 cells, because the architecture needs about 6,700 flops a lane
+before the linear unit grows. One column comes nearest the estimate, and its
+tile time (about 10,300 cycles) is within the 11,000 cycles that the
+requirements allow at one column. The run record on sizing has the figures.
+
+The lane outline follows from the cell area and the macros:
+
+* Standard cells after synthesis, with scan flops: about 5,400 um2 at one
+  column. At 56% that needs 9,600 um2 of row area.
+* Each SRAM pair is a stack of two macros, 16.72 x 84.0 um, and with its 2 um
+  keep-out takes 20.72 x 88.0 um, so the two stacks take 3,650 um2.
+* The core is therefore about 13,300 um2, and the floorplan script makes it
+  square on the row and track grid: a die of 117.9 x 118.8 um.
+
+The die then follows from two rows of four lanes, three 10 um channels in each
+row and a 26 um spine: 4 x 117.9 + 3 x 10.4 + margins, about 506 um wide, and
+2 x 118.8 + 25.9 + margins, about 268 um high (0.136 mm2). Channel and spine
+widths are rounded up to the site and row grid (10.368 and 25.920 um).
+
+Lane port budgets. Every lane port is a flop on both sides of the boundary,
+with a short wire between through the spine or a channel. Each side gets 45%
+of the cycle (450 ps), and the top's side covers its flop's clock-to-output,
+the wire and the skew between the top's and the lane's trees. The lane's own
+side is a port buffer and a flop, which needs well under 100 ps.
 
 Power
 -----

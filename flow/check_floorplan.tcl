@@ -9,6 +9,30 @@ proc microns {value} {
     return [expr {double($value) / $::dbu}]
 }
 
+# A net is tied when a tie cell drives it, directly or through buffers.
+proc tied {net} {
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match TIE* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # targets of the floorplan
 set utilization_target 0.56
 set keepout 2.0
@@ -128,15 +152,25 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + ($ux - $lx) * ($uy - $ly)}]
 }
-if {[llength $intruders]} {
+# Global placement treats a blockage as density only, so cells straddle the
+# keep-out edges until legalization moves them out. Intruders count from
+# detailed placement on.
+if {$::env(CHECK_STAGE) ne "3_3_place_gp" && [llength $intruders]} {
     lappend failures "[llength $intruders] cells inside SRAM keep-outs, such as [lrange $intruders 0 3]"
 }
 
-# Utilization counts the core less the stacks and keep-outs. Repair buffers
-# and the scan ties come after the outline is sized, so the window is wider
-# upwards.
+# Utilization counts the core less the stacks with their keep-outs and the
+# lanes with their halos. Repair buffers come after the outline is sized, so
+# the window is wider upwards.
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+set lane_boxes {}
+dict for {name box} $lanes {
+    lassign $box orient lx ly ux uy
+    lappend lane_boxes [list [expr {$lx - $halo_x}] [expr {$ly - $halo_y}] [expr {$ux + $halo_x}] [expr {$uy + $halo_y}]]
+}
 set free_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
-foreach keep [concat $keepout_boxes [lmap {name box} $lanes {lrange $box 1 4}]] {
+foreach keep [concat $keepout_boxes $lane_boxes] {
     lassign $keep klx kly kux kuy
     set width [expr {min($kux, $core_ux) - max($klx, $core_lx)}]
     set height [expr {min($kuy, $core_uy) - max($kly, $core_ly)}]
@@ -243,11 +277,21 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         lappend failures "scan enable of [$inst getName] does not come from scan_en"
     }
-    if {[[$inst findITerm SI] getNet] eq "NULL"} {
+    set scan_net [[$inst findITerm SI] getNet]
+    if {$scan_net eq "NULL"} {
         lappend failures "scan input of [$inst getName] is open"
+    } elseif {[tied $scan_net]} {
+        lappend failures "scan input of [$inst getName] is tied, not on a chain"
     }
 }
 puts "scan flops: $flops"
+
+# every scan output driven by a chain
+foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]] && ([$bterm getNet] eq "NULL" || [tied [$bterm getNet]])} {
+        lappend failures "[$bterm getName] is not driven by a chain"
+    }
+}
 
 foreach failure [lrange $failures 0 39] {
     puts "FAIL $failure"

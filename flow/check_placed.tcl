@@ -52,8 +52,12 @@ foreach inst [$block getInsts] {
     lappend macros $name $lx $ly $ux $uy
 }
 
-# standard cells
-if {[catch {check_placement -verbose} message]} {
+# Standard cells sit on rows only after detailed placement, so before it
+# neither their legality nor their reach to the rails is checked.
+set grid_options {}
+if {$::env(CHECK_STAGE) eq "3_3_place_gp"} {
+    set grid_options -floorplanning
+} elseif {[catch {check_placement -verbose} message]} {
     lappend failures "placement: $message"
 }
 
@@ -75,7 +79,7 @@ if {[llength $loose]} {
     lappend failures "[llength $loose] supply pins not on a supply net, such as [lrange $loose 0 3]"
 }
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
         lappend failures "power grid $net: $message"
     }
 }

@@ -19,6 +19,9 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	$(2)
 
+# RTL files of a design, from its sign-off description: $(call design_files,DESIGN)
+design_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(1).json)
+
 # Content hash of some files behind a prefix: $(call hash,PREFIX,FILES)
 hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 

@@ -1,5 +1,5 @@
-# Fault for the floorplan check: the placed lane with SRAM b0 turned to MY
-read_db $::env(RESULTS_DIR)/3_place.odb
+# Fault for the floorplan check: the lane with SRAM b0 turned to MY
+read_db $::env(FAULT_SOURCE)
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match *sram_b0* [$inst getName]]} {
         $inst setPlacementStatus PLACED

@@ -1,14 +1,13 @@
 # ORFS configuration of the lane partition
 LANE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(LANE_DIR)/../..)
-LANE_RTL_LIST ?= $(LANE_DIR)/rtl.f
 
 export PLATFORM = asap7
 export DESIGN_NAME = vxe_lane
 export DESIGN_NICKNAME = vxe_lane
 
 # design
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell cat $(LANE_RTL_LIST)))
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(PROJECT_ROOT)/designs/vxe_lane.json))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/vxe_lane.sdc
 export VXE_SDC = $(SDC_FILE)
@@ -51,9 +50,14 @@ export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# placement
+# placement, with the scan chains stitched before the pins are placed
+# (SCAN_CHAINS: a clock, its first chain and its number of chains)
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = clk_core 0 4
+export SCAN_PIN_SIDE = top
 export PRE_IO_PLACEMENT_TCL = $(LANE_DIR)/pins.tcl
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_place.tcl
 
 # clock tree and repair

@@ -7,14 +7,17 @@ export PLATFORM = asap7
 export DESIGN_NAME = vxe_top
 export DESIGN_NICKNAME = vxe_top
 
-# design, the lane as a black box with its own views
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell cat $(TOP_DIR)/rtl.f))
+# Synthesis takes the lane as a black box from its RTL, so the netlist needs
+# no lane views. They enter from the floorplan on, through the LEF and the
+# corner lists. The lane's RTL is read along and names the SRAM, whose
+# Liberty must therefore be known.
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(PROJECT_ROOT)/designs/vxe_top.json))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = vxe_lane
 export SDC_FILE = $(PROJECT_ROOT)/constraints/vxe_top.sdc
 export VXE_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(LANE_ABSTRACT)/vxe_lane.lef
-export ADDITIONAL_LIBS = $(LANE_ABSTRACT)/vxe_lane_slow.lib
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 # synthesis
 export CORNER = WC
@@ -46,10 +49,23 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M3 M5 M7
 
-# placement
+# placement, with the scan chains stitched before the pins are placed
+# (SCAN_CHAINS: a clock, its first chain and its number of chains)
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = clk_core 32 3 clk_cfg 35 1
+export SCAN_PIN_SIDE = bottom
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export PLACE_DENSITY = 0.40
+# With the scan chains in, timing-driven placement diverged (GPL-0305) here,
+# with and without routability mode, while plain placement converges. The
+# top's paths are short and keep over 100 ps of setup slack without it.
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_place.tcl
+
+# Repair aims at the slew limit itself, and legalization then left some 200
+# scan enable pins 1 to 3 ps over it, so it aims 10% lower.
+export SLEW_MARGIN = 10
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
