@@ -15,7 +15,7 @@ the top.
 
 This is the trial netlist: full-size RTL, bench, constraints and flow, with
 both levels placed. Nothing is routed or signed off yet, and the RTL is not
-frozen. Figures below come from commit FIGURE_COMMIT and the runs named in
+frozen. Figures below come from commit ab40f86 and the runs named in
 [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run |
@@ -46,7 +46,7 @@ tests yet. runs/bench.rst lists them.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the lane flow through global placement with its gates, the early sign-off runs of both levels, the floorplan and scan check (and its fault case), and the column script |
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the lane flow through global placement with its gates, the early sign-off runs of both levels, the floorplan and scan check (and its fault case), and the column script; about 14 minutes from an empty build |
 | `make lane-place`, `make lane-abstract`, `make top-place` | the lane through detailed placement, its views for the top, the top through detailed placement |
 | `make lane-report`, `make top-report` | placed figures: cells by unit, outline, utilization, Vt shares, slack |
 | `make pictures` | placed layout pictures of both levels |
