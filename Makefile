@@ -1,9 +1,9 @@
 # Clarence-VXE implementation
 include flow/common.mk
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-report lane-abstract
-.PHONY: top-synth top-floorplan top-gpl top-place top-report
-.PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final lane-report lane-abstract
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-report
+.PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci bumps signoff measure
 
 # lane partition
 LANE := vxe_lane
@@ -18,14 +18,20 @@ LANE_FLOORPLAN_HASH := $(call hash,$(LANE_SYNTH_HASH),flow/vxe_lane/outline.tcl 
 LANE_GPL_HASH := $(call hash,$(LANE_FLOORPLAN_HASH),flow/scan_stitch.tcl flow/vxe_lane/pins.tcl \
 	flow/port_buffers.tcl flow/check_placed.tcl)
 LANE_PLACE_HASH := $(call hash,$(LANE_GPL_HASH),flow/post_place.tcl flow/check_placed.tcl)
-LANE_CTS_HASH := $(call hash,$(LANE_PLACE_HASH),flow/post_cts.tcl)
-LANE_ABSTRACT_HASH := $(call hash,$(LANE_PLACE_HASH),flow/write_abstract.tcl)
+LANE_CTS_HASH := $(call hash,$(LANE_PLACE_HASH),flow/vxe_lane/late.mk flow/pre_cts.tcl flow/post_cts.tcl)
+LANE_GRT_HASH := $(call hash,$(LANE_CTS_HASH),)
+LANE_ROUTE_HASH := $(call hash,$(LANE_GRT_HASH),)
+LANE_FINAL_HASH := $(call hash,$(LANE_ROUTE_HASH),flow/pre_final.tcl)
+LANE_ABSTRACT_HASH := $(call hash,$(LANE_FINAL_HASH),flow/write_abstract.tcl)
 
 lane-synth: $(call stamp,$(LANE),synth,$(LANE_SYNTH_HASH))
 lane-floorplan: $(call stamp,$(LANE),floorplan,$(LANE_FLOORPLAN_HASH))
 lane-gpl: $(call stamp,$(LANE),gpl,$(LANE_GPL_HASH))
 lane-place: $(call stamp,$(LANE),place,$(LANE_PLACE_HASH))
 lane-cts: $(call stamp,$(LANE),cts,$(LANE_CTS_HASH))
+lane-grt: $(call stamp,$(LANE),grt,$(LANE_GRT_HASH))
+lane-route: $(call stamp,$(LANE),route,$(LANE_ROUTE_HASH))
+lane-final: $(call stamp,$(LANE),final,$(LANE_FINAL_HASH))
 lane-abstract: $(call stamp,$(LANE),abstract,$(LANE_ABSTRACT_HASH))
 
 $(call stamp,$(LANE),synth,$(LANE_SYNTH_HASH)):
@@ -51,14 +57,29 @@ $(call stamp,$(LANE),cts,$(LANE_CTS_HASH)): | $(call stamp,$(LANE),place,$(LANE_
 	$(call lane_orfs,do-cts)
 	$(call restamp,$@)
 
-# the lane's views for the top, from its placement
-$(call stamp,$(LANE),abstract,$(LANE_ABSTRACT_HASH)): | $(call stamp,$(LANE),place,$(LANE_PLACE_HASH))
-	$(call lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
-		CORNERS=slow ABSTRACT_SOURCE=3_place ABSTRACT_DIR=$(LANE_ABSTRACT) VXE_ABSTRACT=1)
-	$(call lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
-		CORNERS=fast ABSTRACT_SOURCE=3_place ABSTRACT_DIR=$(LANE_ABSTRACT) VXE_ABSTRACT=1)
-	$(call lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_typ \
-		CORNERS=typ ABSTRACT_SOURCE=3_place ABSTRACT_DIR=$(LANE_ABSTRACT) VXE_ABSTRACT=1)
+$(call stamp,$(LANE),grt,$(LANE_GRT_HASH)): | $(call stamp,$(LANE),cts,$(LANE_CTS_HASH))
+	$(call lane_orfs,do-5_1_grt)
+	$(call restamp,$@)
+
+$(call stamp,$(LANE),route,$(LANE_ROUTE_HASH)): | $(call stamp,$(LANE),grt,$(LANE_GRT_HASH))
+	$(call lane_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call restamp,$@)
+
+# fill, final database, netlist, SPEF and GDS
+$(call stamp,$(LANE),final,$(LANE_FINAL_HASH)): | $(call stamp,$(LANE),route,$(LANE_ROUTE_HASH))
+	$(call lane_orfs,do-finish do-gds)
+	$(call restamp,$@)
+
+# The lane's hand-off views from its final database: LEF abstract, one
+# Liberty view per corner, each written in a session of its own, netlist and
+# SPEF.
+$(call stamp,$(LANE),abstract,$(LANE_ABSTRACT_HASH)): | $(call stamp,$(LANE),final,$(LANE_FINAL_HASH))
+	$(foreach corner,slow fast typ,$(call lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=6_final \
+		ABSTRACT_DIR=$(LANE_ABSTRACT) VXE_ABSTRACT=1) &&) true
+	cp $(LANE_RESULTS)/6_final.v $(LANE_ABSTRACT)/vxe_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_ABSTRACT)/vxe_lane.spef
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_ABSTRACT)/vxe_lane.gds
 	$(call restamp,$@)
 
 # placed figures in the functional mode
@@ -78,11 +99,19 @@ TOP_FLOORPLAN_HASH := $(call hash,$(TOP_SYNTH_HASH) $(LANE_ABSTRACT_HASH),flow/v
 TOP_GPL_HASH := $(call hash,$(TOP_FLOORPLAN_HASH),flow/scan_stitch.tcl flow/vxe_top/pins.tcl \
 	flow/port_buffers.tcl flow/check_placed.tcl)
 TOP_PLACE_HASH := $(call hash,$(TOP_GPL_HASH),flow/post_place.tcl flow/check_placed.tcl)
+TOP_CTS_HASH := $(call hash,$(TOP_PLACE_HASH),flow/vxe_top/late.mk flow/pre_cts.tcl flow/post_cts.tcl)
+TOP_GRT_HASH := $(call hash,$(TOP_CTS_HASH),)
+TOP_ROUTE_HASH := $(call hash,$(TOP_GRT_HASH),)
+TOP_FINAL_HASH := $(call hash,$(TOP_ROUTE_HASH),flow/pre_final.tcl)
 
 top-synth: $(call stamp,$(TOP),synth,$(TOP_SYNTH_HASH))
 top-floorplan: $(call stamp,$(TOP),floorplan,$(TOP_FLOORPLAN_HASH))
 top-gpl: $(call stamp,$(TOP),gpl,$(TOP_GPL_HASH))
 top-place: $(call stamp,$(TOP),place,$(TOP_PLACE_HASH))
+top-cts: $(call stamp,$(TOP),cts,$(TOP_CTS_HASH))
+top-grt: $(call stamp,$(TOP),grt,$(TOP_GRT_HASH))
+top-route: $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
+top-final: $(call stamp,$(TOP),final,$(TOP_FINAL_HASH))
 
 $(call stamp,$(TOP),synth,$(TOP_SYNTH_HASH)):
 	$(call top_orfs,do-yosys-canonicalize do-yosys)
@@ -101,6 +130,22 @@ $(call stamp,$(TOP),gpl,$(TOP_GPL_HASH)): | $(call stamp,$(TOP),floorplan,$(TOP_
 $(call stamp,$(TOP),place,$(TOP_PLACE_HASH)): | $(call stamp,$(TOP),gpl,$(TOP_GPL_HASH))
 	$(call top_orfs,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check CHECK_STAGE=3_place)
+	$(call restamp,$@)
+
+$(call stamp,$(TOP),cts,$(TOP_CTS_HASH)): | $(call stamp,$(TOP),place,$(TOP_PLACE_HASH))
+	$(call top_orfs,do-cts)
+	$(call restamp,$@)
+
+$(call stamp,$(TOP),grt,$(TOP_GRT_HASH)): | $(call stamp,$(TOP),cts,$(TOP_CTS_HASH))
+	$(call top_orfs,do-5_1_grt)
+	$(call restamp,$@)
+
+$(call stamp,$(TOP),route,$(TOP_ROUTE_HASH)): | $(call stamp,$(TOP),grt,$(TOP_GRT_HASH))
+	$(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call restamp,$@)
+
+$(call stamp,$(TOP),final,$(TOP_FINAL_HASH)): | $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
+	$(call top_orfs,do-finish do-gds)
 	$(call restamp,$@)
 
 top-report: top-place
@@ -139,10 +184,40 @@ pictures: lane-place top-place
 # CI on a clean checkout: the function checks, the lane to global placement
 # with its gate and floorplan checks, and the constraints of both levels
 ci:
-	signoff run signoff/vxe_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+	signoff run signoff/vxe_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
 	tests/columns.sh
+	tests/four_state.sh
 	$(MAKE) lane-gpl
 	signoff run signoff/vxe_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out build/signoff/ci-lane-early
 	$(MAKE) check-floorplan check-floorplan-fault LANE_STAGE=gpl
 	$(MAKE) top-synth
 	signoff run signoff/vxe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci-top-early
+
+# The project's own figures on the routed databases: cells by unit and Vt,
+# utilization, outline and channels
+measure: lane-final top-final
+	SIGNOFF_MODE=func $(call lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=6_measure \
+		REPORT_STAGE=6_final)
+	$(call lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
+		CHECK_ODB=$(LANE_RESULTS)/6_final.odb CHECK_STAGE=6_final)
+	SIGNOFF_MODE=func $(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=6_measure \
+		REPORT_STAGE=6_final)
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
+		CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_STAGE=6_final)
+
+# Bump feed points of the top for sign-off's drop analysis, from its final
+# database; the committed copy must equal this one (rebuilt check)
+bumps: top-final
+	mkdir -p $(BUILD)/$(TOP)/bumps
+	BUMPS_ODB=$(TOP_RESULTS)/6_final.odb BUMPS_TOML=$(BUILD)/$(TOP)/bumps/vxe_top_bumps.toml \
+		openroad -exit -no_init -no_splash flow/bumps.tcl
+
+# Both levels from a clean checkout to GDS, the whole sign-off of each, and
+# the project's own checks
+signoff: lane-abstract top-final bumps
+	signoff run signoff/vxe_lane.toml -j 8
+	signoff run signoff/vxe_top.toml -j 8
+	tests/scan_shift.sh lane
+	tests/scan_shift.sh top
+	tests/four_state.sh
+	tests/flat_timing.sh

@@ -84,12 +84,22 @@ set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max 800 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
-# scan ports, 45% of the cycle outside as on the lane
+# scan ports, 45% of the core cycle outside as on the lane
+# Chain 35 holds the configuration domain's flops, so its ports are timed
+# against clk_cfg with the same budget.
 set scan_budget [expr {0.45 * [get_property [get_clocks $core_clock] period]}]
-set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set cfg_scan_in [get_ports {scan_in[35]}]
+set cfg_scan_out [get_ports {scan_out[35]}]
+set core_scan_in [delete_from_list [get_ports {scan_en scan_in*}] $cfg_scan_in]
+set core_scan_out [delete_from_list [get_ports scan_out*] $cfg_scan_out]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$cfg_outside -max $scan_budget $cfg_scan_in
+set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
+set_output_delay {*}$cfg_outside -max $scan_budget $cfg_scan_out
+set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
 
 # resets
 if {$mode eq "shift"} {

@@ -190,6 +190,12 @@ through the central channel, and runs along the spine to the stations and the
 eight lane clock pins. The top's tree is balanced against the lanes' own
 insertion delay from their timing views.
 
+The tree builder would put the SRAMs on a macro tree of their own and clock
+them well ahead of the registers around them. Their clock pins are therefore
+taken off the net before the tree is built and joined afterwards to the nearest
+leaf of the register tree. Clock wires are estimated on M5, where the tree is
+routed.
+
 Resets
 ------
 
@@ -270,9 +276,13 @@ Power
 
 Lanes route M1 to M6 and expose their supply pins as M6 straps. The top routes
 M1 to M7, with M7 straps that drop onto the lanes' M6 and carry the M8 and M9
-mesh down. M8 and M9 carry only VDD and VSS. Bumps are taken 50 um apart for
-each rail, and the top's sign-off enters each bump as several feed points along
-the M9 straps under its pad.
+mesh down. M8 and M9 carry only VDD and VSS, in pairs of 1.6 um straps every
+10.8 um, so that every 16 um bump pad covers at least one strap of each rail.
+
+Bumps are taken 50 um apart for each rail, VDD and VSS in a checkerboard
+centred on the die. The top's sign-off enters each bump as four feed points,
+2 and 6 um either side of its centre, on every M9 strap of its net under the
+pad. The points are generated from the final database by ``make bumps``.
 
 The static drop budget of 3% per rail is shared between the levels, whose
 drops add: 0.75% inside the lane, fed at its pins, and 2.25% in the top. Each

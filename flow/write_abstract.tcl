@@ -3,9 +3,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+# From the final database, with the built tree and the extracted wires
+set ::clock_tree_built 1
 read_sdc $::env(VXE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
 
 # With several corners loaded, the fast view takes the slow clock-to-output,
 # so each session loads one corner. The constraints are read with

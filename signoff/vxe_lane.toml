@@ -1,9 +1,13 @@
 include = "signoff/vxe_lane.limits.toml"
 design = "designs/vxe_lane.json"
 
+# the database checked; -D stage=3_place reads the placed one while working
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/vxe_lane/results/asap7/vxe_lane/base/1_2_yosys.v"
-odb = "build/vxe_lane/results/asap7/vxe_lane/base/6_final.odb"
+odb = "build/vxe_lane/results/asap7/vxe_lane/base/$stage.odb"
 gds = "build/vxe_lane/results/asap7/vxe_lane/base/6_final.gds"
 
 [[mode]]

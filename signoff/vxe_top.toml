@@ -4,9 +4,13 @@ design = "designs/vxe_top.json"
 # clk_cfg is clk_core divided by two outside the block, rising edges aligned
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# the database checked; -D stage=3_place reads the placed one while working
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/vxe_top/results/asap7/vxe_top/base/1_2_yosys.v"
-odb = "build/vxe_top/results/asap7/vxe_top/base/6_final.odb"
+odb = "build/vxe_top/results/asap7/vxe_top/base/$stage.odb"
 gds = "build/vxe_top/results/asap7/vxe_top/base/6_final.gds"
 
 [[mode]]
@@ -59,7 +63,7 @@ model = ["tb/fakeram_256x64.v"]
 [[macro]]
 name = "vxe_lane"
 lef = "build/vxe_lane/abstract/vxe_lane.lef"
-gds = "build/vxe_lane/results/asap7/vxe_lane/base/6_final.gds"
+gds = "build/vxe_lane/abstract/vxe_lane.gds"
 lib = { slow = "build/vxe_lane/abstract/vxe_lane_slow.lib", typical = "build/vxe_lane/abstract/vxe_lane_typ.lib", fast = "build/vxe_lane/abstract/vxe_lane_fast.lib" }
 
 [[inserted]]
@@ -67,3 +71,41 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "registers are 32-bit words on word addresses, so the byte offset is ignored (interface, register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["pts_tkeep[1]", "pts_tkeep[2]", "pts_tkeep[3]", "pts_tkeep[4]", "pts_tkeep[5]", "pts_tkeep[6]", "pts_tkeep[7]", "pts_tkeep[9]", "pts_tkeep[10]", "pts_tkeep[11]", "pts_tkeep[12]", "pts_tkeep[13]", "pts_tkeep[14]", "pts_tkeep[15]"]
+reason = "a point's eight keep bits are all set or all clear, so only bits 0 and 8 are read (interface, point stream)"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, whose low bit is 0"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync_core.stage1", "u_reset_sync_core.stage2"]
+modes = ["func"]
+reason = "core reset asserts asynchronously and leaves through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_reset_sync_cfg.stage1", "u_reset_sync_cfg.stage2"]
+modes = ["func"]
+reason = "configuration reset asserts asynchronously and leaves through a two-stage synchronizer"
+
+# the project's own checks, each shown failing on a planted fault
+[[fault]]
+name = "four_state_reset"
+patch = "tests/faults/skid_valid_reset.patch"
+command = "tests/four_state.sh"
+says = "four_state: FAIL"

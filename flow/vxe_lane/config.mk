@@ -60,7 +60,5 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_place.tcl
 
-# clock tree and repair
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# settings of the clock tree and later stages, which stamp only those stages
+include $(LANE_DIR)/late.mk

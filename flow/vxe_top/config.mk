@@ -18,6 +18,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/vxe_top.sdc
 export VXE_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(LANE_ABSTRACT)/vxe_lane.lef
 export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_GDS = $(LANE_ABSTRACT)/vxe_lane.gds
 
 # synthesis
 export CORNER = WC
@@ -67,7 +68,5 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_place.tcl
 # scan enable pins 1 to 3 ps over it, so it aims 10% lower.
 export SLEW_MARGIN = 10
 
-# clock tree and repair
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# settings of the clock tree and later stages, which stamp only those stages
+include $(TOP_DIR)/late.mk

@@ -1,0 +1,5 @@
+# Final report set-up
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# (PSM-0021); these are the extraction rules' values, in ohm per square.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,13 @@
+# ORFS settings of the lane from the clock tree on
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
+# macros whose clock pins join the register tree after it is built
+export VXE_CTS_DETACH = fakeram_256x64
+
+# final stage; the SRAM has no GDS in the kit (the platform allows fakeram
+# cells to be empty)
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final.tcl
+export SKIP_REPORT_METRICS = 1
