@@ -1,14 +1,15 @@
 # Clarence-VXE implementation
 include flow/common.mk
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final lane-report lane-abstract
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final lane-report lane-abstract lane-early
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-report
-.PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci bumps signoff measure
+.PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci bumps signoff measure scan-shift scan-shift-fault
 
 # lane partition
 LANE := vxe_lane
 LANE_RESULTS := $(BUILD)/$(LANE)/results/asap7/$(LANE)/base
 LANE_ABSTRACT := $(BUILD)/$(LANE)/abstract
+LANE_EARLY := $(BUILD)/$(LANE)/abstract_cts
 lane_orfs = $(call orfs,$(LANE),$(1))
 
 LANE_SYNTH_HASH := $(call hash,$(DONT_USE),designs/$(LANE).json $(call design_files,$(LANE)) \
@@ -23,6 +24,7 @@ LANE_GRT_HASH := $(call hash,$(LANE_CTS_HASH),)
 LANE_ROUTE_HASH := $(call hash,$(LANE_GRT_HASH),)
 LANE_FINAL_HASH := $(call hash,$(LANE_ROUTE_HASH),flow/pre_final.tcl)
 LANE_ABSTRACT_HASH := $(call hash,$(LANE_FINAL_HASH),flow/write_abstract.tcl)
+LANE_EARLY_HASH := $(call hash,$(LANE_CTS_HASH),flow/write_abstract.tcl)
 
 lane-synth: $(call stamp,$(LANE),synth,$(LANE_SYNTH_HASH))
 lane-floorplan: $(call stamp,$(LANE),floorplan,$(LANE_FLOORPLAN_HASH))
@@ -33,6 +35,7 @@ lane-grt: $(call stamp,$(LANE),grt,$(LANE_GRT_HASH))
 lane-route: $(call stamp,$(LANE),route,$(LANE_ROUTE_HASH))
 lane-final: $(call stamp,$(LANE),final,$(LANE_FINAL_HASH))
 lane-abstract: $(call stamp,$(LANE),abstract,$(LANE_ABSTRACT_HASH))
+lane-early: $(call stamp,$(LANE),early,$(LANE_EARLY_HASH))
 
 $(call stamp,$(LANE),synth,$(LANE_SYNTH_HASH)):
 	$(call lane_orfs,do-yosys-canonicalize do-yosys do-1_synth)
@@ -82,6 +85,15 @@ $(call stamp,$(LANE),abstract,$(LANE_ABSTRACT_HASH)): | $(call stamp,$(LANE),fin
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_ABSTRACT)/vxe_lane.gds
 	$(call restamp,$@)
 
+# Early views from the lane's clock tree, on which the top is built while the
+# lane routes: the LEF equals the final one (pins and a full obstruction of
+# M1 to M6), and the clock insertion in the Liberty comes from estimated wires.
+$(call stamp,$(LANE),early,$(LANE_EARLY_HASH)): | $(call stamp,$(LANE),cts,$(LANE_CTS_HASH))
+	$(foreach corner,slow fast typ,$(call lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl \
+		RUN_LOG_NAME_STEM=early_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=4_cts \
+		ABSTRACT_DIR=$(LANE_EARLY) VXE_ABSTRACT=1) &&) true
+	$(call restamp,$@)
+
 # placed figures in the functional mode
 lane-report: lane-place
 	SIGNOFF_MODE=func $(call lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
@@ -90,19 +102,19 @@ lane-report: lane-place
 # top, with the lanes as abstracts from the floorplan on
 TOP := vxe_top
 TOP_RESULTS := $(BUILD)/$(TOP)/results/asap7/$(TOP)/base
-top_orfs = $(call orfs,$(TOP),LANE_ABSTRACT=$(LANE_ABSTRACT) $(1))
+top_orfs = $(call orfs,$(TOP),LANE_ABSTRACT=$(LANE_EARLY) LANE_GDS=$(LANE_ABSTRACT)/vxe_lane.gds $(1))
 
 TOP_SYNTH_HASH := $(call hash,$(DONT_USE),designs/$(TOP).json $(call design_files,$(TOP)) \
 	flow/vxe_top/config.mk constraints/vxe_top.sdc)
-TOP_FLOORPLAN_HASH := $(call hash,$(TOP_SYNTH_HASH) $(LANE_ABSTRACT_HASH),flow/vxe_top/outline.tcl \
+TOP_FLOORPLAN_HASH := $(call hash,$(TOP_SYNTH_HASH) $(LANE_EARLY_HASH),flow/vxe_top/outline.tcl \
 	flow/scan_swap.tcl flow/vxe_top/macros.tcl flow/vxe_top/pdn.tcl)
 TOP_GPL_HASH := $(call hash,$(TOP_FLOORPLAN_HASH),flow/scan_stitch.tcl flow/vxe_top/pins.tcl \
 	flow/port_buffers.tcl flow/check_placed.tcl)
 TOP_PLACE_HASH := $(call hash,$(TOP_GPL_HASH),flow/post_place.tcl flow/check_placed.tcl)
-TOP_CTS_HASH := $(call hash,$(TOP_PLACE_HASH),flow/vxe_top/late.mk flow/pre_cts.tcl flow/post_cts.tcl)
+TOP_CTS_HASH := $(call hash,$(TOP_PLACE_HASH),flow/vxe_top/late.mk flow/pre_cts.tcl flow/vxe_top/post_cts.tcl)
 TOP_GRT_HASH := $(call hash,$(TOP_CTS_HASH),)
 TOP_ROUTE_HASH := $(call hash,$(TOP_GRT_HASH),)
-TOP_FINAL_HASH := $(call hash,$(TOP_ROUTE_HASH),flow/pre_final.tcl)
+TOP_FINAL_HASH := $(call hash,$(TOP_ROUTE_HASH) $(LANE_ABSTRACT_HASH),flow/pre_final.tcl)
 
 top-synth: $(call stamp,$(TOP),synth,$(TOP_SYNTH_HASH))
 top-floorplan: $(call stamp,$(TOP),floorplan,$(TOP_FLOORPLAN_HASH))
@@ -118,7 +130,7 @@ $(call stamp,$(TOP),synth,$(TOP_SYNTH_HASH)):
 	$(call restamp,$@)
 
 $(call stamp,$(TOP),floorplan,$(TOP_FLOORPLAN_HASH)): | $(call stamp,$(TOP),synth,$(TOP_SYNTH_HASH)) \
-		$(call stamp,$(LANE),abstract,$(LANE_ABSTRACT_HASH))
+		$(call stamp,$(LANE),early,$(LANE_EARLY_HASH))
 	$(call top_orfs,do-1_synth do-floorplan)
 	$(call restamp,$@)
 
@@ -144,7 +156,9 @@ $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH)): | $(call stamp,$(TOP),grt,$(TOP_GR
 	$(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call restamp,$@)
 
-$(call stamp,$(TOP),final,$(TOP_FINAL_HASH)): | $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
+# The GDS takes in the routed lane's.
+$(call stamp,$(TOP),final,$(TOP_FINAL_HASH)): | $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH)) \
+		$(call stamp,$(LANE),abstract,$(LANE_ABSTRACT_HASH))
 	$(call top_orfs,do-finish do-gds)
 	$(call restamp,$@)
 
@@ -205,6 +219,15 @@ measure: lane-final top-final
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
 		CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_STAGE=6_final)
 
+# Scan shift through every chain of the final netlists, and the same check on
+# a copy with two scan inputs swapped, which must fail on that chain alone
+scan-shift: lane-final top-final
+	tests/scan_shift.sh lane
+	tests/scan_shift.sh top
+
+scan-shift-fault: lane-final
+	tests/scan_shift.sh lane --break
+
 # Bump feed points of the top for sign-off's drop analysis, from its final
 # database; the committed copy must equal this one (rebuilt check)
 bumps: top-final
@@ -219,5 +242,6 @@ signoff: lane-abstract top-final bumps
 	signoff run signoff/vxe_top.toml -j 8
 	tests/scan_shift.sh lane
 	tests/scan_shift.sh top
+	tests/scan_shift.sh lane --break
 	tests/four_state.sh
 	tests/flat_timing.sh

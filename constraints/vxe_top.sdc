@@ -51,6 +51,17 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# In the flow's own mode the scan ports get ten cycles of the capturing clock
+# for setup, as the shift clock gives them, and keep hold at the same edge.
+# scan_en is held at 0 in the functional mode, and the scan ports carry data
+# only in shift, where sign-off times them against clk_scan itself.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 10 -end -from [get_ports {scan_en scan_in*}]
+    set_multicycle_path -hold 9 -end -from [get_ports {scan_en scan_in*}]
+    set_multicycle_path -setup 10 -end -to [get_ports scan_out*]
+    set_multicycle_path -hold 9 -end -to [get_ports scan_out*]
+}
+
 # electrical
 set clock_ports [get_ports {clk_core clk_cfg}]
 set data_inputs [delete_from_list [all_inputs] $clock_ports]

@@ -3,10 +3,17 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
-# From the final database, with the built tree and the extracted wires
+# With the built tree, and the extracted wires where the source has them
 set ::clock_tree_built 1
 read_sdc $::env(VXE_SDC)
-read_spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 # With several corners loaded, the fast view takes the slow clock-to-output,
 # so each session loads one corner. The constraints are read with

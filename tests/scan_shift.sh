@@ -15,9 +15,8 @@ lane_netlist=${LANE_NETLIST:-$root/build/vxe_lane/results/asap7/vxe_lane/base/6_
 lane_scan=${LANE_SCAN:-$(dirname "$lane_netlist")/scan}
 top_netlist=${TOP_NETLIST:-$root/build/vxe_top/results/asap7/vxe_top/base/6_final.v}
 top_scan=${TOP_SCAN:-$(dirname "$top_netlist")/scan}
-work=${SCAN_SHIFT_BUILD:-$root/build/scan_shift/$level}
+work=${SCAN_SHIFT_BUILD:-$root/build/scan_shift/$level}${mode:+/break}
 jobs=${JOBS:-4}
-mkdir -p "$work"
 
 # netlists and chain files of the level
 if [ "$level" = lane ]; then
@@ -44,18 +43,20 @@ for file in "${netlists[@]}" $(for c in $(seq 0 $((chains - 1))); do chain_file 
   fi
 done
 [ "$missing" = 0 ] || exit 1
+mkdir -p "$work"
 
 lengths=()
 longest=0
 for c in $(seq 0 $((chains - 1))); do
-  length=$(grep -vc '^#' "$(chain_file "$c")")
+  length=$(grep -vc -e '^#' -e '^$' "$(chain_file "$c")")
   lengths+=("+length$c=$length")
   longest=$((length > longest ? length : longest))
 done
 
-# Fault mode. Swapping the SI nets of the 101st and 201st flops of one chain
-# cuts the 100 flops between them out into a loop of their own, so that chain
-# must come out 100 flops short while every other chain passes.
+# Fault mode. Swapping the SI nets of two flops of one chain, a third and two
+# thirds of the way along, cuts the flops between them out into a loop of
+# their own. That chain must come out a third short, and every other chain
+# must pass.
 broken=-1
 if [ "$mode" = --break ]; then
   broken=${BREAK_CHAIN:-$([ "$level" = lane ] && echo 1 || echo 33)}
@@ -65,8 +66,10 @@ if [ "$mode" = --break ]; then
     index=$((${#netlists[@]} - 1))
   fi
   copy=$work/broken_$(basename "${netlists[$index]}")
-  flops=$(chain_file "$broken")
-  python3 - "${netlists[$index]}" "$copy" "$(sed -n 102p "$flops")" "$(sed -n 202p "$flops")" <<'EOF'
+  flops=$(grep -v -e '^#' -e '^$' "$(chain_file "$broken")")
+  third=$(($(wc -l <<< "$flops") / 3))
+  python3 - "${netlists[$index]}" "$copy" "$(sed -n "$((third + 1))p" <<< "$flops")" \
+    "$(sed -n "$((2 * third + 1))p" <<< "$flops")" <<'EOF'
 import re
 import sys
 
@@ -110,20 +113,33 @@ endmodule
 EOF
 done
 
-# build and run
+# Build and run. Verilator is two-state and starts every flop at random, so
+# an undriven scan input shows up as a wrong stream. SIMULATOR=icarus runs the
+# same bench four-state, where it shows up as X, in under a minute for the
+# lane and about 20 minutes for the top. DFG optimization takes most of
+# Verilator's build time on the top and saves nothing on a run of a few
+# thousand cycles.
 cycles=$((longest + 128))
+top=$([ "$level" = top ] && echo 1 || echo 0)
+sources=("$work/cells.v" "$root/tb/fakeram_256x64.v" "${netlists[@]}" "$root/tests/scan_shift_tb.sv")
+if [ "${SIMULATOR:-verilator}" = icarus ]; then
+  build=(iverilog -g2012 -s scan_shift_tb -Pscan_shift_tb.TOP=$top -Pscan_shift_tb.CHAINS=$chains
+    -Pscan_shift_tb.CYCLES=$cycles -o "$work/scan_shift.vvp" "${sources[@]}")
+  run=(vvp -n "$work/scan_shift.vvp" "${lengths[@]}")
+else
+  build=(verilator --binary --timing -fno-dfg -Wno-fatal -Wno-lint -Wno-style --build-jobs "$jobs"
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --x-initial unique --x-assign unique
+    --top-module scan_shift_tb -GTOP=$top -GCHAINS=$chains -GCYCLES=$cycles "${sources[@]}" --Mdir "$work/obj")
+  run=("$work/obj/Vscan_shift_tb" +verilator+rand+reset+2 "${lengths[@]}")
+fi
 start=$SECONDS
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs "$jobs" \
-    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --x-initial unique --x-assign unique \
-    --top-module scan_shift_tb -GTOP="$([ "$level" = top ] && echo 1 || echo 0)" -GCHAINS=$chains -GCYCLES=$cycles \
-    "$work/cells.v" "$root/tb/fakeram_256x64.v" "${netlists[@]}" "$root/tests/scan_shift_tb.sv" \
-    --Mdir "$work/obj" > "$work/build.log" 2>&1; then
-  grep -m 5 "%Error" "$work/build.log" >&2 || true
+if ! "${build[@]}" > "$work/build.log" 2>&1; then
+  grep -m 5 -i "error" "$work/build.log" >&2 || true
   echo "scan_shift: build failed, see $work/build.log" >&2
   exit 1
 fi
 built=$((SECONDS - start))
-if ! "$work/obj/Vscan_shift_tb" +verilator+rand+reset+2 "${lengths[@]}" > "$work/run.log" 2>&1; then
+if ! "${run[@]}" > "$work/run.log" 2>&1; then
   tail -n 5 "$work/run.log" >&2
   echo "scan_shift: simulation failed" >&2
   exit 1

@@ -5,13 +5,16 @@ module scan_shift_tb #(
   parameter int CYCLES = 1700
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   logic              clock;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
   // clk_scan at 100 MHz
   initial clock = 1'b0;
-  always #5ns clock = !clock;
+  always #5 clock = !clock;
 
   // Shift mode. The resets are held inactive, and test_mode takes them past
   // the synchronizers, so no flop leaves reset during the run.
@@ -48,8 +51,10 @@ module scan_shift_tb #(
   // in sample t + n.
   initial begin
     for (int c = 0; c < CHAINS; c++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", c), length[c]))
-        length[c] = -1;
+      int value;
+      length[c] = -1;
+      if ($value$plusargs($sformatf("length%0d=%%d", c), value))
+        length[c] = value;
       lfsr[c] = 32'h1 + c * 32'h9e37_79b9;
     end
     scan_in = '0;
@@ -94,8 +99,14 @@ module scan_shift_tb #(
 
       pass = length[c] > 0 && measured == length[c] && inverting == length[c][0] && !unknown[c];
       expected_text = $sformatf("%0d %s", length[c], polarity[length[c][0]]);
-      measured_text = measured < 0 ? "none" : $sformatf("%0d %s", measured, polarity[inverting]);
-      verdict = pass ? "PASS" : unknown[c] ? "FAIL (X)" : "FAIL";
+      measured_text = "none";
+      if (measured > 0)
+        measured_text = $sformatf("%0d %s", measured, polarity[inverting]);
+      verdict = "FAIL";
+      if (pass)
+        verdict = "PASS";
+      else if (unknown[c])
+        verdict = "FAIL (X)";
       $display("chain %0d  expected %s  measured %s  %s", c, expected_text, measured_text, verdict);
     end
     $finish;

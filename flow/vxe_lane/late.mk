@@ -11,3 +11,7 @@ export VXE_CTS_DETACH = fakeram_256x64
 # cells to be empty)
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final.tcl
 export SKIP_REPORT_METRICS = 1
+
+# The tree builder's default BUFx24 stacked some 40 of them beside the 32
+# weight-bank clock gates, and detailed routing could not clear the spot.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

@@ -1,7 +1,8 @@
 # ORFS configuration of the top, with the lanes as placed abstracts
 TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(TOP_DIR)/../..)
-LANE_ABSTRACT ?= $(PROJECT_ROOT)/build/vxe_lane/abstract
+LANE_ABSTRACT ?= $(PROJECT_ROOT)/build/vxe_lane/abstract_cts
+LANE_GDS ?= $(PROJECT_ROOT)/build/vxe_lane/abstract/vxe_lane.gds
 
 export PLATFORM = asap7
 export DESIGN_NAME = vxe_top
@@ -18,7 +19,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/vxe_top.sdc
 export VXE_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(LANE_ABSTRACT)/vxe_lane.lef
 export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-export ADDITIONAL_GDS = $(LANE_ABSTRACT)/vxe_lane.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
 
 # synthesis
 export CORNER = WC
