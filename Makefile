@@ -2,7 +2,7 @@
 include flow/common.mk
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final lane-report lane-abstract lane-early
-.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-report
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-final top-report
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci bumps signoff measure scan-shift scan-shift-fault
 
 # lane partition
@@ -19,7 +19,7 @@ LANE_FLOORPLAN_HASH := $(call hash,$(LANE_SYNTH_HASH),flow/vxe_lane/outline.tcl 
 LANE_GPL_HASH := $(call hash,$(LANE_FLOORPLAN_HASH),flow/scan_stitch.tcl flow/vxe_lane/pins.tcl \
 	flow/port_buffers.tcl flow/check_placed.tcl)
 LANE_PLACE_HASH := $(call hash,$(LANE_GPL_HASH),flow/post_place.tcl flow/check_placed.tcl)
-LANE_CTS_HASH := $(call hash,$(LANE_PLACE_HASH),flow/vxe_lane/late.mk flow/pre_cts.tcl flow/post_cts.tcl)
+LANE_CTS_HASH := $(call hash,$(LANE_PLACE_HASH),flow/vxe_lane/late.mk flow/pre_cts.tcl flow/vxe_lane/pre_cts.tcl flow/post_cts.tcl)
 LANE_GRT_HASH := $(call hash,$(LANE_CTS_HASH),)
 LANE_ROUTE_HASH := $(call hash,$(LANE_GRT_HASH),)
 LANE_FINAL_HASH := $(call hash,$(LANE_ROUTE_HASH),flow/pre_final.tcl)
@@ -114,7 +114,8 @@ TOP_PLACE_HASH := $(call hash,$(TOP_GPL_HASH),flow/post_place.tcl flow/check_pla
 TOP_CTS_HASH := $(call hash,$(TOP_PLACE_HASH),flow/vxe_top/late.mk flow/pre_cts.tcl flow/vxe_top/post_cts.tcl)
 TOP_GRT_HASH := $(call hash,$(TOP_CTS_HASH),)
 TOP_ROUTE_HASH := $(call hash,$(TOP_GRT_HASH),)
-TOP_FINAL_HASH := $(call hash,$(TOP_ROUTE_HASH) $(LANE_ABSTRACT_HASH),flow/pre_final.tcl)
+TOP_FINISH_HASH := $(call hash,$(TOP_ROUTE_HASH),flow/pre_final.tcl)
+TOP_FINAL_HASH := $(call hash,$(TOP_FINISH_HASH) $(LANE_ABSTRACT_HASH),)
 
 top-synth: $(call stamp,$(TOP),synth,$(TOP_SYNTH_HASH))
 top-floorplan: $(call stamp,$(TOP),floorplan,$(TOP_FLOORPLAN_HASH))
@@ -123,6 +124,7 @@ top-place: $(call stamp,$(TOP),place,$(TOP_PLACE_HASH))
 top-cts: $(call stamp,$(TOP),cts,$(TOP_CTS_HASH))
 top-grt: $(call stamp,$(TOP),grt,$(TOP_GRT_HASH))
 top-route: $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
+top-finish: $(call stamp,$(TOP),finish,$(TOP_FINISH_HASH))
 top-final: $(call stamp,$(TOP),final,$(TOP_FINAL_HASH))
 
 $(call stamp,$(TOP),synth,$(TOP_SYNTH_HASH)):
@@ -156,10 +158,15 @@ $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH)): | $(call stamp,$(TOP),grt,$(TOP_GR
 	$(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call restamp,$@)
 
-# The GDS takes in the routed lane's.
-$(call stamp,$(TOP),final,$(TOP_FINAL_HASH)): | $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH)) \
+# fill, final database, netlist and SPEF; the GDS then takes in the routed
+# lane's
+$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)): | $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
+	$(call top_orfs,do-finish)
+	$(call restamp,$@)
+
+$(call stamp,$(TOP),final,$(TOP_FINAL_HASH)): | $(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)) \
 		$(call stamp,$(LANE),abstract,$(LANE_ABSTRACT_HASH))
-	$(call top_orfs,do-finish do-gds)
+	$(call top_orfs,do-gds)
 	$(call restamp,$@)
 
 top-report: top-place

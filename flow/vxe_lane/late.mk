@@ -3,7 +3,7 @@
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/vxe_lane/pre_cts.tcl
 # macros whose clock pins join the register tree after it is built
 export VXE_CTS_DETACH = fakeram_256x64
 
