@@ -195,11 +195,11 @@ check-floorplan-fault: lane-$(LANE_STAGE)
 		echo "check_floorplan passed a turned SRAM"; exit 1; fi
 	grep "FAIL.*orientation" $(BUILD)/$(LANE)/fault/check.log
 
-# placed layouts of both levels, drawn by OpenROAD's GUI without a display
-pictures: lane-place top-place
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(LANE_RESULTS)/3_place.odb PICTURE_PNG=$(BUILD)/pictures/$(LANE)_placed.png \
+# routed layouts of both levels, drawn by OpenROAD's GUI without a display
+pictures: lane-final top-finish
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(LANE_RESULTS)/6_final.odb PICTURE_PNG=$(BUILD)/pictures/$(LANE)_routed.png \
 		openroad -exit -no_init -no_splash flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(BUILD)/pictures/$(TOP)_placed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(BUILD)/pictures/$(TOP)_routed.png \
 		openroad -exit -no_init -no_splash flow/picture.tcl
 
 # CI on a clean checkout: the function checks, the lane to global placement
@@ -237,7 +237,7 @@ scan-shift-fault: lane-final
 
 # Bump feed points of the top for sign-off's drop analysis, from its final
 # database; the committed copy must equal this one (rebuilt check)
-bumps: top-final
+bumps: top-finish
 	mkdir -p $(BUILD)/$(TOP)/bumps
 	BUMPS_ODB=$(TOP_RESULTS)/6_final.odb BUMPS_TOML=$(BUILD)/$(TOP)/bumps/vxe_top_bumps.toml \
 		openroad -exit -no_init -no_splash flow/bumps.tcl

@@ -147,7 +147,7 @@ foreach inst [$block getInsts] {
             lappend intruders [$inst getName]
         }
     }
-    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
         continue
     }
     set cell_area [expr {$cell_area + ($ux - $lx) * ($uy - $ly)}]

@@ -9,10 +9,11 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Cells added by the flow (port buffers, repair) sit at the top level
-# of the flat database and are counted under the design's own name.
+# Cells added by the flow (port buffers, repair, the clock tree) sit at the
+# top level of the flat database and are counted under the design's own name.
+# A clock buffer's name holds an escaped slash, which is no hierarchy.
 proc unit_of {name} {
-    if {[regexp {^([^/]+)/} $name -> unit]} {
+    if {[regexp {^([^/\\]+)/} $name -> unit]} {
         return $unit
     }
     return $::env(DESIGN_NAME)
@@ -27,7 +28,7 @@ set cells 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
         continue
     }
     if {[string match TIE* [$master getName]]} {

@@ -5,7 +5,7 @@ Each row is one flow run. WNS and TNS are setup at the slow corner, hold is
 the worst hold slack at the fast corner, both in ps and with ideal clocks
 before the clock tree. Overflow is the global-route estimate after placement.
 Area is the standard-cell area in um2 (macros aside). Cells leave out taps and
-tie cells. No run has reached detailed routing, so there is no DRC count yet.
+tie cells.
 
 =====  =====  ========================================  ==========  =======  =====  ======  ========  ======  ======
 run    level  what changed                              stage       WNS      TNS    hold    overflow  cells   area
@@ -28,6 +28,35 @@ on copies of that checkout with only the column count or the synthesis setting
 changed (record: sizing); T7 and T8 on the flow and RTL of the commit that
 added scan stitching (see the README for the commit).
 
+Routed runs
+-----------
+
+Setup is the worst slack at the slow corner and hold at the fast corner, in ps,
+from sign-off where a sign-off run was made (S1, S2) and otherwise from the
+flow's own report at that stage. Violations are the detailed router's count at
+the end. Hold buffers count those of the tree step and of global routing.
+
+=====  =====  ==============================================  ========  ======  =====  ============  ==========
+run    level  what changed                                    stage     setup   hold   hold buffers  violations
+=====  =====  ==============================================  ========  ======  =====  ============  ==========
+TT1    top    placed-lane views (ideal lane clock)            tree      -6,688                       stopped
+TT2    top    R1's tree views, clk_cfg not balanced           tree      ..      -259   6,299 (cap)   stopped
+TT3    top    TT2 with clk_cfg balanced, buffer cap 50%       detailed  -69.4          11,287        883, stopped
+R1     lane   tree with SRAMs on the register tree, BUFx24    detailed  +32.6   ..     2,943         52, stopped
+R2     lane   clock buffers BUFx4 to BUFx12                   detailed  +13.6   ..     2,659         64, stopped
+R4a    top    on R2's early views                             routed    +11.9          1,786         0
+R3     lane   clock gates moved to their registers            routed    +76.2   +3.0   2,575         2
+R4     top    on R3's early views                             routed    -125    -12.2  9,818         0
+=====  =====  ==============================================  ========  ======  =====  ============  ==========
+
+R1 to R4 ran on the flow of commits 886b413 to FIRSTPASS (the README names
+the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the
+checkout; R3 was routed in a copy with the committed flow and its results were
+taken into the build. S1 and S2 are the whole sign-off runs of R3 and R4; the
+top's setup miss is on 11 scan-port paths in the functional mode, its hold
+miss comes from building it on the lane's early views (record: first pass to
+GDS).
+
 Records
 -------
 
@@ -35,3 +64,6 @@ Records
 * First placement of the top (T2): the gate on unconstrained scan outputs.
 * Trial netlist (T7, T8): the placed figures of both levels.
 * Bench, mutants and coverage: the survivors and why they stand.
+* First pass to GDS (TT1 to TT3, R1 to R4, S1, S2): the top's tree on placed
+  views, clk_cfg against clk_core, the lane's routing hot spot, the early
+  views, and what sign-off left open.

@@ -1,4 +1,4 @@
-include = "signoff/vxe_top.limits.toml"
+include = ["signoff/vxe_top.limits.toml", "signoff/vxe_top_bumps.toml"]
 design = "designs/vxe_top.json"
 
 # clk_cfg is clk_core divided by two outside the block, rising edges aligned
@@ -7,6 +7,8 @@ related_clocks = [["clk_core", "clk_cfg"]]
 # the database checked; -D stage=3_place reads the placed one while working
 [vars]
 stage = "6_final"
+# the lane's timing views: -D lane_views=abstract_cts takes its early ones
+lane_views = "abstract"
 
 [files]
 synth = "build/vxe_top/results/asap7/vxe_top/base/1_2_yosys.v"
@@ -60,11 +62,13 @@ load_ff = 5
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
 
+# The top is placed and routed on the LEF written from the lane's clock-tree
+# database; its timing is signed off with the routed lane's views.
 [[macro]]
 name = "vxe_lane"
-lef = "build/vxe_lane/abstract/vxe_lane.lef"
+lef = "build/vxe_lane/abstract_cts/vxe_lane.lef"
 gds = "build/vxe_lane/abstract/vxe_lane.gds"
-lib = { slow = "build/vxe_lane/abstract/vxe_lane_slow.lib", typical = "build/vxe_lane/abstract/vxe_lane_typ.lib", fast = "build/vxe_lane/abstract/vxe_lane_fast.lib" }
+lib = { slow = "build/vxe_lane/$lane_views/vxe_lane_slow.lib", typical = "build/vxe_lane/$lane_views/vxe_lane_typ.lib", fast = "build/vxe_lane/$lane_views/vxe_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -109,3 +113,8 @@ name = "four_state_reset"
 patch = "tests/faults/skid_valid_reset.patch"
 command = "tests/four_state.sh"
 says = "four_state: FAIL"
+
+# the bump feed points are generated from the final database
+[[rebuilt]]
+committed = "signoff/vxe_top_bumps.toml"
+built = "build/vxe_top/bumps/vxe_top_bumps.toml"

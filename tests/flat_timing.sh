@@ -38,8 +38,8 @@ status=0
 for mode in func shift; do
     for corner in slow fast; do
         case $corner in slow) process=SS ;; fast) process=FF ;; esac
-        top_spef=$top_out/parasitics/$corner.spef
-        lane_spef=$lane_out/parasitics/$corner.spef
+        top_spef=$top_out/parasitics/$process.spef
+        lane_spef=$lane_out/parasitics/$process.spef
         for file in "$top_spef" "$lane_spef"; do
             [ -s "$file" ] || fail "missing $file"
         done

@@ -21,8 +21,9 @@ read_sdc $::env(FLAT_SDC)
 
 set check [expr {$corner eq "slow" ? "max" : "min"}]
 report_checks -path_delay $check -group_path_count 10 -fields {slew cap} -digits 1 > $out/paths_${mode}_${corner}.txt
-set worst [sta::worst_slack_cmd $check]
-set total [sta::total_negative_slack_cmd $check]
+# sta returns slack in seconds
+set worst [expr {[sta::worst_slack_cmd $check] * 1e12}]
+set total [expr {[sta::total_negative_slack_cmd $check] * 1e12}]
 set failing 0
 foreach path [find_timing_paths -path_delay $check -group_path_count 100000 -slack_max 0] {
     incr failing

@@ -9,48 +9,61 @@ voxel grid. The block is implemented on ASAP7 at 1.0 GHz with
 OpenROAD-flow-scripts: the lane is hardened once and placed eight times under
 the top.
 
-![placed top](runs/vxe_top_placed.png)
+![routed top](runs/vxe_top_routed.png)
 
 ## Status
 
-This is the trial netlist: full-size RTL, bench, constraints and flow, with
-both levels placed. Nothing is routed or signed off yet, and the RTL is not
-frozen. Figures below come from commit ab40f86 and the runs named in
-[runs/runs.rst](runs/runs.rst).
+First full pass: both levels are routed to GDS from committed files and have
+had the whole sign-off run in both modes. The verdict is OPEN at the lane and
+at the top; every miss stands in `signoff/pending` with its figure and in
+runs/first-pass.rst. The RTL is frozen at commit 12eed96 (no RTL change since).
+Figures come from commit FIRSTPASS and the runs in [runs/runs.rst](runs/runs.rst)
+(lane R3, top R4, sign-off runs S1 and S2).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.0 GHz | no negative slack; about 40 ps kept for the ECO | lane +110.2 ps, top +132.8 ps (placed, ideal clocks) | T7, T8 |
-| hold at FF | no negative slack | lane -5.3 ps, top -18.9 ps (before hold repair) | T7, T8 |
-| tile time | 11,000 cycles at one column (7,000 at two) | 9,810 cycles at one column | bench `workload` |
-| SLVT share | at most 25% at each level | lane 19.7%, top 21.2% | T7, T8 |
-| lane utilization | 56% at the start | 55.2% placed | T7 |
-| channels between lanes | plain, at most 12 um | 10.368 um | T8 |
-| cells | lane at most 52,000 (plan 26,000), top at most 24,000 (plan 12,000) | lane 37,649, top 23,956 | T7, T8 |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | set in the flow; nothing routed yet | |
-| static IR drop | 0.75% in the lane, 2.25% in the top | not measured yet | |
-| bench | self-checking against the model | 12 runs pass; mutants 28 of 30 and 18 of 20 caught; 100% of lines and 408 of 409 branches covered | `signoff run --only bench,mutants,coverage` |
+| setup at SS, 1.0 GHz | no negative slack; about 40 ps kept for the ECO | lane +76.2 ps; top -125 ps on 11 scan-port paths in func, otherwise met | S1, S2 |
+| hold at FF | no negative slack | lane +3.0 ps; top -12.2 ps (50 endpoints), -16.5 ps at SS | S1, S2 |
+| tile time | 11,000 cycles at one column (7,000 at two) | 9,810 cycles at one column | S1 |
+| SLVT share | at most 25% at each level | lane 17.9%, top 14.2% (routed) | make measure on R3, R4 |
+| lane utilization | 56% at the start | 59.6% routed (cells over the free core, fill aside) | make measure on R3 |
+| channels between lanes | plain, at most 12 um | 10.368 um | make measure on R4 |
+| cells | lane at most 52,000 (plan 26,000), top at most 24,000 (plan 12,000) | synthesis: lane 38,532 (35,659 logic), top SYNTHTOP | S1, S2 |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (sign-off routing layers) | S1, S2 |
+| routing and DRC | no marker | lane 2 M4 spacing markers at two SRAM pins, DRC 0; top ROUTETOP | S1, S2 |
+| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.355%, top IRTOP | S1, S2 |
+| power | (recorded) | lane 38.0 mW, of which 23.3 mW in its SRAMs; top POWERTOP | S1, S2 |
+| bench | self-checking against the model | 12 runs pass on RTL and on both netlists; mutants 93.3% and 100% of control; 100% of lines and 99.6% of branches | S1, S2 |
+| scan shift | every chain flushes | 4 lane chains and 36 top chains pass on the final netlists | make signoff |
+| four-state | no control output unknown after reset | pass | tests/four_state.sh |
+| flat timing | beside the hierarchical figures | FLATTOP | tests/flat_timing.sh |
 | ECO after the kit update | every target again, banned cells gone, at most 5% of a lane's cells touched | not started | |
 
-Open: everything after placement (clock trees, routing, extraction, GDS, the
-whole sign-off run at both levels), the scan-shift, four-state and flat-timing
-scripts, and the ECO. `signoff/pending` lists each open check. The locked
-throughput goal of 7,000 cycles is the two-column budget and stays open,
-because the lane is built with one linear column: the column count whose size
-comes nearest the plan's estimate (see runs/sizing.rst). Of the mutant
-survivors, three change no output and one only costs a cycle of `pts_tready`,
-which the interface does not bound; a second draw left five more without new
-tests yet. runs/bench.rst lists them.
+Open in the first pass: the top's 11 scan-port setup misses in func (the
+flow's own mode times scan ports with the shift budget while sign-off's func
+mode times them at 1 GHz); hold misses of tens of ps at the top, because the
+top was clocked on the lane's early views; removal and hold from `rst_cfg_n`
+in shift; 90 slew misses on long repair wires at the top; port skew 77.8 ps
+against 50 ps at three of the top's port registers; two routing markers in the
+lane at SRAM pins; the lane's `rtl` check, which finds 118 registers of
+`u_ingest` and `u_linear` whose next state differs from the RTL while the
+gate-level bench passes on the same netlist (not yet understood); and the
+record file, written once the pass is closed. The locked throughput goal of
+7,000 cycles is the two-column budget and stays open, because the lane is
+built with one linear column (runs/sizing.rst). Mutant survivors are listed
+in runs/bench.rst.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the lane flow through global placement with its gates, the early sign-off runs of both levels, the floorplan and scan check (and its fault case), and the column script; about 14 minutes from an empty build |
-| `make lane-place`, `make lane-abstract`, `make top-place` | the lane through detailed placement, its views for the top, the top through detailed placement |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the column script, the four-state simulation, the lane flow through global placement with its gates, the early sign-off runs of both levels, the floorplan and scan check (and its fault case); about CIMIN minutes from an empty build |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, the scan shift (with its fault case), four-state and flat timing scripts |
+| `make lane-final`, `make lane-abstract`, `make lane-early` | the lane to GDS; its hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS); its views from the clock tree, on which the top is built |
+| `make top-finish`, `make top-final` | the top to its final database; its GDS with the lanes' |
+| `make measure`, `make bumps`, `make pictures` | own figures on the routed databases; the top's bump feed points; layout pictures |
 | `make lane-report`, `make top-report` | placed figures: cells by unit, outline, utilization, Vt shares, slack |
-| `make pictures` | placed layout pictures of both levels |
-| `tests/columns.sh` | a short bench run at one to four linear columns |
+| `tests/columns.sh`, `tests/four_state.sh`, `tests/scan_shift.sh`, `tests/flat_timing.sh` | the project's own checks |
 
 Builds go to `build/`, which can be a link to a cache folder. A stage is rerun
 when the content of its inputs changes.
