@@ -76,3 +76,14 @@ height; AXI4-Lite, clocks, resets and test on the south edge at the central
 channel. The block routes signals up to M7 and leaves M8 and M9 to power. Its
 supply mesh on M8 and M9 expects bumps about 50 um apart for each rail. Each
 SRAM is taken at 3 mW in the block's drop analysis.
+
+Hand-off views
+--------------
+
+``make lane-abstract`` writes the lane's views into ``build/vxe_lane/abstract``
+from its final database: the LEF abstract, a Liberty timing view for each of
+the slow, fast and typical corners (each written in a session with that corner
+alone, from constraints without a driving cell), the netlist, the SPEF and the
+GDS. The top's final database, netlist, SPEF and merged GDS are in its results
+folder after ``make top-final``, with the constraints of each mode in
+``constraints/``.

@@ -49,7 +49,7 @@ R3     lane   clock gates moved to their registers            routed    +76.2   
 R4     top    on R3's early views                             routed    -125    -12.2  9,818         0
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
-R1 to R4 ran on the flow of commits 886b413 to FIRSTPASS (the README names
+R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the
 checkout; R3 was routed in a copy with the committed flow and its results were
 taken into the build. S1 and S2 are the whole sign-off runs of R3 and R4; the

@@ -67,7 +67,7 @@ model = ["tb/fakeram_256x64.v"]
 [[macro]]
 name = "vxe_lane"
 lef = "build/vxe_lane/abstract_cts/vxe_lane.lef"
-gds = "build/vxe_lane/abstract/vxe_lane.gds"
+gds = "build/vxe_lane/results/asap7/vxe_lane/base/6_final.gds"
 lib = { slow = "build/vxe_lane/$lane_views/vxe_lane_slow.lib", typical = "build/vxe_lane/$lane_views/vxe_lane_typ.lib", fast = "build/vxe_lane/$lane_views/vxe_lane_fast.lib" }
 
 [[inserted]]

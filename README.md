@@ -16,8 +16,10 @@ the top.
 First full pass: both levels are routed to GDS from committed files and have
 had the whole sign-off run in both modes. The verdict is OPEN at the lane and
 at the top; every miss stands in `signoff/pending` with its figure and in
-runs/first-pass.rst. The RTL is frozen at commit 12eed96 (no RTL change since).
-Figures come from commit FIRSTPASS and the runs in [runs/runs.rst](runs/runs.rst)
+runs/first-pass.rst. RTL freeze: the RTL is frozen at commit 12eed96, the last
+commit that changed `rtl/`; the first pass called for no RTL change.
+`make signoff` has not yet been run from a clean checkout.
+Figures come from the databases built by the flow of commit ccc88fe and the runs in [runs/runs.rst](runs/runs.rst)
 (lane R3, top R4, sign-off runs S1 and S2).
 
 | target | specification | measured | run |
@@ -28,15 +30,15 @@ Figures come from commit FIRSTPASS and the runs in [runs/runs.rst](runs/runs.rst
 | SLVT share | at most 25% at each level | lane 17.9%, top 14.2% (routed) | make measure on R3, R4 |
 | lane utilization | 56% at the start | 59.6% routed (cells over the free core, fill aside) | make measure on R3 |
 | channels between lanes | plain, at most 12 um | 10.368 um | make measure on R4 |
-| cells | lane at most 52,000 (plan 26,000), top at most 24,000 (plan 12,000) | synthesis: lane 38,532 (35,659 logic), top SYNTHTOP | S1, S2 |
+| cells | lane at most 52,000 (plan 26,000), top at most 24,000 (plan 12,000) | synthesis: lane 38,532 (35,659 logic), top 21,136 | S1, S2 |
 | routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (sign-off routing layers) | S1, S2 |
-| routing and DRC | no marker | lane 2 M4 spacing markers at two SRAM pins, DRC 0; top ROUTETOP | S1, S2 |
-| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.355%, top IRTOP | S1, S2 |
-| power | (recorded) | lane 38.0 mW, of which 23.3 mW in its SRAMs; top POWERTOP | S1, S2 |
+| routing and DRC | no marker | lane 2 M4 spacing markers at two SRAM pins, DRC 0; top 0 markers, DRC none beyond the stock markers | S1, S2 |
+| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.355%, top VDD 0.31%, VSS 2.12% | S1, S2 |
+| power | (recorded) | lane 38.0 mW, of which 23.3 mW in its SRAMs; top's own cells 5.1 mW (lanes count with their own run) | S1, S2 |
 | bench | self-checking against the model | 12 runs pass on RTL and on both netlists; mutants 93.3% and 100% of control; 100% of lines and 99.6% of branches | S1, S2 |
 | scan shift | every chain flushes | 4 lane chains and 36 top chains pass on the final netlists | make signoff |
 | four-state | no control output unknown after reset | pass | tests/four_state.sh |
-| flat timing | beside the hierarchical figures | FLATTOP | tests/flat_timing.sh |
+| flat timing | beside the hierarchical figures | func: setup -98.8 ps, hold -12.2 ps; shift: hold -82.3 ps on `rst_cfg_n`, the same paths as the hierarchical misses | tests/flat_timing.sh |
 | ECO after the kit update | every target again, banned cells gone, at most 5% of a lane's cells touched | not started | |
 
 Open in the first pass: the top's 11 scan-port setup misses in func (the
@@ -57,7 +59,7 @@ in runs/bench.rst.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the column script, the four-state simulation, the lane flow through global placement with its gates, the early sign-off runs of both levels, the floorplan and scan check (and its fault case); about CIMIN minutes from an empty build |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the column script, the four-state simulation, the lane flow through global placement with its gates, the early sign-off runs of both levels, the floorplan and scan check (and its fault case); about 15 minutes from an empty build |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, the scan shift (with its fault case), four-state and flat timing scripts |
 | `make lane-final`, `make lane-abstract`, `make lane-early` | the lane to GDS; its hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS); its views from the clock tree, on which the top is built |
 | `make top-finish`, `make top-final` | the top to its final database; its GDS with the lanes' |
