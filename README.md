@@ -14,9 +14,10 @@ the top.
 ## Status
 
 First full pass: both levels are routed to GDS from committed files and have
-had the whole sign-off run in both modes. The verdict is OPEN at the lane and
-at the top; every miss stands in `signoff/pending` with its figure and in
-runs/first-pass.rst. RTL freeze: the RTL is frozen at commit 12eed96, the last
+had the whole sign-off run in both modes. Both runs ended FAIL only on
+pending rows left from the trial netlist for checks that now pass; against the
+cut-down list, which holds every miss with its figure, the lane and the top are
+OPEN (runs/first-pass.rst). RTL freeze: the RTL is frozen at commit 12eed96, the last
 commit that changed `rtl/`; the first pass called for no RTL change.
 `make signoff` has not yet been run from a clean checkout.
 Figures come from the databases built by the flow of commit ccc88fe and the runs in [runs/runs.rst](runs/runs.rst)
