@@ -95,9 +95,9 @@ Both levels had the whole ``signoff run`` in both modes. Both runs ended FAIL
 because the pending list of the trial netlist still held rows for checks that
 now pass (``nothing fails under the pending row``); the list has been cut to
 the items that miss. Against it the lane is OPEN on routing (the two markers),
-rtl and record, and the top on the items below. At the time of writing the
-top's fault case (the four-state simulation on a planted reset fault) had not
-finished.
+rtl and record, and the top on the items below. The top's fault case (the
+four-state simulation on a planted reset fault) failed as it must, so the
+faults check passed; the top's whole run took 39 minutes with seven jobs.
 
 ==========================  ==============================  ==============================
 figure                      lane (S1)                       top (S2)
