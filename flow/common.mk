@@ -11,8 +11,10 @@ NUM_CORES := 6
 # so it goes on ORFS's command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
-# ORFS on one design: $(call orfs,DESIGN,TARGETS AND VARIABLES)
-orfs = $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
+# ORFS on one design: $(call orfs,DESIGN,TARGETS AND VARIABLES). Its steps
+# on one command line have no order of their own, so they run with -j1 even
+# when make -j2 builds the lane and the top side by side.
+orfs = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1) \
 	NUM_CORES=$(NUM_CORES) \
