@@ -1,19 +1,19 @@
 # Clarence-VXE implementation
 include flow/common.mk
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final lane-report lane-abstract lane-early
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final lane-report lane-abstract
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-final top-report
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci bumps signoff measure scan-shift scan-shift-fault
+.PHONY: signoff-lane signoff-top flat-timing scan-ports scan-ports-fault
 
 # lane partition
 LANE := vxe_lane
 LANE_RESULTS := $(BUILD)/$(LANE)/results/asap7/$(LANE)/base
 LANE_ABSTRACT := $(BUILD)/$(LANE)/abstract
-LANE_EARLY := $(BUILD)/$(LANE)/abstract_cts
 lane_orfs = $(call orfs,$(LANE),$(1))
 
 LANE_SYNTH_HASH := $(call hash,$(DONT_USE),designs/$(LANE).json $(call design_files,$(LANE)) \
-	flow/vxe_lane/config.mk constraints/vxe_lane.sdc)
+	flow/vxe_lane/config.mk flow/vxe_lane/canonicalize.tcl constraints/vxe_lane.sdc)
 LANE_FLOORPLAN_HASH := $(call hash,$(LANE_SYNTH_HASH),flow/vxe_lane/outline.tcl flow/scan_swap.tcl \
 	flow/vxe_lane/macros.tcl flow/vxe_lane/tapcell.tcl flow/vxe_lane/pdn.tcl)
 LANE_GPL_HASH := $(call hash,$(LANE_FLOORPLAN_HASH),flow/scan_stitch.tcl flow/vxe_lane/pins.tcl \
@@ -24,7 +24,6 @@ LANE_GRT_HASH := $(call hash,$(LANE_CTS_HASH),)
 LANE_ROUTE_HASH := $(call hash,$(LANE_GRT_HASH),)
 LANE_FINAL_HASH := $(call hash,$(LANE_ROUTE_HASH),flow/pre_final.tcl)
 LANE_ABSTRACT_HASH := $(call hash,$(LANE_FINAL_HASH),flow/write_abstract.tcl)
-LANE_EARLY_HASH := $(call hash,$(LANE_CTS_HASH),flow/write_abstract.tcl)
 
 lane-synth: $(call stamp,$(LANE),synth,$(LANE_SYNTH_HASH))
 lane-floorplan: $(call stamp,$(LANE),floorplan,$(LANE_FLOORPLAN_HASH))
@@ -35,7 +34,6 @@ lane-grt: $(call stamp,$(LANE),grt,$(LANE_GRT_HASH))
 lane-route: $(call stamp,$(LANE),route,$(LANE_ROUTE_HASH))
 lane-final: $(call stamp,$(LANE),final,$(LANE_FINAL_HASH))
 lane-abstract: $(call stamp,$(LANE),abstract,$(LANE_ABSTRACT_HASH))
-lane-early: $(call stamp,$(LANE),early,$(LANE_EARLY_HASH))
 
 $(call stamp,$(LANE),synth,$(LANE_SYNTH_HASH)):
 	$(call lane_orfs,do-yosys-canonicalize do-yosys do-1_synth)
@@ -85,15 +83,6 @@ $(call stamp,$(LANE),abstract,$(LANE_ABSTRACT_HASH)): | $(call stamp,$(LANE),fin
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_ABSTRACT)/vxe_lane.gds
 	$(call restamp,$@)
 
-# Early views from the lane's clock tree, on which the top is built while the
-# lane routes: the LEF equals the final one (pins and a full obstruction of
-# M1 to M6), and the clock insertion in the Liberty comes from estimated wires.
-$(call stamp,$(LANE),early,$(LANE_EARLY_HASH)): | $(call stamp,$(LANE),cts,$(LANE_CTS_HASH))
-	$(foreach corner,slow fast typ,$(call lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl \
-		RUN_LOG_NAME_STEM=early_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=4_cts \
-		ABSTRACT_DIR=$(LANE_EARLY) VXE_ABSTRACT=1) &&) true
-	$(call restamp,$@)
-
 # placed figures in the functional mode
 lane-report: lane-place
 	SIGNOFF_MODE=func $(call lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
@@ -102,11 +91,11 @@ lane-report: lane-place
 # top, with the lanes as abstracts from the floorplan on
 TOP := vxe_top
 TOP_RESULTS := $(BUILD)/$(TOP)/results/asap7/$(TOP)/base
-top_orfs = $(call orfs,$(TOP),LANE_ABSTRACT=$(LANE_EARLY) LANE_GDS=$(LANE_ABSTRACT)/vxe_lane.gds $(1))
+top_orfs = $(call orfs,$(TOP),LANE_ABSTRACT=$(LANE_ABSTRACT) LANE_GDS=$(LANE_ABSTRACT)/vxe_lane.gds $(1))
 
 TOP_SYNTH_HASH := $(call hash,$(DONT_USE),designs/$(TOP).json $(call design_files,$(TOP)) \
 	flow/vxe_top/config.mk constraints/vxe_top.sdc)
-TOP_FLOORPLAN_HASH := $(call hash,$(TOP_SYNTH_HASH) $(LANE_EARLY_HASH),flow/vxe_top/outline.tcl \
+TOP_FLOORPLAN_HASH := $(call hash,$(TOP_SYNTH_HASH) $(LANE_ABSTRACT_HASH),flow/vxe_top/outline.tcl \
 	flow/scan_swap.tcl flow/vxe_top/macros.tcl flow/vxe_top/pdn.tcl)
 TOP_GPL_HASH := $(call hash,$(TOP_FLOORPLAN_HASH),flow/scan_stitch.tcl flow/vxe_top/pins.tcl \
 	flow/port_buffers.tcl flow/check_placed.tcl)
@@ -132,7 +121,7 @@ $(call stamp,$(TOP),synth,$(TOP_SYNTH_HASH)):
 	$(call restamp,$@)
 
 $(call stamp,$(TOP),floorplan,$(TOP_FLOORPLAN_HASH)): | $(call stamp,$(TOP),synth,$(TOP_SYNTH_HASH)) \
-		$(call stamp,$(LANE),early,$(LANE_EARLY_HASH))
+		$(call stamp,$(LANE),abstract,$(LANE_ABSTRACT_HASH))
 	$(call top_orfs,do-1_synth do-floorplan)
 	$(call restamp,$@)
 
@@ -210,6 +199,8 @@ ci:
 	tests/four_state.sh
 	$(MAKE) lane-gpl
 	signoff run signoff/vxe_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out build/signoff/ci-lane-early
+	SCAN_PORTS_ODB=$(LANE_RESULTS)/3_3_place_gp.odb tests/scan_ports.sh lane
+	SCAN_PORTS_ODB=$(LANE_RESULTS)/3_3_place_gp.odb tests/scan_ports.sh lane --break
 	$(MAKE) check-floorplan check-floorplan-fault LANE_STAGE=gpl
 	$(MAKE) top-synth
 	signoff run signoff/vxe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci-top-early
@@ -243,12 +234,26 @@ bumps: top-finish
 		openroad -exit -no_init -no_splash flow/bumps.tcl
 
 # Both levels from a clean checkout to GDS, the whole sign-off of each, and
-# the project's own checks
-signoff: lane-abstract top-final bumps
-	signoff run signoff/vxe_lane.toml -j 8
-	signoff run signoff/vxe_top.toml -j 8
-	tests/scan_shift.sh lane
-	tests/scan_shift.sh top
-	tests/scan_shift.sh lane --break
+# the project's own checks. Each step is a target of its own, so that
+# make -k runs all of them whatever one finds. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+signoff: signoff-lane signoff-top scan-shift scan-shift-fault scan-ports scan-ports-fault flat-timing
 	tests/four_state.sh
+
+signoff-lane: lane-abstract
+	signoff run signoff/vxe_lane.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-top: top-final bumps
+	signoff run signoff/vxe_top.toml -j 8 $(SIGNOFF_ARGS)
+
+flat-timing: lane-abstract top-final
 	tests/flat_timing.sh
+
+# scan inputs reach only SI pins, the proof of the top's false path from them
+scan-ports: lane-final top-final
+	tests/scan_ports.sh lane
+	tests/scan_ports.sh top
+
+scan-ports-fault: lane-final top-final
+	tests/scan_ports.sh lane --break
+	tests/scan_ports.sh top --break

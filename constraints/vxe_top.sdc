@@ -50,6 +50,12 @@ if {$mode eq "shift"} {
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
+if {$mode eq "shift"} {
+    # The tester holds both resets high through the shift. With scan_en high
+    # every scan flop loads SI, and test_mode routes the reset ports past the
+    # synchronizers, so a reset reaches no chain.
+    set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n}]
+}
 
 # In the flow's own mode the scan ports get ten cycles of the capturing clock
 # for setup, as the shift clock gives them, and keep hold at the same edge.
@@ -111,17 +117,16 @@ set_input_delay {*}$cfg_outside -max $scan_budget $cfg_scan_in
 set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
 set_output_delay {*}$cfg_outside -max $scan_budget $cfg_scan_out
 set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
-
-# resets
-if {$mode eq "shift"} {
-    # test_mode bypasses the synchronizers, so in shift the resets are plain
-    # inputs with the scan ports' budget.
-    set_input_delay {*}$core_outside -max $scan_budget [get_ports {rst_core_n rst_cfg_n}]
-    set_input_delay {*}$core_outside -min 0 [get_ports {rst_core_n rst_cfg_n}]
-} else {
-    set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
-    set_input_delay {*}$cfg_outside 0 [get_ports rst_cfg_n]
+if {$mode eq "func"} {
+    # With scan_en held low every scan flop loads D. The scan inputs reach
+    # only SI pins, of the top's flops and through the lanes' scan_in pins of
+    # theirs (tests/scan_ports.sh), so nothing they carry is captured in use.
+    set_false_path -from [get_ports scan_in*]
 }
+
+# resets, held high in shift
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+set_input_delay {*}$cfg_outside 0 [get_ports rst_cfg_n]
 if {$mode ne "shift"} {
     # Both resets assert asynchronously into their synchronizers, so their
     # arrival only needs a bound of one core cycle and has no hold check.

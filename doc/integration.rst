@@ -66,7 +66,9 @@ Drive ``test_mode`` high and ``scan_en`` as the shift enable, with the scan
 clock (10 ns) on both clock ports. There are 36 chains: four per lane
 (chains 4k to 4k + 3 for lane k), three for the top's ``clk_core`` flops and
 one for its ``clk_cfg`` flops. The scan flops of this kit have only an
-inverting output, so the data inverts at every stage of a chain.
+inverting output, so the data inverts at every stage of a chain. Hold both
+resets high during shift. The scan inputs are ignored in use and are timed only
+in the shift mode.
 
 Physical
 --------

@@ -297,3 +297,13 @@ own on clk_core and one on clk_cfg, so no chain crosses between the clocks.
 ``scan_en`` reaches the scan enables and clock gates as a buffered net that is
 timed in the shift mode, since a flop on it would itself be shifted. The reset
 synchronizers are bypassed by ``test_mode``.
+
+The scan ports carry data only in shift. With ``scan_en`` low every scan flop
+loads its functional input, and the scan inputs reach nothing but SI pins (at
+the top through the lanes' own scan inputs), so the functional mode has a false
+path from ``scan_in``. tests/scan_ports.sh proves that reach on both levels'
+final databases, and fails on a copy where a scan input also feeds a D pin.
+The scan outputs stay timed in both modes. During shift the tester holds both
+resets high, which the shift mode states by case analysis: with ``scan_en``
+high no reset value reaches a chain flop, and ``test_mode`` routes the reset
+ports past the synchronizers.

@@ -7,8 +7,6 @@ related_clocks = [["clk_core", "clk_cfg"]]
 # the database checked; -D stage=3_place reads the placed one while working
 [vars]
 stage = "6_final"
-# the lane's timing views: -D lane_views=abstract_cts takes its early ones
-lane_views = "abstract"
 
 [files]
 synth = "build/vxe_top/results/asap7/vxe_top/base/1_2_yosys.v"
@@ -62,13 +60,12 @@ load_ff = 5
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
 
-# The top is placed and routed on the LEF written from the lane's clock-tree
-# database; its timing is signed off with the routed lane's views.
+# the routed lane's hand-off views, on which the top is built
 [[macro]]
 name = "vxe_lane"
-lef = "build/vxe_lane/abstract_cts/vxe_lane.lef"
+lef = "build/vxe_lane/abstract/vxe_lane.lef"
 gds = "build/vxe_lane/results/asap7/vxe_lane/base/6_final.gds"
-lib = { slow = "build/vxe_lane/$lane_views/vxe_lane_slow.lib", typical = "build/vxe_lane/$lane_views/vxe_lane_typ.lib", fast = "build/vxe_lane/$lane_views/vxe_lane_fast.lib" }
+lib = { slow = "build/vxe_lane/abstract/vxe_lane_slow.lib", typical = "build/vxe_lane/abstract/vxe_lane_typ.lib", fast = "build/vxe_lane/abstract/vxe_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -24,6 +24,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_CANONICALIZE_TCL = $(LANE_DIR)/canonicalize.tcl
 
 # corners for repair and reports
 export CORNERS = slow fast
@@ -36,6 +37,7 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan
 export LANE_UTILIZATION = 0.56
 export LANE_KEEPOUT = 2
+export LANE_STACK_GAP = 0.48
 export PRE_FLOORPLAN_TCL = $(LANE_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl

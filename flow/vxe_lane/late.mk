@@ -2,7 +2,9 @@
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the lane reads some 5 ps worse in flat timing than alone, and
+# sign-off's extraction took 7 ps more from the flow's margin.
+export HOLD_SLACK_MARGIN = 15
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/vxe_lane/pre_cts.tcl
 # macros whose clock pins join the register tree after it is built
 export VXE_CTS_DETACH = fakeram_256x64

@@ -18,8 +18,11 @@ set height [expr {double([$master getHeight]) / $dbu}]
 set site [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
 set west_x $core_lx
 set east_x [expr {$core_lx + floor(($core_ux - $width - $core_lx) / $site) * $site}]
+# The upper SRAM's first read-data pin lies 48 nm above its lower edge, so
+# stacked flush its wire broke M4 spacing to the lower SRAM's obstruction.
+# The gap is a whole number of M4 pitches, so both keep their pins on track.
 set lower_y $core_ly
-set upper_y [expr {$core_ly + $height}]
+set upper_y [expr {$core_ly + $height + $::env(LANE_STACK_GAP)}]
 
 foreach inst $srams {
     set name [$inst getName]

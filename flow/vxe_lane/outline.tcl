@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 
 # two stacks of two SRAMs with their keep-outs
 set stack_width [expr {double([$sram getWidth]) / $dbu}]
-set stack_height [expr {2.0 * [$sram getHeight] / $dbu}]
+set stack_height [expr {2.0 * [$sram getHeight] / $dbu + $::env(LANE_STACK_GAP)}]
 set stack_area [expr {($stack_width + $keepout) * ($stack_height + $keepout)}]
 
 # Core sized for the utilization, at least 40 rows above the stacks for the

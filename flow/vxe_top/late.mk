@@ -2,7 +2,9 @@
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/vxe_top/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Sign-off's extraction read cross-clock and lane-port hold up to 16 ps worse
+# than the flow's estimate after global routing.
+export HOLD_SLACK_MARGIN = 20
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 
 # final stage

@@ -60,13 +60,13 @@ in runs/bench.rst.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the column script, the four-state simulation, the lane flow through global placement with its gates, the early sign-off runs of both levels, the floorplan and scan check (and its fault case); about 15 minutes from an empty build |
-| `make -j2 signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, the scan shift (with its fault case), four-state and flat timing scripts; -j2 routes the top while the lane routes |
-| `make lane-final`, `make lane-abstract`, `make lane-early` | the lane to GDS; its hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS); its views from the clock tree, on which the top is built |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the column script, the four-state simulation, the lane flow through global placement with its gates, the early sign-off runs of both levels, the scan input reach and the floorplan and scan check (each with its fault case); about 15 minutes from an empty build |
+| `make -k -j2 signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, the scan shift and scan port scripts (each with its fault case), four-state and flat timing; -k runs every check whatever an earlier one finds |
+| `make lane-final`, `make lane-abstract` | the lane to GDS; its hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS), on which the top is built |
 | `make top-finish`, `make top-final` | the top to its final database; its GDS with the lanes' |
 | `make measure`, `make bumps`, `make pictures` | own figures on the routed databases; the top's bump feed points; layout pictures |
 | `make lane-report`, `make top-report` | placed figures: cells by unit, outline, utilization, Vt shares, slack |
-| `tests/columns.sh`, `tests/four_state.sh`, `tests/scan_shift.sh`, `tests/flat_timing.sh` | the project's own checks |
+| `tests/columns.sh`, `tests/four_state.sh`, `tests/scan_shift.sh`, `tests/scan_ports.sh`, `tests/flat_timing.sh` | the project's own checks |
 
 Builds go to `build/`, which can be a link to a cache folder. A stage is rerun
 when the content of its inputs changes.
