@@ -2,7 +2,7 @@
 include flow/common.mk
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final lane-report lane-abstract
-.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-final top-report
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-finish top-final top-report
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci bumps signoff measure scan-shift scan-shift-fault
 .PHONY: signoff-lane signoff-top flat-timing scan-ports scan-ports-fault
 
@@ -103,7 +103,8 @@ TOP_PLACE_HASH := $(call hash,$(TOP_GPL_HASH),flow/post_place.tcl flow/check_pla
 TOP_CTS_HASH := $(call hash,$(TOP_PLACE_HASH),flow/vxe_top/late.mk flow/pre_cts.tcl flow/vxe_top/post_cts.tcl)
 TOP_GRT_HASH := $(call hash,$(TOP_CTS_HASH),)
 TOP_ROUTE_HASH := $(call hash,$(TOP_GRT_HASH),)
-TOP_FINISH_HASH := $(call hash,$(TOP_ROUTE_HASH),flow/pre_final.tcl)
+TOP_ECO_HASH := $(call hash,$(TOP_ROUTE_HASH),flow/eco_repair.tcl)
+TOP_FINISH_HASH := $(call hash,$(TOP_ECO_HASH),flow/pre_final.tcl)
 TOP_FINAL_HASH := $(call hash,$(TOP_FINISH_HASH) $(LANE_ABSTRACT_HASH),)
 
 top-synth: $(call stamp,$(TOP),synth,$(TOP_SYNTH_HASH))
@@ -113,6 +114,7 @@ top-place: $(call stamp,$(TOP),place,$(TOP_PLACE_HASH))
 top-cts: $(call stamp,$(TOP),cts,$(TOP_CTS_HASH))
 top-grt: $(call stamp,$(TOP),grt,$(TOP_GRT_HASH))
 top-route: $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
+top-eco: $(call stamp,$(TOP),eco,$(TOP_ECO_HASH))
 top-finish: $(call stamp,$(TOP),finish,$(TOP_FINISH_HASH))
 top-final: $(call stamp,$(TOP),final,$(TOP_FINAL_HASH))
 
@@ -145,11 +147,18 @@ $(call stamp,$(TOP),grt,$(TOP_GRT_HASH)): | $(call stamp,$(TOP),cts,$(TOP_CTS_HA
 
 $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH)): | $(call stamp,$(TOP),grt,$(TOP_GRT_HASH))
 	$(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_base.odb
+	$(call restamp,$@)
+
+# Repair of slew, setup and hold on the routed top with its extracted wires,
+# then detailed routing again. It reads the routed copy and writes 5_route.odb.
+$(call stamp,$(TOP),eco,$(TOP_ECO_HASH)): | $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	$(call restamp,$@)
 
 # fill, final database, netlist and SPEF; the GDS then takes in the routed
 # lane's
-$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)): | $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
+$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)): | $(call stamp,$(TOP),eco,$(TOP_ECO_HASH))
 	$(call top_orfs,do-finish)
 	$(call restamp,$@)
 

@@ -65,10 +65,9 @@ export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_place.tcl
 
-# Repair aims below the slew limit. At 10% under it, sign-off's extraction
-# still read 90 pins of long spine wires up to 53% over the limit at the slow
-# corner, so it aims 30% lower.
-export SLEW_MARGIN = 30
+# Repair aims at the slew limit itself, and legalization then left some 200
+# scan enable pins 1 to 3 ps over it, so it aims 10% lower.
+export SLEW_MARGIN = 10
 
 # settings of the clock tree and later stages, which stamp only those stages
 include $(TOP_DIR)/late.mk
