@@ -47,6 +47,9 @@ R2     lane   clock buffers BUFx4 to BUFx12                   detailed  +13.6   
 R4a    top    on R2's early views                             routed    +11.9          1,786         0
 R3     lane   clock gates moved to their registers            routed    +76.2   +3.0   2,575         2
 R4     top    on R3's early views                             routed    -125    -12.2  9,818         0
+R5     lane   R3's flow again, from a clean checkout          routed    +70.1   +2.7   2,575         2
+R6     top    R4's flow again, on R5's early views            routed    -146.6  -13.3  8,374         0
+R7     lane   closure set-up: RTL names, SRAM gap, margin 15  routed    +140.9  +8.3   3,814         0
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
@@ -56,6 +59,13 @@ taken into the build. S1 and S2 are the whole sign-off runs of R3 and R4; the
 top's setup miss is on 11 scan-port paths in the functional mode, its hold
 miss comes from building it on the lane's early views (record: first pass to
 GDS).
+
+R5 and R6 are the clean-checkout run of ``make -j2 signoff`` on commit
+8bd3b8a (the first pass's flow), whose sign-off runs are S3 (lane, OPEN) and
+S4 (top, FAIL on IR drop once the lanes' power was counted); record: make
+signoff from a clean checkout. R7 is the lane of the first closure round
+(commit 820feb7), signed off in S5: SIGNOFF PASS (record: closure, first
+round).
 
 Records
 -------
@@ -67,3 +77,7 @@ Records
 * First pass to GDS (TT1 to TT3, R1 to R4, S1, S2): the top's tree on placed
   views, clk_cfg against clk_core, the lane's routing hot spot, the early
   views, and what sign-off left open.
+* make signoff from a clean checkout (R5, R6, S3, S4): the first whole
+  rebuild, and the top's IR drop with the lanes counted.
+* Closure, first round (R7, S5): the causes of the first pass's misses and
+  their fixes.

@@ -13,48 +13,46 @@ the top.
 
 ## Status
 
-First full pass: both levels are routed to GDS from committed files and have
-had the whole sign-off run in both modes. Both runs ended FAIL only on
-pending rows left from the trial netlist for checks that now pass; against the
-cut-down list, which holds every miss with its figure, the lane and the top are
-OPEN (runs/first-pass.rst). RTL freeze: the RTL is frozen at commit 12eed96, the last
-commit that changed `rtl/`; the first pass called for no RTL change.
-`make signoff` has not yet been run from a clean checkout.
-Figures come from the databases built by the flow of commit ccc88fe and the runs in [runs/runs.rst](runs/runs.rst)
-(lane R3, top R4, sign-off runs S1 and S2).
+Closure, first round. The lane signs off: SIGNOFF PASS on its routed
+database R7, built by the flow of commit 820feb7 (sign-off run S5). The top is
+not signed off. Its latest sign-off run, S4, is the clean-checkout run of
+`make -j2 signoff` on the first pass's flow (commit 8bd3b8a), and it fails
+the IR drop check: with each lane counted at the 38 mW of its own run, the top
+drops 3.27% on VDD and 5.79% on VSS against its 2.25% share. The first pass had
+counted the lanes at 0 W and read 2.12% (runs/make-signoff.rst). The closure
+changes for the top (false path from `scan_in` in the functional mode, resets
+held in shift, the top built on the routed lane's views, repair on the routed
+top) are committed and their run has not yet been signed off. RTL freeze: the
+RTL is frozen at commit 12eed96, the last commit that changed `rtl/`.
+Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.0 GHz | no negative slack; about 40 ps kept for the ECO | lane +76.2 ps; top -125 ps on 11 scan-port paths in func, otherwise met | S1, S2 |
-| hold at FF | no negative slack | lane +3.0 ps; top -12.2 ps (50 endpoints), -16.5 ps at SS | S1, S2 |
-| tile time | 11,000 cycles at one column (7,000 at two) | 9,810 cycles at one column | S1 |
-| SLVT share | at most 25% at each level | lane 17.9%, top 14.2% (routed) | make measure on R3, R4 |
-| lane utilization | 56% at the start | 59.6% routed (cells over the free core, fill aside) | make measure on R3 |
+| setup at SS, 1.0 GHz | no negative slack; about 40 ps kept for the ECO | lane +140.9 ps; top -146.6 ps on 15 scan-port paths in func, otherwise met | S5, S4 |
+| hold at FF | no negative slack | lane +8.3 ps; top -13.3 ps (290 endpoints), -29.9 ps at SS | S5, S4 |
+| tile time | 11,000 cycles at one column (7,000 at two) | 9,810 cycles at one column | S5 |
+| SLVT share | at most 25% at each level | lane 18.2% (R7), top 14.2% (R4) | flow/report_place.tcl |
+| lane utilization | 56% at the start | 60.5% routed (cells over the free core, fill aside) | flow/report_place.tcl on R7 |
 | channels between lanes | plain, at most 12 um | 10.368 um | make measure on R4 |
-| cells | lane at most 52,000 (plan 26,000), top at most 24,000 (plan 12,000) | synthesis: lane 38,532 (35,659 logic), top 21,136 | S1, S2 |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (sign-off routing layers) | S1, S2 |
-| routing and DRC | no marker | lane 2 M4 spacing markers at two SRAM pins, DRC 0; top 0 markers, DRC none beyond the stock markers | S1, S2 |
-| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.355%, top VDD 0.31%, VSS 2.12% | S1, S2 |
-| power | (recorded) | lane 38.0 mW, of which 23.3 mW in its SRAMs; top's own cells 5.1 mW (lanes count with their own run) | S1, S2 |
-| bench | self-checking against the model | 12 runs pass on RTL and on both netlists; mutants 93.3% and 100% of control; 100% of lines and 99.6% of branches | S1, S2 |
-| scan shift | every chain flushes | 4 lane chains and 36 top chains pass on the final netlists | make signoff |
+| cells | lane at most 52,000 (plan 26,000), top at most 24,000 (plan 12,000) | synthesis: lane 38,413, top 21,136 | S5, S4 |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met | S5, S4 |
+| routing and DRC | no marker | lane 0 markers, DRC 0; top 0 markers, DRC none beyond the stock markers | S5, S4 |
+| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 3.27%, VSS 5.79% (missed) | S5, S4 |
+| power | (recorded) | lane 37.8 mW, of which 23.3 mW in its SRAMs; top 309.2 mW with its lanes | S5, S4 |
+| bench | self-checking against the model | 12 runs pass on RTL and on both netlists; mutants 93.3% and 100% of control; 100% of lines and 99.6% of branches | S5, S4 |
+| scan shift | every chain flushes | 4 lane chains and 36 top chains pass on the final netlists | tests/scan_shift.sh on R5, R6 |
 | four-state | no control output unknown after reset | pass | tests/four_state.sh |
-| flat timing | beside the hierarchical figures | func: setup -98.8 ps, hold -12.2 ps; shift: hold -82.3 ps on `rst_cfg_n`, the same paths as the hierarchical misses | tests/flat_timing.sh |
+| flat timing | beside the hierarchical figures | func: setup -110.2 ps, hold -13.6 ps; shift: hold -71.8 ps, the same paths as the hierarchical misses | tests/flat_timing.sh on R5, R6 |
 | ECO after the kit update | every target again, banned cells gone, at most 5% of a lane's cells touched | not started | |
 
-Open in the first pass: the top's 11 scan-port setup misses in func (the
-flow's own mode times scan ports with the shift budget while sign-off's func
-mode times them at 1 GHz); hold misses of tens of ps at the top, because the
-top was clocked on the lane's early views; removal and hold from `rst_cfg_n`
-in shift; 90 slew misses on long repair wires at the top; port skew 77.8 ps
-against 50 ps at three of the top's port registers; two routing markers in the
-lane at SRAM pins; the lane's `rtl` check, which finds 118 registers of
-`u_ingest` and `u_linear` whose next state differs from the RTL while the
-gate-level bench passes on the same netlist (not yet understood); and the
-record file, written once the pass is closed. The locked throughput goal of
-7,000 cycles is the two-column budget and stays open, because the lane is
-built with one linear column (runs/sizing.rst). Mutant survivors are listed
-in runs/bench.rst.
+Open: at the top, the IR drop (cause of the VSS hot spot in the spine not yet
+found), the hold, slew and port-skew misses of S4, and the levels and record
+checks, which wait for a top that signs off on the lane of S5. The locked
+throughput goal of 7,000 cycles is the two-column budget and stays open,
+because the lane is built with one linear column (runs/sizing.rst). The
+specification's limit adds 3 mW to each SRAM's Liberty power, where the
+requirements take each macro at 3 mW. Mutant survivors are listed in
+runs/bench.rst.
 
 ## Using the repository
 
