@@ -104,7 +104,7 @@ TOP_CTS_HASH := $(call hash,$(TOP_PLACE_HASH),flow/vxe_top/late.mk flow/pre_cts.
 TOP_GRT_HASH := $(call hash,$(TOP_CTS_HASH),)
 TOP_ROUTE_HASH := $(call hash,$(TOP_GRT_HASH),)
 TOP_ECO_HASH := $(call hash,$(TOP_ROUTE_HASH),flow/eco_repair.tcl)
-TOP_FINISH_HASH := $(call hash,$(TOP_ECO_HASH),flow/pre_final.tcl)
+TOP_FINISH_HASH := $(call hash,$(TOP_ROUTE_HASH),flow/pre_final.tcl)
 TOP_FINAL_HASH := $(call hash,$(TOP_FINISH_HASH) $(LANE_ABSTRACT_HASH),)
 
 top-synth: $(call stamp,$(TOP),synth,$(TOP_SYNTH_HASH))
@@ -152,13 +152,15 @@ $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH)): | $(call stamp,$(TOP),grt,$(TOP_GR
 
 # Repair of slew, setup and hold on the routed top with its extracted wires,
 # then detailed routing again. It reads the routed copy and writes 5_route.odb.
+# It is not yet part of the chain: its detailed routing crashed on the first
+# closure top (runs/closure.rst).
 $(call stamp,$(TOP),eco,$(TOP_ECO_HASH)): | $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	$(call restamp,$@)
 
 # fill, final database, netlist and SPEF; the GDS then takes in the routed
 # lane's
-$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)): | $(call stamp,$(TOP),eco,$(TOP_ECO_HASH))
+$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)): | $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
 	$(call top_orfs,do-finish)
 	$(call restamp,$@)
 

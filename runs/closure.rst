@@ -158,3 +158,52 @@ and its placement, since no timing setting changed; this was not traced
 further. Utilization and SLVT share come from the flow's own report on the
 final database (flow/report_place.tcl).
 
+The top of C1 (R8)
+------------------
+
+The top was built on R7's hand-off views; clk_cfg's balance chain came out at
+20 stages (512 ps, against 544 ps on the early views of the clean run). The
+flow's own extraction of the routed top read, before repair::
+
+    ECO before: setup 14.9 ps, hold -18.1 ps, slew violations 122, capacitance violations 0
+
+(setup in the flow's own mode). The repair stage then took 141 slew pins and
+279 hold endpoints (228 hold buffers), but its detailed routing crashed
+(exit 139) after reporting ``checkConnectivity break`` on 924 nets, many of
+them lane-port and scan nets. The rip-up step had found no wire left to
+destroy on the changed nets, so some nets of moved cells probably kept wires
+that no longer met their pins; this was not traced further. The repair stage
+is out of the make chain until it is fixed, and R8 was finished and signed
+off from its routed database as it came from detailed routing.
+
+The top's IR drop
+-----------------
+
+With each lane at its own run's power, the clean run's top failed IR drop
+(runs/make-signoff.rst). Counting only the top's own 5.1 mW, VSS still
+dropped 40 mV, so the cause is in the top's grid. Along the spine's upper
+row the VSS rail rose in triangles from the channels at x = 120, 250 and
+380 um to 40 mV between them::
+
+    x (um)   120  135  150  165  180  195  210  225  240  250  265  280  295
+    mV         1   12   26   36   38   40   34   22   10    1   11   23   27
+
+The spine's first and last rails are VSS, and the macro grid's halo of
+0.54 um, equal to the rows' halo, ends the M5 straps exactly at those rails,
+so they get no via to M5 and are fed only in the channels. With the grid
+rebuilt on the clean run's final database (an IR experiment, not a flow run)
+the drop read:
+
+==============================================  =======  =======
+top grid                                        VDD      VSS
+==============================================  =======  =======
+as built                                        3.27%    5.79%
+macro-grid halo 0.27 um                         3.27%    2.73%
+and M7 straps at 5.4 um pitch                   2.76%    2.36%
+and M8, M9 straps 2.0 um wide at 5.4 um pitch   1.48%    1.36%
+==============================================  =======  =======
+
+The worst nodes that remain are the lanes' own feed nodes at their centres,
+which the analysis loads with each lane's whole current. M8 and M9 allow at
+most 2.0 um. These three changes are for the next top run.
+

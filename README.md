@@ -21,8 +21,12 @@ the IR drop check: with each lane counted at the 38 mW of its own run, the top
 drops 3.27% on VDD and 5.79% on VSS against its 2.25% share. The first pass had
 counted the lanes at 0 W and read 2.12% (runs/make-signoff.rst). The closure
 changes for the top (false path from `scan_in` in the functional mode, resets
-held in shift, the top built on the routed lane's views, repair on the routed
-top) are committed and their run has not yet been signed off. RTL freeze: the
+held in shift, the top built on the routed lane's views) are committed and
+their routed top R8 had not finished sign-off when this was written. The
+repair stage on the routed top (`make top-eco`) crashed in detailed routing
+and is out of the chain. The IR cause is found: the spine's edge VSS rails
+get no via to M5; a stronger grid read 1.48% and 1.36% in an experiment on
+the same database, not yet in the flow (runs/closure.rst). RTL freeze: the
 RTL is frozen at commit 12eed96, the last commit that changed `rtl/`.
 Runs are listed in [runs/runs.rst](runs/runs.rst).
 
@@ -45,8 +49,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst).
 | flat timing | beside the hierarchical figures | func: setup -110.2 ps, hold -13.6 ps; shift: hold -71.8 ps, the same paths as the hierarchical misses | tests/flat_timing.sh on R5, R6 |
 | ECO after the kit update | every target again, banned cells gone, at most 5% of a lane's cells touched | not started | |
 
-Open: at the top, the IR drop (cause of the VSS hot spot in the spine not yet
-found), the hold, slew and port-skew misses of S4, and the levels and record
+Open: at the top, the IR drop (grid fix found, not yet built), the hold, slew and port-skew misses of S4, and the levels and record
 checks, which wait for a top that signs off on the lane of S5. The locked
 throughput goal of 7,000 cycles is the two-column budget and stays open,
 because the lane is built with one linear column (runs/sizing.rst). The
