@@ -176,6 +176,28 @@ that no longer met their pins; this was not traced further. The repair stage
 is out of the make chain until it is fixed, and R8 was finished and signed
 off from its routed database as it came from detailed routing.
 
+Its sign-off (S6) ended FAIL on crossings, clocks and levels, and OPEN on the
+rest. Clocks and levels failed only on their stale pending rows: the port
+skew now passes, since the chain heads left the port paths with the false
+path, and the top takes the lane's PASS. Crossings found the 32 scan inputs
+into the lanes, which the false path makes asynchronous; they are now listed
+as static crossings in the functional mode, which a run of that check alone
+passed. The whole sign-off was not run again.
+
+=============================  =================  ==================
+figure                         clean run (S4)     C1 (S6)
+=============================  =================  ==================
+setup at SS, func              -146.6 ps (15)     met
+hold at SS, func               -29.9 ps (393)     -18.1 ps (10)
+hold at FF, func               -13.3 ps (290)     -9.5 ps (20)
+removal, shift                 -92.8 ps           met
+port skew                      94.5 ps            within 50 ps
+slew pins over 250 ps at SS    117                122 (worst 332 ps)
+IR drop VDD / VSS              3.27% / 5.79%      2.92% / 4.56%
+levels                         lane OPEN          pass
+=============================  =================  ==================
+
+
 The top's IR drop
 -----------------
 

@@ -50,6 +50,7 @@ R4     top    on R3's early views                             routed    -125    
 R5     lane   R3's flow again, from a clean checkout          routed    +70.1   +2.7   2,575         2
 R6     top    R4's flow again, on R5's early views            routed    -146.6  -13.3  8,374         0
 R7     lane   closure set-up: RTL names, SRAM gap, margin 15  routed    +140.9  +8.3   3,814         0
+R8     top    on R7's final views                             routed    met     -9.5   8,431         0
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
@@ -64,8 +65,8 @@ R5 and R6 are the clean-checkout run of ``make -j2 signoff`` on commit
 8bd3b8a (the first pass's flow), whose sign-off runs are S3 (lane, OPEN) and
 S4 (top, FAIL on IR drop once the lanes' power was counted); record: make
 signoff from a clean checkout. R7 is the lane of the first closure round
-(commit 820feb7), signed off in S5: SIGNOFF PASS (record: closure, first
-round).
+(commit 820feb7), signed off in S5: SIGNOFF PASS, and R8 is the top on its views, signed
+off in S6: FAIL (record: closure, first round).
 
 Records
 -------

@@ -104,6 +104,13 @@ to = ["u_reset_sync_cfg.stage1", "u_reset_sync_cfg.stage2"]
 modes = ["func"]
 reason = "configuration reset asserts asynchronously and leaves through a two-stage synchronizer"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan inputs carry data only in shift; in the functional mode scan_en is held low and they reach only SI pins, through the lanes' scan inputs (false path in the constraints, proved by tests/scan_ports.sh)"
+
 # the project's own checks, each shown failing on a planted fault
 [[fault]]
 name = "four_state_reset"

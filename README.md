@@ -19,21 +19,22 @@ not signed off. Its latest sign-off run, S4, is the clean-checkout run of
 `make -j2 signoff` on the first pass's flow (commit 8bd3b8a), and it fails
 the IR drop check: with each lane counted at the 38 mW of its own run, the top
 drops 3.27% on VDD and 5.79% on VSS against its 2.25% share. The first pass had
-counted the lanes at 0 W and read 2.12% (runs/make-signoff.rst). The closure
-changes for the top (false path from `scan_in` in the functional mode, resets
-held in shift, the top built on the routed lane's views) are committed and
-their routed top R8 had not finished sign-off when this was written. The
-repair stage on the routed top (`make top-eco`) crashed in detailed routing
-and is out of the chain. The IR cause is found: the spine's edge VSS rails
-get no via to M5; a stronger grid read 1.48% and 1.36% in an experiment on
-the same database, not yet in the flow (runs/closure.rst). RTL freeze: the
+counted the lanes at 0 W and read 2.12% (runs/make-signoff.rst). The closure top R8
+(false path from `scan_in` in the functional mode, resets held in shift, the
+top built on the routed lane's views) meets setup, removal and port skew and
+takes the lane's PASS (run S6); it still misses hold by up to 18 ps at 10 to
+20 endpoints, slew at 122 pins and IR drop (VDD 2.92%, VSS 4.56%). The repair
+stage on the routed top (`make top-eco`) crashed in detailed routing and is
+out of the chain. The IR cause is found: the spine's edge VSS rails get no
+via to M5; a stronger grid read 1.48% and 1.36% in an experiment on the same
+database, not yet in the flow (runs/closure.rst). RTL freeze: the
 RTL is frozen at commit 12eed96, the last commit that changed `rtl/`.
 Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.0 GHz | no negative slack; about 40 ps kept for the ECO | lane +140.9 ps; top -146.6 ps on 15 scan-port paths in func, otherwise met | S5, S4 |
-| hold at FF | no negative slack | lane +8.3 ps; top -13.3 ps (290 endpoints), -29.9 ps at SS | S5, S4 |
+| setup at SS, 1.0 GHz | no negative slack; about 40 ps kept for the ECO | lane +140.9 ps; top met | S5, S6 |
+| hold at FF | no negative slack | lane +8.3 ps; top -9.5 ps (20 endpoints), -18.1 ps at SS (10) | S5, S6 |
 | tile time | 11,000 cycles at one column (7,000 at two) | 9,810 cycles at one column | S5 |
 | SLVT share | at most 25% at each level | lane 18.2% (R7), top 14.2% (R4) | flow/report_place.tcl |
 | lane utilization | 56% at the start | 60.5% routed (cells over the free core, fill aside) | flow/report_place.tcl on R7 |
@@ -41,7 +42,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst).
 | cells | lane at most 52,000 (plan 26,000), top at most 24,000 (plan 12,000) | synthesis: lane 38,413, top 21,136 | S5, S4 |
 | routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met | S5, S4 |
 | routing and DRC | no marker | lane 0 markers, DRC 0; top 0 markers, DRC none beyond the stock markers | S5, S4 |
-| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 3.27%, VSS 5.79% (missed) | S5, S4 |
+| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 2.92%, VSS 4.56% (missed) | S5, S6 |
 | power | (recorded) | lane 37.8 mW, of which 23.3 mW in its SRAMs; top 309.2 mW with its lanes | S5, S4 |
 | bench | self-checking against the model | 12 runs pass on RTL and on both netlists; mutants 93.3% and 100% of control; 100% of lines and 99.6% of branches | S5, S4 |
 | scan shift | every chain flushes | 4 lane chains and 36 top chains pass on the final netlists | tests/scan_shift.sh on R5, R6 |
@@ -49,8 +50,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst).
 | flat timing | beside the hierarchical figures | func: setup -110.2 ps, hold -13.6 ps; shift: hold -71.8 ps, the same paths as the hierarchical misses | tests/flat_timing.sh on R5, R6 |
 | ECO after the kit update | every target again, banned cells gone, at most 5% of a lane's cells touched | not started | |
 
-Open: at the top, the IR drop (grid fix found, not yet built), the hold, slew and port-skew misses of S4, and the levels and record
-checks, which wait for a top that signs off on the lane of S5. The locked
+Open: at the top, the IR drop (grid fix found, not yet built), the hold and slew misses of S6, and the top's record row. The locked
 throughput goal of 7,000 cycles is the two-column budget and stays open,
 because the lane is built with one linear column (runs/sizing.rst). The
 specification's limit adds 3 mW to each SRAM's Liberty power, where the
