@@ -1,8 +1,9 @@
 # Clarence-VXE implementation
 include flow/common.mk
+include flow/kit/kit.mk
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final lane-report lane-abstract
-.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-finish top-final top-report
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-repair lane-final lane-report lane-abstract
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-finish top-final top-report
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci bumps signoff measure scan-shift scan-shift-fault
 .PHONY: signoff-lane signoff-top flat-timing scan-ports scan-ports-fault
 
@@ -11,6 +12,14 @@ LANE := vxe_lane
 LANE_RESULTS := $(BUILD)/$(LANE)/results/asap7/$(LANE)/base
 LANE_ABSTRACT := $(BUILD)/$(LANE)/abstract
 lane_orfs = $(call orfs,$(LANE),$(1))
+
+# Repair on the routed database: its extraction reads the same slews and hold
+# slack as sign-off's, so small margins serve, and both levels keep 40 ps of
+# setup for the kit update. The lane's tree step already repairs hold to
+# 15 ps, so its routed repair takes only real misses, and a lane that has
+# none is not routed again.
+LANE_REPAIR_ARGS := REPAIR_SOURCE=5_route_base REPAIR_SLEW_MARGIN=0 REPAIR_HOLD_MARGIN=0 REPAIR_SETUP_MARGIN=40
+TOP_REPAIR_ARGS := REPAIR_SOURCE=5_route_base REPAIR_SLEW_MARGIN=10 REPAIR_HOLD_MARGIN=5 REPAIR_SETUP_MARGIN=40
 
 LANE_SYNTH_HASH := $(call hash,$(DONT_USE),designs/$(LANE).json $(call design_files,$(LANE)) \
 	flow/vxe_lane/config.mk flow/vxe_lane/canonicalize.tcl constraints/vxe_lane.sdc)
@@ -22,7 +31,8 @@ LANE_PLACE_HASH := $(call hash,$(LANE_GPL_HASH),flow/post_place.tcl flow/check_p
 LANE_CTS_HASH := $(call hash,$(LANE_PLACE_HASH),flow/vxe_lane/late.mk flow/pre_cts.tcl flow/vxe_lane/pre_cts.tcl flow/post_cts.tcl)
 LANE_GRT_HASH := $(call hash,$(LANE_CTS_HASH),)
 LANE_ROUTE_HASH := $(call hash,$(LANE_GRT_HASH),)
-LANE_FINAL_HASH := $(call hash,$(LANE_ROUTE_HASH),flow/pre_final.tcl)
+LANE_REPAIR_HASH := $(call hash,$(LANE_ROUTE_HASH) $(LANE_REPAIR_ARGS),flow/repair_routed.tcl)
+LANE_FINAL_HASH := $(call hash,$(LANE_REPAIR_HASH),flow/pre_final.tcl)
 LANE_ABSTRACT_HASH := $(call hash,$(LANE_FINAL_HASH),flow/write_abstract.tcl)
 
 lane-synth: $(call stamp,$(LANE),synth,$(LANE_SYNTH_HASH))
@@ -32,6 +42,7 @@ lane-place: $(call stamp,$(LANE),place,$(LANE_PLACE_HASH))
 lane-cts: $(call stamp,$(LANE),cts,$(LANE_CTS_HASH))
 lane-grt: $(call stamp,$(LANE),grt,$(LANE_GRT_HASH))
 lane-route: $(call stamp,$(LANE),route,$(LANE_ROUTE_HASH))
+lane-repair: $(call stamp,$(LANE),repair,$(LANE_REPAIR_HASH))
 lane-final: $(call stamp,$(LANE),final,$(LANE_FINAL_HASH))
 lane-abstract: $(call stamp,$(LANE),abstract,$(LANE_ABSTRACT_HASH))
 
@@ -64,10 +75,18 @@ $(call stamp,$(LANE),grt,$(LANE_GRT_HASH)): | $(call stamp,$(LANE),cts,$(LANE_CT
 
 $(call stamp,$(LANE),route,$(LANE_ROUTE_HASH)): | $(call stamp,$(LANE),grt,$(LANE_GRT_HASH))
 	$(call lane_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route_base.odb
+	$(call restamp,$@)
+
+# Repair of slew, setup and hold on the routed database with its extracted
+# wires, and detailed routing of what changed. It reads the routed copy and
+# writes 5_route.odb.
+$(call stamp,$(LANE),repair,$(LANE_REPAIR_HASH)): | $(call stamp,$(LANE),route,$(LANE_ROUTE_HASH))
+	$(call lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair $(LANE_REPAIR_ARGS))
 	$(call restamp,$@)
 
 # fill, final database, netlist, SPEF and GDS
-$(call stamp,$(LANE),final,$(LANE_FINAL_HASH)): | $(call stamp,$(LANE),route,$(LANE_ROUTE_HASH))
+$(call stamp,$(LANE),final,$(LANE_FINAL_HASH)): | $(call stamp,$(LANE),repair,$(LANE_REPAIR_HASH))
 	$(call lane_orfs,do-finish do-gds)
 	$(call restamp,$@)
 
@@ -99,12 +118,12 @@ TOP_FLOORPLAN_HASH := $(call hash,$(TOP_SYNTH_HASH) $(LANE_ABSTRACT_HASH),flow/v
 	flow/scan_swap.tcl flow/vxe_top/macros.tcl flow/vxe_top/pdn.tcl)
 TOP_GPL_HASH := $(call hash,$(TOP_FLOORPLAN_HASH),flow/scan_stitch.tcl flow/vxe_top/pins.tcl \
 	flow/port_buffers.tcl flow/check_placed.tcl)
-TOP_PLACE_HASH := $(call hash,$(TOP_GPL_HASH),flow/post_place.tcl flow/check_placed.tcl)
+TOP_PLACE_HASH := $(call hash,$(TOP_GPL_HASH),flow/vxe_top/pre_resize.tcl flow/post_place.tcl flow/check_placed.tcl)
 TOP_CTS_HASH := $(call hash,$(TOP_PLACE_HASH),flow/vxe_top/late.mk flow/pre_cts.tcl flow/vxe_top/post_cts.tcl)
 TOP_GRT_HASH := $(call hash,$(TOP_CTS_HASH),)
 TOP_ROUTE_HASH := $(call hash,$(TOP_GRT_HASH),)
-TOP_ECO_HASH := $(call hash,$(TOP_ROUTE_HASH),flow/eco_repair.tcl)
-TOP_FINISH_HASH := $(call hash,$(TOP_ROUTE_HASH),flow/pre_final.tcl)
+TOP_REPAIR_HASH := $(call hash,$(TOP_ROUTE_HASH) $(TOP_REPAIR_ARGS),flow/repair_routed.tcl)
+TOP_FINISH_HASH := $(call hash,$(TOP_REPAIR_HASH),flow/pre_final.tcl)
 TOP_FINAL_HASH := $(call hash,$(TOP_FINISH_HASH) $(LANE_ABSTRACT_HASH),)
 
 top-synth: $(call stamp,$(TOP),synth,$(TOP_SYNTH_HASH))
@@ -114,7 +133,7 @@ top-place: $(call stamp,$(TOP),place,$(TOP_PLACE_HASH))
 top-cts: $(call stamp,$(TOP),cts,$(TOP_CTS_HASH))
 top-grt: $(call stamp,$(TOP),grt,$(TOP_GRT_HASH))
 top-route: $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
-top-eco: $(call stamp,$(TOP),eco,$(TOP_ECO_HASH))
+top-repair: $(call stamp,$(TOP),repair,$(TOP_REPAIR_HASH))
 top-finish: $(call stamp,$(TOP),finish,$(TOP_FINISH_HASH))
 top-final: $(call stamp,$(TOP),final,$(TOP_FINAL_HASH))
 
@@ -150,17 +169,14 @@ $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH)): | $(call stamp,$(TOP),grt,$(TOP_GR
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_base.odb
 	$(call restamp,$@)
 
-# Repair of slew, setup and hold on the routed top with its extracted wires,
-# then detailed routing again. It reads the routed copy and writes 5_route.odb.
-# It is not yet part of the chain: its detailed routing crashed on the first
-# closure top (runs/closure.rst).
-$(call stamp,$(TOP),eco,$(TOP_ECO_HASH)): | $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
-	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco)
+# the same repair on the routed top
+$(call stamp,$(TOP),repair,$(TOP_REPAIR_HASH)): | $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair $(TOP_REPAIR_ARGS))
 	$(call restamp,$@)
 
 # fill, final database, netlist and SPEF; the GDS then takes in the routed
 # lane's
-$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)): | $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
+$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)): | $(call stamp,$(TOP),repair,$(TOP_REPAIR_HASH))
 	$(call top_orfs,do-finish)
 	$(call restamp,$@)
 
@@ -208,6 +224,8 @@ ci:
 	signoff run signoff/vxe_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
 	tests/columns.sh
 	tests/four_state.sh
+	tests/kit_update.sh
+	tests/kit_update.sh --break
 	$(MAKE) lane-gpl
 	signoff run signoff/vxe_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out build/signoff/ci-lane-early
 	SCAN_PORTS_ODB=$(LANE_RESULTS)/3_3_place_gp.odb tests/scan_ports.sh lane

@@ -169,6 +169,101 @@ Second review
        tile opens when ingest reads its first FIFO entry.
      - ``config``
 
+Closure review
+--------------
+
+The closure changed the clocking, the top's power grid and the order of the
+top's scan chains (the specification's Clocks, Power and Test sections). The
+changed sections were reviewed once by a reader who had only the requirements
+and those sections. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - outcome
+     - covered by
+   * - CR-1
+     - The hold margin left on the lane-to-station paths after the lane clock
+       delay is not shown, and 5% OCV on about 400 ps of unshared clock path
+       takes some 20 ps of the nominal 43 ps. The delay covers an imbalance
+       of the top's tree rather than removing it.
+     - serious
+     - The margin is taken from sign-off's hold check with OCV and from flat
+       timing, not from the nominal figure. The lane-to-station hold buffers
+       are counted before and after by class.
+     - sign-off hold at SS and FF, ``tests/flat_timing.sh``,
+       ``flow/hold_classes.tcl``
+   * - CR-2
+     - Paths from the top into a lane lose the delay as hold margin, 71 ps at
+       SS, and the lane is signed off against an undelayed clock at its pin.
+     - moderate
+     - The lane's own sign-off cannot see the top's clock, so only flat timing
+       judges these paths, at SS and FF in both modes.
+     - ``tests/flat_timing.sh``
+   * - CR-3
+     - The delay also acts in shift, on scan_in, scan_en and test_mode into
+       the lanes.
+     - moderate
+     - Shift-mode hold at the top and in flat timing. The scan shift
+       simulation has no delays and does not cover it.
+     - sign-off shift mode, ``tests/flat_timing.sh`` (shift)
+   * - CR-4
+     - Delay cells present when the tree is built would be balanced away, and
+       repair could resize or remove them.
+     - moderate
+     - They are inserted after the tree is built and marked do-not-touch. No
+       script checks that they stand in the final database; the top's clock
+       latency in sign-off shows them only indirectly.
+     - sign-off clocks (latency, skew); open as a check
+   * - CR-5
+     - The lanes' chains are still stitched by location alone, so the lane
+       keeps the hold buffers that gate-to-gate hops need, and new ones after
+       the kit update count against its 5% change limit.
+     - moderate
+     - Not changed in this round, because the lane signs off and a new lane
+       run costs two hours. Listed as a weakness for the kit update.
+     - the ECO's change count
+   * - CR-6
+     - Each jump between gate groups at the top is still a hop across skewed
+       branches, and chain balance and group splitting are not stated.
+     - minor
+     - The chains keep their equal split by location before the grouping, so
+       their lengths do not change. The remaining boundary hops get hold
+       buffers; no lockup latch is used.
+     - sign-off hold in shift, ``tests/scan_shift.sh``
+   * - CR-7
+     - The halo fix rests on a 0.27 um coincidence, and the derivation shows
+       only the node at a lane's centre, not the spine's worst node.
+     - moderate
+     - The halo is stated with its reason in the grid script. Sign-off's grid
+       check finds rails without vias, and its drop check reports the worst
+       node wherever it is.
+     - sign-off grid and drop
+   * - CR-8
+     - Electromigration is not addressed, although the M6 to M7 via arrays near
+       a lane's centre carry milliamps.
+     - moderate
+     - The ASAP7 kit gives no current limits, so no EM check can be run. The
+       largest via-array currents of the grid experiment are recorded.
+     - none (no limits in the kit)
+   * - CR-9
+     - The drop analysis takes each SRAM at its Liberty power plus 3 mW, and
+       the reference voltage of the 3% is not stated.
+     - minor
+     - The specification's limit is more severe than the requirement, and the
+       percentages are of the 0.7 V nominal supply, as sign-off reports them.
+     - sign-off drop
+   * - CR-10
+     - About 8 mA is left for the top's own logic, and the kit update's rise
+       in switching power is not stated against the 27% and 33% margins.
+     - minor
+     - The kit-update ECO is signed off with its own power and drop.
+     - the ECO's sign-off drop
+
 Changes made during design
 --------------------------
 

@@ -77,7 +77,8 @@ Pins: points on the west edge, records on the east edge, both at the spine's
 height; AXI4-Lite, clocks, resets and test on the south edge at the central
 channel. The block routes signals up to M7 and leaves M8 and M9 to power. Its
 supply mesh on M8 and M9 expects bumps about 50 um apart for each rail. Each
-SRAM is taken at 3 mW in the block's drop analysis.
+SRAM enters the block's drop analysis at its Liberty power plus 3 mW (about
+5.8 mW), above the 3 mW that the requirements take.
 
 Hand-off views
 --------------

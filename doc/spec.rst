@@ -190,6 +190,15 @@ through the central channel, and runs along the spine to the stations and the
 eight lane clock pins. The top's tree is balanced against the lanes' own
 insertion delay from their timing views.
 
+Each lane clock pin is then driven through three BUFx8 delay cells placed at
+the pin, which clock the lane 42 ps later at FF (71 ps at SS). The stations
+capture a lane's outputs on gated flops, which the tree clocks about 190 ps
+after the lane's pin at FF, while the lane's outputs change from 191 ps after
+it (its own tree included). Without the delay nearly every lane output needs
+hold buffers, and with it the lane keeps more than 300 ps of setup slack on
+those paths. The paths from the top into a lane lose the same 42 ps of hold
+margin, of which they have about 100 ps.
+
 The tree builder would put the SRAMs on a macro tree of their own and clock
 them well ahead of the registers around them. Their clock pins are therefore
 taken off the net before the tree is built and joined afterwards to the nearest
@@ -276,8 +285,12 @@ Power
 
 Lanes route M1 to M6 and expose their supply pins as M6 straps. The top routes
 M1 to M7, with M7 straps that drop onto the lanes' M6 and carry the M8 and M9
-mesh down. M8 and M9 carry only VDD and VSS, in pairs of 1.6 um straps every
-10.8 um, so that every 16 um bump pad covers at least one strap of each rail.
+mesh down. M7 has a pair of 0.544 um straps every 5.4 um, which takes a fifth
+of its area and leaves the rest to signals. M8 and M9 carry only VDD and VSS,
+in pairs of 1.6 um straps every 5.4 um, so that every 16 um bump pad covers two
+straps of each rail. The macro grid that joins the lanes' M6 pins to M7 keeps
+a halo of 0.27 um around each lane, narrower than the rows' 0.54 um, so that
+the spine's outermost rails still get their vias to M5.
 
 Bumps are taken 50 um apart for each rail, VDD and VSS in a checkerboard
 centred on the die. The top's sign-off enters each bump as four feed points,
@@ -285,8 +298,52 @@ centred on the die. The top's sign-off enters each bump as four feed points,
 pad. The points are generated from the final database by ``make bumps``.
 
 The static drop budget of 3% per rail is shared between the levels, whose
-drops add: 0.75% inside the lane, fed at its pins, and 2.25% in the top. Each
-macro is taken at 3 mW.
+drops add: 0.75% inside the lane, fed at its pins, and 2.25% in the top.
+
+The strap sizes come from that 2.25%, which is 15.75 mV at 0.7 V. The block
+draws about 309 mW, or 0.44 A, of which each lane takes 54 mA. Each rail has
+45 bumps, so a bump feeds about 9.8 mA. Sign-off draws a lane's current at the
+middle of each of its M6 supply pins, so every lane is a line load down its
+centre, and the worst node is the centre of the lane farthest from a bump
+column (u_lane4 on VDD, u_lane1 on VSS, 21 to 29 um from the nearest columns).
+The drop there has two parts:
+
+==================================  ============  ============================
+part                                VDD           depends on
+==================================  ============  ============================
+M8 and M9 mesh, bump to lane        4.4 mV per    the straps' sheet resistance
+                                    ohm/square    per rail, Rs x pitch / width
+M7 columns into the lane's M6 pins  about 5.6 mV  the M7 pitch (M6 to M7 vias
+                                                  of about 1.4 ohm each)
+==================================  ============  ============================
+
+M8 and M9 have 0.401 ohm/square. At 1.6 um every 5.4 um a rail's mesh has
+1.35 ohm/square, which gives 6.0 mV, and the total is 11.6 mV (1.65%). The
+limit allows the mesh 2.3 ohm/square, or 0.94 um wide straps at this pitch,
+and 20% margin asks for 1.36 um. The figures were measured by regridding one
+routed top (run R6) and repeating sign-off's drop analysis for each grid:
+
+=========================================  ===========  ===========
+grid                                       VDD          VSS
+=========================================  ===========  ===========
+M7 and M8/M9 every 10.8 um, halo 0.54 um   3.27%        5.79%
+the same with a halo of 0.27 um            3.27%        2.73%
+M7 every 5.4 um, M8/M9 every 10.8 um       2.76%        2.36%
+M7 every 10.8 um, M8/M9 2.0 um every 5.4   1.94%        1.73%
+M8/M9 1.2 um every 5.4 um                  1.94%        1.78%
+M8/M9 1.6 um every 5.4 um (built)          1.65%        1.52%
+M8/M9 2.0 um every 5.4 um                  1.48%        1.36%
+=========================================  ===========  ===========
+
+These are estimates on the lanes' abstracts with each lane at its own run's
+power. The built grid keeps 27% of the share on VDD and 33% on VSS for the
+kit update's added wire capacitance. Wider straps gain little more, because
+the M7 part stays.
+
+The requirements take each SRAM at 3 mW. The SRAM model's Liberty gives about
+2.8 mW at the workload's activity, and the specification's limit adds 3 mW to
+that, so each macro enters the drop analysis at about 5.8 mW. That is more
+severe than the requirement, so meeting the limit meets the requirement.
 
 Test
 ----
@@ -294,6 +351,10 @@ Test
 Every flop is a scan flop. Clock gating goes through ``vxe_clock_gate``, whose
 test enable is ``scan_en``. Each lane has four chains and the top three of its
 own on clk_core and one on clk_cfg, so no chain crosses between the clocks.
+The chains are stitched after placement by location, and at the top each chain
+takes the flops of one clock gate before those of the next. Adjacent flops
+under different gates sit on branches of the tree that are skewed against each
+other, and a hop between them needed hold buffers four times in five.
 ``scan_en`` reaches the scan enables and clock gates as a buffered net that is
 timed in the shift mode, since a flop on it would itself be shifted. The reset
 synchronizers are bypassed by ``test_mode``.

@@ -87,6 +87,29 @@ foreach inst [$block getInsts] {
     dict lappend domains $clock [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# The clock gate behind a flop, or its clock port where none is
+proc clock_group {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return [clock_port $net]
+}
+
+# With SCAN_BY_GATE set, a chain visits the flops of one clock gate before it
+# moves on to the next gate's, each group in the chain's own order. At the
+# top, a third of the hops by location alone joined flops under different
+# gates, whose branches are skewed against each other, and four in five of
+# those needed hold buffers (closure top R8).
+proc by_gate {order} {
+    set groups [dict create]
+    foreach flop $order {
+        dict lappend groups [clock_group [[$flop findITerm CLK] getNet]] $flop
+    }
+    return [concat {*}[dict values $groups]]
+}
+
 # chains of equal length, in strips from west to east
 set chains {}
 foreach {clock first count} $::env(SCAN_CHAINS) {
@@ -99,7 +122,11 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     for {set chain 0} {$chain < $count} {incr chain} {
         set begin [expr {$chain * $total / $count}]
         set end [expr {($chain + 1) * $total / $count - 1}]
-        dict set chains [expr {$first + $chain}] [chain_order [lrange $flops $begin $end] $anchor]
+        set order [chain_order [lrange $flops $begin $end] $anchor]
+        if {[info exists ::env(SCAN_BY_GATE)] && $::env(SCAN_BY_GATE)} {
+            set order [by_gate $order]
+        }
+        dict set chains [expr {$first + $chain}] $order
     }
 }
 if {[dict size $domains]} {

@@ -27,3 +27,8 @@ name = ["clk_scan"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze, from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14011

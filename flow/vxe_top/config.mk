@@ -56,6 +56,7 @@ export IO_PLACER_V = M3 M5 M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = clk_core 32 3 clk_cfg 35 1
 export SCAN_PIN_SIDE = bottom
+export SCAN_BY_GATE = 1
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export PLACE_DENSITY = 0.40
 # With the scan chains in, timing-driven placement diverged (GPL-0305) here,
@@ -63,6 +64,8 @@ export PLACE_DENSITY = 0.40
 # top's paths are short and keep over 100 ps of setup slack without it.
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
+export PRE_RESIZE_TCL = $(TOP_DIR)/pre_resize.tcl
+export VXE_MAX_WIRE_LENGTH = 100
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_place.tcl
 
 # Repair aims at the slew limit itself, and legalization then left some 200

@@ -49,6 +49,39 @@ if {[info exists ::env(VXE_CTS_BALANCE)] && $::env(VXE_CTS_BALANCE) ne ""} {
     puts [format "Clock balance: %d stages of %s, %s now %.1f ps behind %s" $stages $delay_cell $follower $gap $leader]
 }
 
+# Lane clock pins later
+# A lane's outputs change its clock-to-output (191 ps at FF, the lane's own
+# tree included) after its clock pin, and the stations' gated flops that
+# capture them are clocked about as long after that pin, so nearly every lane
+# output needed hold buffers (2,220 in closure top R8). Delay cells at each
+# lane's clock pin move the lanes later against the stations
+# (VXE_LANE_CLOCK_DELAY: lane master, clock pin, stages, delay cell).
+if {[info exists ::env(VXE_LANE_CLOCK_DELAY)] && $::env(VXE_LANE_CLOCK_DELAY) ne ""} {
+    lassign $::env(VXE_LANE_CLOCK_DELAY) lane_master clock_pin stages delay_cell
+    set lanes 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $lane_master} {
+            continue
+        }
+        set pin_box [[$inst findITerm $clock_pin] getBBox]
+        set location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set name [string map {/ _} [$inst getName]]_${clock_pin}_delay_$stage
+            insert_buffer -load_pins [get_pins [$inst getName]/$clock_pin] -buffer_cell $delay_cell \
+                -location $location -buffer_name $name -net_name $name
+        }
+        # Repair must neither resize nor remove them.
+        foreach delay [$block getInsts] {
+            if {[string match "[string map {/ _} [$inst getName]]_${clock_pin}_delay_*" [$delay getName]]} {
+                $delay setDoNotTouch 1
+            }
+        }
+        incr lanes
+    }
+    puts "Lane clock delay: $stages stages of $delay_cell at $lanes lanes"
+    estimate_parasitics -placement
+}
+
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again once the tree is final.
 read_sdc $::env(VXE_SDC)
