@@ -16,10 +16,12 @@ lane_orfs = $(call orfs,$(LANE),$(1))
 # Repair on the routed database: its extraction reads the same slews and hold
 # slack as sign-off's, so small margins serve, and both levels keep 40 ps of
 # setup for the kit update. The lane's tree step already repairs hold to
-# 15 ps, so its routed repair takes only real misses, and a lane that has
-# none is not routed again.
-LANE_REPAIR_ARGS := REPAIR_SOURCE=5_route_base REPAIR_SLEW_MARGIN=0 REPAIR_HOLD_MARGIN=0 REPAIR_SETUP_MARGIN=40
-TOP_REPAIR_ARGS := REPAIR_SOURCE=5_route_base REPAIR_SLEW_MARGIN=10 REPAIR_HOLD_MARGIN=5 REPAIR_SETUP_MARGIN=40
+# 15 ps and it keeps over 100 ps of setup in use, so its routed repair takes
+# only real misses, and a lane that has none is not routed again. (The flow's
+# own mode times scan_en at the core clock, which left 25 ps at the lane's
+# clock gates.) Each round routes the level again.
+LANE_REPAIR_ARGS := REPAIR_SOURCE=5_route_base REPAIR_SLEW_MARGIN=0 REPAIR_HOLD_MARGIN=0 REPAIR_SETUP_MARGIN=0 REPAIR_ROUNDS=2
+TOP_REPAIR_ARGS := REPAIR_SOURCE=5_route_base REPAIR_SLEW_MARGIN=10 REPAIR_HOLD_MARGIN=5 REPAIR_SETUP_MARGIN=40 REPAIR_ROUNDS=2
 
 LANE_SYNTH_HASH := $(call hash,$(DONT_USE),designs/$(LANE).json $(call design_files,$(LANE)) \
 	flow/vxe_lane/config.mk flow/vxe_lane/canonicalize.tcl constraints/vxe_lane.sdc)
@@ -188,6 +190,9 @@ $(call stamp,$(TOP),final,$(TOP_FINAL_HASH)): | $(call stamp,$(TOP),finish,$(TOP
 top-report: top-place
 	SIGNOFF_MODE=func $(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
 		REPORT_STAGE=3_place)
+
+# the kit-update ECO of both levels
+include flow/eco/eco.mk
 
 # Floorplan and scan targets. The lane checks read its placed database, or
 # with LANE_STAGE=gpl the one after global placement, where CI stops.

@@ -51,6 +51,13 @@ R5     lane   R3's flow again, from a clean checkout          routed    +70.1   
 R6     top    R4's flow again, on R5's early views            routed    -146.6  -13.3  8,374         0
 R7     lane   closure set-up: RTL names, SRAM gap, margin 15  routed    +140.9  +8.3   3,814         0
 R8     top    on R7's final views                             routed    met     -9.5   8,431         0
+X1     top    R8 repaired, cells locked, incremental route    repair    ..      ..     +228          crashed
+X2     top    R8 repaired, every wire routed again            repair    +36.9   -53.5  +228          0
+X3     top    R8 repaired, untouched wires kept               repair    ..      ..     +228          crashed
+X4     top    on R7's views: chains by gate, lane clock       global    +41.1   +9.7   3,580 tree    (overflow 0)
+              delay, new grid, long-wire repeaters            route
+R9     lane   clock gates in their own slots                  routed    +147.5  +3.2   3,805         0
+R10    top    X4's flow on R9's final views                   routed    +54.3   -10.1  5,092 holdN   0
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
@@ -68,6 +75,14 @@ signoff from a clean checkout. R7 is the lane of the first closure round
 (commit 820feb7), signed off in S5: SIGNOFF PASS, and R8 is the top on its views, signed
 off in S6: FAIL (record: closure, first round).
 
+X1 to X4 ran in scratch copies on the flow being written for the second
+closure round; X2 and X4 give the flow's own figures (flow mode, extracted for
+X2, global-route estimate for X4). R9 and R10 ran on the flow of the commit
+that closes the second round (see the README), R9 signed off in S7. R10's
+setup and hold are the flow mode's, extracted, before its routed repair; its
+hold buffers are counted by flow/hold_classes.tcl (record: closure, second
+round).
+
 Records
 -------
 
@@ -82,3 +97,6 @@ Records
   rebuild, and the top's IR drop with the lanes counted.
 * Closure, first round (R7, S5): the causes of the first pass's misses and
   their fixes.
+* Closure, second round (X1 to X4, R9, R10, S7): the repair stage on the
+  routed database, hold at the top by class, the lane's hot spot, slew and
+  the top's grid.

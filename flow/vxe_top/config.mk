@@ -63,6 +63,10 @@ export PLACE_DENSITY = 0.40
 # with and without routability mode, while plain placement converges. The
 # top's paths are short and keep over 100 ps of setup slack without it.
 export GPL_TIMING_DRIVEN = 0
+# Routability mode diverged the same way on the closure top R10 after it had
+# inflated cells by 0.6%; the top's global route has no overflow and uses a
+# sixth of its tracks without it.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 export PRE_RESIZE_TCL = $(TOP_DIR)/pre_resize.tcl
 export VXE_MAX_WIRE_LENGTH = 100

@@ -1,0 +1,116 @@
+# Kit update ECO on the frozen routed databases, in work folders of its own
+# so that the frozen build stays as it is
+.PHONY: lane-eco top-eco
+
+ECO_KIT := $(BUILD)/kit
+
+# updated Liberty of a corner under the installed names: $(call eco_libs,WC|TC|BC)
+eco_libs = $(addprefix $(ECO_KIT)/lib/,$(notdir $(call kit_platform,$(1)_NLDM_LIB_FILES)))
+
+# ORFS on an ECO work folder with the updated kit:
+# $(call eco_orfs,DESIGN,TARGETS AND VARIABLES). The flow's scripts read the
+# layer RC from LAYER_PARASITICS_FILE and never SET_RC_TCL, so both are set.
+eco_orfs = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile --no-print-directory \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1)_eco \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE) $(shell cat $(ECO_KIT)/banned_cells.txt)' \
+	WC_NLDM_LIB_FILES='$(call eco_libs,WC)' \
+	TC_NLDM_LIB_FILES='$(call eco_libs,TC)' \
+	BC_NLDM_LIB_FILES='$(call eco_libs,BC)' \
+	SET_RC_TCL=$(ECO_KIT)/setRC.tcl \
+	LAYER_PARASITICS_FILE=$(ECO_KIT)/setRC.tcl \
+	RCX_RULES=$(ECO_KIT)/rcx_patterns.rules \
+	$(2)
+
+ECO_SWAP_ARGS := ECO_SOURCE=5_eco_frozen ECO_TARGET=5_eco_swapped ECO_BANNED=$(ECO_KIT)/banned_cells.txt
+
+# Each level starts from its frozen final database and constraints, a path
+# without extension, and takes along the synthesis netlist beside them for
+# equivalence. Given elsewhere, the frozen stages are not built.
+LANE_ECO_START ?= $(LANE_RESULTS)/6_final
+TOP_ECO_START ?= $(TOP_RESULTS)/6_final
+LANE_ECO_SYNTH ?= $(dir $(LANE_ECO_START))1_2_yosys.v
+TOP_ECO_SYNTH ?= $(dir $(TOP_ECO_START))1_2_yosys.v
+
+# lane
+LANE_ECO := $(LANE)_eco
+LANE_ECO_RESULTS := $(BUILD)/$(LANE_ECO)/results/asap7/$(LANE)/base
+LANE_ECO_ABSTRACT := $(BUILD)/$(LANE_ECO)/abstract
+LANE_ECO_FROZEN := $(if $(filter $(LANE_RESULTS)/6_final,$(LANE_ECO_START)),$(call stamp,$(LANE),final,$(LANE_FINAL_HASH)))
+LANE_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(LANE_REPAIR_ARGS)) REPAIR_SOURCE=5_eco_swapped
+lane_eco_orfs = $(call eco_orfs,$(LANE),$(1))
+
+LANE_ECO_SWAP_HASH := $(call hash,$(LANE_FINAL_HASH) $(LANE_ECO_START) $(KIT_HASH) $(DONT_USE) $(ECO_SWAP_ARGS), \
+	flow/eco/swap_banned.tcl)
+LANE_ECO_REPAIR_HASH := $(call hash,$(LANE_ECO_SWAP_HASH) $(LANE_ECO_REPAIR_ARGS),flow/repair_routed.tcl)
+LANE_ECO_FINAL_HASH := $(call hash,$(LANE_ECO_REPAIR_HASH),flow/pre_final.tcl)
+LANE_ECO_ABSTRACT_HASH := $(call hash,$(LANE_ECO_FINAL_HASH),flow/write_abstract.tcl)
+
+lane-eco: $(call stamp,$(LANE_ECO),abstract,$(LANE_ECO_ABSTRACT_HASH))
+
+$(call stamp,$(LANE_ECO),swap,$(LANE_ECO_SWAP_HASH)): | $(LANE_ECO_FROZEN) $(KIT_STAMP)
+	mkdir -p $(LANE_ECO_RESULTS)
+	cp $(LANE_ECO_START).odb $(LANE_ECO_RESULTS)/5_eco_frozen.odb
+	cp $(LANE_ECO_START).sdc $(LANE_ECO_RESULTS)/5_route.sdc
+	cp $(LANE_ECO_SYNTH) $(LANE_ECO_RESULTS)/1_2_yosys.v
+	$(call lane_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco/swap_banned.tcl RUN_LOG_NAME_STEM=5_0_swap $(ECO_SWAP_ARGS))
+	$(call restamp,$@)
+
+$(call stamp,$(LANE_ECO),repair,$(LANE_ECO_REPAIR_HASH)): | $(call stamp,$(LANE_ECO),swap,$(LANE_ECO_SWAP_HASH))
+	$(call lane_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair \
+		$(LANE_ECO_REPAIR_ARGS))
+	$(call restamp,$@)
+
+$(call stamp,$(LANE_ECO),final,$(LANE_ECO_FINAL_HASH)): | $(call stamp,$(LANE_ECO),repair,$(LANE_ECO_REPAIR_HASH))
+	$(call lane_eco_orfs,do-finish do-gds)
+	$(call restamp,$@)
+
+# hand-off views, one corner a session as in the frozen build
+$(call stamp,$(LANE_ECO),abstract,$(LANE_ECO_ABSTRACT_HASH)): | $(call stamp,$(LANE_ECO),final,$(LANE_ECO_FINAL_HASH))
+	$(foreach corner,slow fast typ,$(call lane_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=6_final \
+		ABSTRACT_DIR=$(LANE_ECO_ABSTRACT) VXE_ABSTRACT=1) &&) true
+	cp $(LANE_ECO_RESULTS)/6_final.v $(LANE_ECO_ABSTRACT)/vxe_lane.v
+	cp $(LANE_ECO_RESULTS)/6_final.spef $(LANE_ECO_ABSTRACT)/vxe_lane.spef
+	cp $(LANE_ECO_RESULTS)/6_final.gds $(LANE_ECO_ABSTRACT)/vxe_lane.gds
+	$(call restamp,$@)
+
+# top, on the ECO lane's views
+TOP_ECO := $(TOP)_eco
+TOP_ECO_RESULTS := $(BUILD)/$(TOP_ECO)/results/asap7/$(TOP)/base
+TOP_ECO_FROZEN := $(if $(filter $(TOP_RESULTS)/6_final,$(TOP_ECO_START)),$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)))
+TOP_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(TOP_REPAIR_ARGS)) REPAIR_SOURCE=5_eco_swapped
+top_eco_orfs = $(call eco_orfs,$(TOP),LANE_ABSTRACT=$(LANE_ECO_ABSTRACT) LANE_GDS=$(LANE_ECO_ABSTRACT)/vxe_lane.gds $(1))
+
+# lane LEF that the frozen top was built on
+TOP_ECO_LANE_LEF ?= $(LANE_ABSTRACT)/vxe_lane.lef
+
+TOP_ECO_SWAP_HASH := $(call hash,$(TOP_FINISH_HASH) $(TOP_ECO_START) $(LANE_ECO_ABSTRACT_HASH) $(KIT_HASH) \
+	$(DONT_USE) $(ECO_SWAP_ARGS),flow/eco/swap_banned.tcl)
+TOP_ECO_REPAIR_HASH := $(call hash,$(TOP_ECO_SWAP_HASH) $(TOP_ECO_REPAIR_ARGS),flow/repair_routed.tcl)
+TOP_ECO_FINAL_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH),flow/pre_final.tcl)
+
+top-eco: $(call stamp,$(TOP_ECO),final,$(TOP_ECO_FINAL_HASH))
+
+# The top's database keeps the lane master it was built with, and only the
+# lane's timing views and GDS are taken from the ECO lane. The stage stops if
+# the ECO lane's LEF differs from that one.
+$(call stamp,$(TOP_ECO),swap,$(TOP_ECO_SWAP_HASH)): | $(TOP_ECO_FROZEN) $(KIT_STAMP) \
+		$(call stamp,$(LANE_ECO),abstract,$(LANE_ECO_ABSTRACT_HASH))
+	cmp $(TOP_ECO_LANE_LEF) $(LANE_ECO_ABSTRACT)/vxe_lane.lef
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_ECO_START).odb $(TOP_ECO_RESULTS)/5_eco_frozen.odb
+	cp $(TOP_ECO_START).sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $(TOP_ECO_SYNTH) $(TOP_ECO_RESULTS)/1_2_yosys.v
+	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco/swap_banned.tcl RUN_LOG_NAME_STEM=5_0_swap $(ECO_SWAP_ARGS))
+	$(call restamp,$@)
+
+$(call stamp,$(TOP_ECO),repair,$(TOP_ECO_REPAIR_HASH)): | $(call stamp,$(TOP_ECO),swap,$(TOP_ECO_SWAP_HASH))
+	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair \
+		$(TOP_ECO_REPAIR_ARGS))
+	$(call restamp,$@)
+
+$(call stamp,$(TOP_ECO),final,$(TOP_ECO_FINAL_HASH)): | $(call stamp,$(TOP_ECO),repair,$(TOP_ECO_REPAIR_HASH))
+	$(call top_eco_orfs,do-finish do-gds)
+	$(call restamp,$@)
