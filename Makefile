@@ -280,7 +280,8 @@ signoff-lane: lane-abstract
 signoff-top: top-final bumps
 	signoff run signoff/vxe_top.toml -j 8 $(SIGNOFF_ARGS)
 
-flat-timing: lane-abstract top-final
+# Flat timing reads both sign-off runs' netlists and extraction.
+flat-timing: signoff-lane signoff-top
 	tests/flat_timing.sh
 
 # scan inputs reach only SI pins, the proof of the top's false path from them

@@ -209,16 +209,21 @@ and those sections. The findings and what became of them:
        the lanes.
      - moderate
      - Shift-mode hold at the top and in flat timing. The scan shift
-       simulation has no delays and does not cover it.
+       simulation has no delays and does not cover it. Sign-off run S8 found
+       the delay's effect in the functional mode instead: four lane scan
+       outputs miss setup into the top's scan_out ports by up to 83 ps
+       (open).
      - sign-off shift mode, ``tests/flat_timing.sh`` (shift)
    * - CR-4
      - Delay cells present when the tree is built would be balanced away, and
        repair could resize or remove them.
      - moderate
-     - They are inserted after the tree is built and marked do-not-touch. No
-       script checks that they stand in the final database; the top's clock
-       latency in sign-off shows them only indirectly.
-     - sign-off clocks (latency, skew); open as a check
+     - They are inserted after the tree is built and marked do-not-touch. All
+       24 stood in R10's routed database, but S8's grid check found their
+       supply pins on no net, since global_connect skips a do-not-touch
+       cell. They are now connected first (not yet run). No script checks
+       them.
+     - sign-off grid (S8, failed); open as a check
    * - CR-5
      - The lanes' chains are still stitched by location alone, so the lane
        keeps the hold buffers that gate-to-gate hops need, and new ones after

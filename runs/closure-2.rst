@@ -134,9 +134,132 @@ pin at FF. Three BUFx8 delay cells after the tree on each lane's clock pin
 (42 ps at FF, 71 ps at SS) took that class from 1,123 buffers after the tree
 to one. The paths into the lanes had about 100 ps of hold to give.
 
+R10, the top on R9's final views, counted 4,393 hold buffers after the tree,
+5,092 after routing and 5,151 after its routed repair (R8: 7,511 and 9,041).
+The lane-to-station class came back to 364 after the tree and 745 routed on
+R9's views, where R7's had left one in X4; we did not trace the difference.
+
 X4 was the top on R7's views with both changes, the new grid, the long-wire
 repeaters and a 50 ps setup margin, taken to global routing. Its hold
 buffers after the tree fell from 7,511 to 3,580, and global routing added 92
 insertions where R8's added 1,530. The data class grew from 1,272 to 2,233 on
 paths inside and between the stations (``u_station1`` to itself 894,
 ``u_station0`` to ``u_station1`` 525), which we did not trace in this round.
+
+The top's static drop
+---------------------
+
+The spine's outermost VSS rails end 0.54 um from a lane, and the lanes'
+macro grid kept a halo of the same 0.54 um, so pdngen put no via from those
+rails up to M5 and they were fed only from the channels. On the clean run's
+routed top (R6) each grid below was built again with ``pdngen -ripup`` and
+sign-off's drop analysis repeated with the same power list (each lane at its
+own run's 38 mW) and bump feed points generated for each grid:
+
+==========================================  ======  ======  ==================
+grid                                        VDD     VSS     M7 / M8 / M9 area
+==========================================  ======  ======  ==================
+as built, halo 0.54 um                      3.27%   5.79%   10 / 29 / 29%
+halo 0.27 um                                3.27%   2.73%   10 / 29 / 29%
+and M7 every 5.4 um                         2.76%   2.36%   19 / 29 / 29%
+and M8/M9 1.2 um every 5.4 um               1.94%   1.78%   19 / 43 / 43%
+and M8/M9 1.6 um every 5.4 um (built)       1.65%   1.52%   19 / 57 / 58%
+and M8/M9 2.0 um every 5.4 um               1.48%   1.36%   19 / 71 / 72%
+M7 every 10.8 um, M8/M9 2.0 um every 5.4    1.94%   1.73%   10 / 71 / 72%
+==========================================  ======  ======  ==================
+
+The worst node was always the centre of a lane far from a bump column
+(``u_lane4`` for VDD, ``u_lane1`` for VSS), because sign-off draws a lane's
+current at the middle of its M6 supply pins. The three runs that differ only
+in the M8/M9 width fit a straight line in the mesh's sheet resistance per rail
+exactly (4.4 mV per ohm/square on VDD, plus 5.6 mV for the M7 columns into
+the lane), which gives the sizing in the specification's power section. The
+largest via currents were the M6 to M7 arrays under a lane's centre (up to
+22.5 mA through the two nearest M7 columns of ``u_lane4``); the kit gives no
+current limits, so no EM check was run.
+
+Setup margin for the kit update
+-------------------------------
+
+S6's worst setup at SS was 21.7 ps, from ``rec_tready`` and ``pts_tvalid``
+into the enables of the skid buffers' clock gates. A gate's clock pin sits
+ahead of its own subtree, 224 ps before the registers' mean arrival from which
+the port budgets count, so these paths get less than the budget's 500 ps::
+
+    0.5000    1.0846 v input external delay
+              1.2340   data arrival time  (u_collector/u_skid/u_spare_gate/u_icg/ENA)
+              1.3611 ^ u_collector/u_skid/u_spare_gate/u_icg/CLK
+    0.0217   slack (MET)
+
+The flow now repairs setup to 50 ps after the tree and at global routing, and
+the routed repair to 40 ps, so that the kit update's added wire capacitance
+(+8.8% on the lane's nets, measured by extraction with the updated rules)
+still finds 40 ps. X4 read 41.1 ps on these paths at global routing.
+
+The routed repair on R10
+------------------------
+
+R10 was routed clean (0 markers after the fourth iteration) and its routed
+repair ran two rounds, each routed again in full (flow mode, extracted)::
+
+    Repair before: setup 54.3 ps, hold -10.1 ps, slew violations 102
+    Repair round 1: 244 cells new, moved or resized, 435 nets without wires
+    Repair after round 1: setup 52.3 ps, hold -6.5 ps, slew violations 36
+    Repair round 2: 98 cells new, moved or resized, 347 nets without wires
+    Repair after round 2: setup 57.6 ps, hold 2.9 ps, slew violations 24
+
+The 100 um repeaters did not remove the slew misses at placement. Most of
+those left are outputs of small drivers (INVx1, AO32x1) on the 70 to 100 um
+record wires between stations, which the placement estimate saw within the
+limit, and every full route moves them again by more than the 10% margin that
+the repair aims below the limit.
+
+Sign-off of R9 and R10
+----------------------
+
+S7 (lane R9): ``SIGNOFF PASS vxe_lane: 28 passed``. Setup +147.5 ps at SS,
+hold +3.2 ps at FF (R7: +8.3), latency 253 ps, skew 49.1 ps, port skew
+36.6 ps, IR 0.347%, power 37.8 mW. The lower hold margin is what the routed
+repair's zero margin leaves; flat timing is within it inside the lane.
+
+S8 (top R10)::
+
+    SIGNOFF FAIL vxe_top (not signed off): 26 passed; failed: grid, clocks, record; open: ir, slack, electrical
+
+==================  ========================  =============================
+check               S6 (R8)                   S8 (R10)
+==================  ========================  =============================
+setup at SS, func   +21.7 ps                  -83.2 ps, 4 scan-out paths
+hold at FF, func    -9.5 ps (20 endpoints)    +2.9 ps
+hold at FF, shift   -5.7 ps                   -5.4 ps (12 endpoints)
+hold at SS          -18.1 ps (10)             +4.2 ps
+slew at SS          122 pins, worst 332 ps    24 pins, worst 568 ps
+port skew at SS     within 50 ps              90.1 ps (135 of 561 registers)
+grid                pass                      48 supply pins on no net
+IR drop             VDD 2.92%, VSS 4.56%      not computed
+routing, DRC, LVS   pass                      pass
+==================  ========================  =============================
+
+The four setup misses run from ``u_lane7/scan_out[3]`` to the top's
+``scan_out[31]``, which the functional mode times with a 450 ps budget; the
+lane clock delay adds 71 ps at SS to them (CR-3). The grid failure is the 24
+delay cells: marked do-not-touch before ``global_connect``, they were skipped
+by it, which also kept the drop analysis from counting their current. The
+flow now connects them first; that change has not been run. The port-skew
+miss (the distributor's gated input registers clocked up to 90 ps before the
+mean) and the 568 ps slew pin were not traced in this round.
+
+Flat timing on R9 and R10 (tests/flat_timing.sh)::
+
+    FLAT func slow max worst -89.2 ps total -189.5 ps failing 4
+    FLAT func fast min worst -3.3 ps total -5.7 ps failing 2
+    FLAT shift slow max worst 4289.2 ps total 0.0 ps failing 0
+    FLAT shift fast min worst -3.3 ps total -5.7 ps failing 2
+
+The setup misses are S8's scan-out paths; the hold misses are two paths from
+``u_cfg_core`` to ``u_cfg_slave`` that the top's own sign-off reads at
++2.9 ps. The scan shift (4 lane and 36 top chains), scan port and four-state
+scripts pass, each fault case failing as it must.
+
+Not run: ``make signoff`` from a clean checkout, and any run of the kit-update
+ECO.

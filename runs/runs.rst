@@ -57,7 +57,7 @@ X3     top    R8 repaired, untouched wires kept               repair    ..      
 X4     top    on R7's views: chains by gate, lane clock       global    +41.1   +9.7   3,580 tree    (overflow 0)
               delay, new grid, long-wire repeaters            route
 R9     lane   clock gates in their own slots                  routed    +147.5  +3.2   3,805         0
-R10    top    X4's flow on R9's final views                   routed    +54.3   -10.1  5,092 holdN   0
+R10    top    X4's flow on R9's final views                   routed    -83.2   -5.4   5,151 holdN   0
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
@@ -78,10 +78,9 @@ off in S6: FAIL (record: closure, first round).
 X1 to X4 ran in scratch copies on the flow being written for the second
 closure round; X2 and X4 give the flow's own figures (flow mode, extracted for
 X2, global-route estimate for X4). R9 and R10 ran on the flow of the commit
-that closes the second round (see the README), R9 signed off in S7. R10's
-setup and hold are the flow mode's, extracted, before its routed repair; its
-hold buffers are counted by flow/hold_classes.tcl (record: closure, second
-round).
+of commit 1ce32a2, R9 signed off in S7 (SIGNOFF PASS) and R10 in S8 (FAIL);
+R10's figures are S8's after its routed repair, and its hold buffers are
+counted by flow/hold_classes.tcl (record: closure, second round).
 
 Records
 -------

@@ -70,7 +70,10 @@ if {[info exists ::env(VXE_LANE_CLOCK_DELAY)] && $::env(VXE_LANE_CLOCK_DELAY) ne
             insert_buffer -load_pins [get_pins [$inst getName]/$clock_pin] -buffer_cell $delay_cell \
                 -location $location -buffer_name $name -net_name $name
         }
-        # Repair must neither resize nor remove them.
+        # Repair must neither resize nor remove them. Their supply pins are
+        # joined first: a do-not-touch cell is skipped by global_connect, which
+        # left the 24 cells of R10 on no supply net.
+        global_connect
         foreach delay [$block getInsts] {
             if {[string match "[string map {/ _} [$inst getName]]_${clock_pin}_delay_*" [$delay getName]]} {
                 $delay setDoNotTouch 1

@@ -13,61 +13,77 @@ the top.
 
 ## Status
 
-Closure, first round. The lane signs off: SIGNOFF PASS on its routed
-database R7, built by the flow of commit 820feb7 (sign-off run S5). The top is
-not signed off. Its latest sign-off run, S4, is the clean-checkout run of
-`make -j2 signoff` on the first pass's flow (commit 8bd3b8a), and it fails
-the IR drop check: with each lane counted at the 38 mW of its own run, the top
-drops 3.27% on VDD and 5.79% on VSS against its 2.25% share. The first pass had
-counted the lanes at 0 W and read 2.12% (runs/make-signoff.rst). The closure top R8
-(false path from `scan_in` in the functional mode, resets held in shift, the
-top built on the routed lane's views) meets setup, removal and port skew and
-takes the lane's PASS (run S6); it still misses hold by up to 18 ps at 10 to
-20 endpoints, slew at 122 pins and IR drop (VDD 2.92%, VSS 4.56%). The repair
-stage on the routed top (`make top-eco`) crashed in detailed routing and is
-out of the chain. The IR cause is found: the spine's edge VSS rails get no
-via to M5; a stronger grid read 1.48% and 1.36% in an experiment on the same
-database, not yet in the flow (runs/closure.rst). RTL freeze: the
-RTL is frozen at commit 12eed96, the last commit that changed `rtl/`.
-Runs are listed in [runs/runs.rst](runs/runs.rst).
+Closure, second round (runs/closure-2.rst). The lane signs off: SIGNOFF PASS
+on its routed database R9 (sign-off run S7), built by the flow of commit
+1ce32a2. Its routing hot spot at the weight-bank clock gates is gone: each
+gate takes its own slot near its registers, and detailed routing cleared in
+its ordinary iterations. The top is not signed off. The closure top R10, built on R9's
+views with its chains ordered by clock gate, a delay on each lane clock pin,
+the new power grid and the routed repair stage in the chain, fails sign-off
+run S8 on a grid check (the 24 lane clock delay cells were left on no supply
+net, which also stopped the drop analysis), port skew, output setup on four
+scan-out paths and hold on 12 shift-mode endpoints, and leaves 24 slew pins
+open. Setup in use, removal, routing, LVS and the function checks pass. The
+fix for the supply pins is in the flow but has not been run. `make signoff`
+has not been run from a clean checkout in this round, so the design is not
+signed off.
+
+RTL freeze: the RTL is frozen at commit 12eed96, the last commit that changed
+`rtl/`. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.0 GHz | no negative slack; about 40 ps kept for the ECO | lane +140.9 ps; top met | S5, S6 |
-| hold at FF | no negative slack | lane +8.3 ps; top -9.5 ps (20 endpoints), -18.1 ps at SS (10) | S5, S6 |
-| tile time | 11,000 cycles at one column (7,000 at two) | 9,810 cycles at one column | S5 |
-| SLVT share | at most 25% at each level | lane 18.2% (R7), top 14.2% (R4) | flow/report_place.tcl |
-| lane utilization | 56% at the start | 60.5% routed (cells over the free core, fill aside) | flow/report_place.tcl on R7 |
-| channels between lanes | plain, at most 12 um | 10.368 um | make measure on R4 |
-| cells | lane at most 52,000 (plan 26,000), top at most 24,000 (plan 12,000) | synthesis: lane 38,413, top 21,136 | S5, S4 |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met | S5, S4 |
-| routing and DRC | no marker | lane 0 markers, DRC 0; top 0 markers, DRC none beyond the stock markers | S5, S4 |
-| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 2.92%, VSS 4.56% (missed) | S5, S6 |
-| power | (recorded) | lane 37.8 mW, of which 23.3 mW in its SRAMs; top 309.2 mW with its lanes | S5, S4 |
-| bench | self-checking against the model | 12 runs pass on RTL and on both netlists; mutants 93.3% and 100% of control; 100% of lines and 99.6% of branches | S5, S4 |
-| scan shift | every chain flushes | 4 lane chains and 36 top chains pass on the final netlists | tests/scan_shift.sh on R5, R6 |
+| setup at SS, 1.0 GHz | no negative slack; at least 40 ps kept for the ECO | lane +147.5 ps; top -83.2 ps on four scan-out ports in S8 (+57.6 ps on every path in the flow's own mode, which gives the scan ports ten cycles) | S7, S8 |
+| hold at FF and SS | no negative slack | lane +3.2 ps; top +2.9 ps at FF in use, -5.4 ps at FF in shift (12 endpoints) | S7, S8 |
+| tile time | at most 11,000 cycles | 9,810 cycles at one column | S7 |
+| die area | lane at most 14,011 um2, top at most 135,840 um2 | lane 13,959 um2 (117.504 x 118.8 um), top 135,377 um2 | S7, make measure on R10 |
+| SLVT share | at most 25% at each level | lane 18.2%, top 17.1% | make measure on R9, R10 |
+| lane utilization | 56% at the start | 60.5% routed (cells over the free core, fill aside) | make measure on R9 |
+| channels between lanes | plain, at most 12 um | 10.368 um, spine 25.92 um | make measure on R10 |
+| cells | lane at most 52,000, top at most 24,000 | synthesis: lane 38,413, top 21,136 | S7, S8 |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met; M7 carries 0.2% of the top's signal demand (X4, global route) | S7, S8 |
+| routing, DRC and LVS | no marker | lane 0 markers, DRC and LVS pass; top the same after the repair's second route | S7, S8 |
+| slew, capacitance, fanout | within the limits at SS | lane met; top 24 slew pins over, worst 568 ps | S7, S8 |
+| clock skew at port registers | at most 50 ps | lane 36.6 ps; top 90.1 ps (missed) | S7, S8 |
+| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top not computed in S8 (unconnected cells), 1.65% and 1.52% estimated for the built grid | S7, S8, runs/closure-2.rst |
+| power | (recorded) | lane 37.8 mW, of which 23.3 mW in its SRAMs; top 307.7 mW with its lanes | S7, S8 |
+| bench | self-checking against the model | 12 runs pass on RTL and netlists; mutants 93.3% and 100% of control; 100% of lines and 99.6% of branches | S7, S8 |
+| scan shift | every chain flushes | 4 lane chains and 36 top chains pass; fault case fails as it must | tests/scan_shift.sh on R9, R10 |
+| scan port reach | scan inputs reach only SI pins | pass at both levels; fault case found | tests/scan_ports.sh on R9, R10 |
 | four-state | no control output unknown after reset | pass | tests/four_state.sh |
-| flat timing | beside the hierarchical figures | func: setup -110.2 ps, hold -13.6 ps; shift: hold -71.8 ps, the same paths as the hierarchical misses | tests/flat_timing.sh on R5, R6 |
-| ECO after the kit update | every target again, banned cells gone, at most 5% of a lane's cells touched | not started | |
+| flat timing | met at SS and FF in both modes | func: setup -89.2 ps at SS (4 endpoints, the scan-out paths), hold -3.3 ps at FF (2, u_cfg_core to u_cfg_slave); shift: hold -3.3 ps at FF (2) | tests/flat_timing.sh on R9, R10 |
+| ECO after the kit update | every target again, banned cells gone, at most 5% of a lane's cells touched | kit update built and tested (65 banned cells, +10% and +6% capacitance); ECO stages written, not run | tests/kit_update.sh |
 
-Open: at the top, the IR drop (grid fix found, not yet built), the hold and slew misses of S6, and the top's record row. The locked
-throughput goal of 7,000 cycles is the two-column budget and stays open,
-because the lane is built with one linear column (runs/sizing.rst). The
-specification's limit adds 3 mW to each SRAM's Liberty power, where the
-requirements take each macro at 3 mW. Mutant survivors are listed in
-runs/bench.rst.
+Open: the top's misses above, each in signoff/pending with its figure and
+cause, and its record row; flat timing as the table gives it; `make signoff`
+from a clean checkout; the kit-update ECO, hand-off and release. The routed
+repair stage works at both levels but routes the level again in full after
+its edits, because this OpenROAD build's detailed router broke nets and
+crashed on a routed database whose guides it had not made itself
+(runs/closure-2.rst); each full route moves slew and hold a little, which is
+why the top's slew misses stay. Weaknesses: the lanes' scan chains are still
+stitched by location alone, and the lane-to-station hold class came back on
+R9's views without a traced cause. The specification's SRAM power limit adds
+3 mW to each macro's Liberty power (about 5.8 mW a macro), which is more severe
+than the requirement's 3 mW, so meeting it meets the requirement. Mutant
+survivors are listed in runs/bench.rst. Figures come from commit 1ce32a2's
+flow (R9, R10) unless a row says otherwise.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the column script, the four-state simulation, the lane flow through global placement with its gates, the early sign-off runs of both levels, the scan input reach and the floorplan and scan check (each with its fault case); about 15 minutes from an empty build |
-| `make -k -j2 signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, the scan shift and scan port scripts (each with its fault case), four-state and flat timing; -k runs every check whatever an earlier one finds |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the column script, the four-state simulation, the lane flow through global placement with its gates, the early sign-off runs of both levels, the scan input reach, the floorplan and scan check and the kit-update script's test (each with its fault case); about 15 to 21 minutes from an empty build |
+| `make -k -j2 signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, the scan shift and scan port scripts (each with its fault case), four-state and flat timing; -k runs every check whatever an earlier one finds, except that flat timing needs both sign-off runs to finish, since it reads their netlists and extraction |
+| `make lane-repair`, `make top-repair` | repair of slew, setup and hold on the routed database with its extraction, then routing again (part of the chain) |
 | `make lane-final`, `make lane-abstract` | the lane to GDS; its hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS), on which the top is built |
 | `make top-finish`, `make top-final` | the top to its final database; its GDS with the lanes' |
 | `make measure`, `make bumps`, `make pictures` | own figures on the routed databases; the top's bump feed points; layout pictures |
 | `make lane-report`, `make top-report` | placed figures: cells by unit, outline, utilization, Vt shares, slack |
-| `tests/columns.sh`, `tests/four_state.sh`, `tests/scan_shift.sh`, `tests/scan_ports.sh`, `tests/flat_timing.sh` | the project's own checks |
+| `make kit` | the kit update applied to copies of the installed ASAP7 Liberty, layer RC and extraction rules, in `build/kit` |
+| `make lane-eco`, `make top-eco` | the kit-update ECO on the frozen databases (written, not yet run) |
+| `tests/columns.sh`, `tests/four_state.sh`, `tests/scan_shift.sh`, `tests/scan_ports.sh`, `tests/flat_timing.sh`, `tests/kit_update.sh`, `tests/eco_targets.sh` | the project's own checks |
+| `HOLD_ODB=... openroad -exit -no_init flow/hold_classes.tcl` | the top's hold buffers counted by path class |
 
 Builds go to `build/`, which can be a link to a cache folder. A stage is rerun
 when the content of its inputs changes.
