@@ -23,7 +23,8 @@ the new power grid and the routed repair stage in the chain, fails sign-off
 run S8 on a grid check (the 24 lane clock delay cells were left on no supply
 net, which also stopped the drop analysis), port skew, output setup on four
 scan-out paths and hold on 12 shift-mode endpoints, and leaves 24 slew pins
-open. Setup in use, removal, routing, LVS and the function checks pass. The
+open. Setup between registers, removal, routing, DRC, LVS and the function
+checks pass. The
 fix for the supply pins is in the flow but has not been run. `make signoff`
 has not been run from a clean checkout in this round, so the design is not
 signed off.
