@@ -19,9 +19,13 @@ lane_orfs = $(call orfs,$(LANE),$(1))
 # 15 ps and it keeps over 100 ps of setup in use, so its routed repair takes
 # only real misses, and a lane that has none is not routed again. (The flow's
 # own mode times scan_en at the core clock, which left 25 ps at the lane's
-# clock gates.) Each round routes the level again.
+# clock gates.) Each round routes the level again. At the top, every full
+# route moves the long station and scan wires, which after closure run S8's
+# second round left 24 slew misses for a 10% margin, so the top's repair aims
+# 30% under the limit; and flat timing read hold 6 ps worse than the top
+# alone (S8), so it repairs hold to 10 ps.
 LANE_REPAIR_ARGS := REPAIR_SOURCE=5_route_base REPAIR_SLEW_MARGIN=0 REPAIR_HOLD_MARGIN=0 REPAIR_SETUP_MARGIN=0 REPAIR_ROUNDS=2
-TOP_REPAIR_ARGS := REPAIR_SOURCE=5_route_base REPAIR_SLEW_MARGIN=10 REPAIR_HOLD_MARGIN=5 REPAIR_SETUP_MARGIN=40 REPAIR_ROUNDS=2
+TOP_REPAIR_ARGS := REPAIR_SOURCE=5_route_base REPAIR_SLEW_MARGIN=30 REPAIR_HOLD_MARGIN=10 REPAIR_SETUP_MARGIN=40 REPAIR_ROUNDS=2
 
 LANE_SYNTH_HASH := $(call hash,$(DONT_USE),designs/$(LANE).json $(call design_files,$(LANE)) \
 	flow/vxe_lane/config.mk flow/vxe_lane/canonicalize.tcl constraints/vxe_lane.sdc)
@@ -193,6 +197,35 @@ top-report: top-place
 
 # the kit-update ECO of both levels
 include flow/eco/eco.mk
+
+# Hand-off views of the frozen and the ECO design: GDS, netlists, the lane's
+# LEF and Liberty, SPEF and the SDC of each mode, with a manifest. The SDC and
+# SPEF come from flow/handoff.tcl, one session a mode, func first; the rest is
+# copied by flow/handoff.sh.
+.PHONY: handoff handoff-frozen handoff-eco
+HANDOFF := $(BUILD)/handoff
+handoff_args = RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$(1) HANDOFF_SOURCE=6_final \
+	HANDOFF_MODE=$(1) HANDOFF_DIR=$(2)
+
+handoff: handoff-frozen handoff-eco
+
+handoff-frozen: lane-abstract top-final
+	rm -rf $(HANDOFF)/frozen
+	$(call lane_orfs,run $(call handoff_args,func,$(HANDOFF)/frozen/$(LANE)))
+	$(call lane_orfs,run $(call handoff_args,shift,$(HANDOFF)/frozen/$(LANE)))
+	$(call top_orfs,run $(call handoff_args,func,$(HANDOFF)/frozen/$(TOP)))
+	$(call top_orfs,run $(call handoff_args,shift,$(HANDOFF)/frozen/$(TOP)))
+	flow/handoff.sh $(HANDOFF)/frozen $(LANE_RESULTS) $(LANE_ABSTRACT) $(TOP_RESULTS) \
+		$(BUILD)/$(LANE)/stamps $(BUILD)/$(TOP)/stamps
+
+handoff-eco: lane-eco top-eco
+	rm -rf $(HANDOFF)/eco
+	$(call lane_eco_orfs,run $(call handoff_args,func,$(HANDOFF)/eco/$(LANE)))
+	$(call lane_eco_orfs,run $(call handoff_args,shift,$(HANDOFF)/eco/$(LANE)))
+	$(call top_eco_orfs,run $(call handoff_args,func,$(HANDOFF)/eco/$(TOP)))
+	$(call top_eco_orfs,run $(call handoff_args,shift,$(HANDOFF)/eco/$(TOP)))
+	flow/handoff.sh $(HANDOFF)/eco $(LANE_ECO_RESULTS) $(LANE_ECO_ABSTRACT) $(TOP_ECO_RESULTS) \
+		$(BUILD)/$(LANE_ECO)/stamps $(BUILD)/$(TOP_ECO)/stamps
 
 # Floorplan and scan targets. The lane checks read its placed database, or
 # with LANE_STAGE=gpl the one after global placement, where CI stops.

@@ -98,6 +98,14 @@ set cfg_inputs [get_ports {cfg_awaddr* cfg_awvalid cfg_wdata* cfg_wstrb* cfg_wva
 set cfg_outputs [get_ports {cfg_awready cfg_wready cfg_bresp* cfg_bvalid cfg_arready cfg_rdata* cfg_rresp* cfg_rvalid cfg_irq}]
 set_input_delay {*}$cfg_outside -max 800 $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
+if {$mode eq "flow"} {
+    # The shift mode times these inputs against clk_scan's mean arrival over
+    # both trees, not clk_cfg's own: closure run S8 read hold -5.4 ps at FF
+    # on them in shift, where the flow's mode, repaired, read +2.9 ps. The
+    # flow's mode asks for 10 ps more hold on them, so that one repair serves
+    # both modes.
+    set_input_delay {*}$cfg_outside -min -10 $cfg_inputs
+}
 set_output_delay {*}$cfg_outside -max 800 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
@@ -122,6 +130,12 @@ if {$mode eq "func"} {
     # only SI pins, of the top's flops and through the lanes' scan_in pins of
     # theirs (tests/scan_ports.sh), so nothing they carry is captured in use.
     set_false_path -from [get_ports scan_in*]
+    # The scan outputs belong to clk_scan (the interface's port table): the
+    # tester samples them only in shift, where they are timed against
+    # clk_scan. Each is driven only by a chain's last flop or a lane's
+    # scan_out pin, through buffers (tests/scan_ports.sh), so no functional
+    # output rides on one, and in use nothing samples them.
+    set_false_path -to [get_ports scan_out*]
 }
 
 # resets, held high in shift

@@ -21,3 +21,7 @@ export VXE_LANE_CLOCK_DELAY = vxe_lane clk_core 3 BUFx8_ASAP7_75t_L
 
 # clock buffers no larger than BUFx12, as in the lane
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# port registers brought within 20 ps of their clock's mean, against the
+# sign-off limit of 50 ps (5% of the period)
+export VXE_PORT_SKEW = 20 BUFx2_ASAP7_75t_L

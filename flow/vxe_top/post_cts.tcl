@@ -85,6 +85,111 @@ if {[info exists ::env(VXE_LANE_CLOCK_DELAY)] && $::env(VXE_LANE_CLOCK_DELAY) ne
     estimate_parasitics -placement
 }
 
+# Port registers near their clock's mean
+# Sign-off holds every register on a port path within 5% of the period of
+# its clock's mean arrival. The tree builder balances gated branches against
+# free ones coarsely, and closure run S8 found 135 of 561 port registers
+# outside that, the distributor's gated input registers up to 90 ps early.
+# Delay cells ahead of the clock pins of the early ones bring them towards
+# the mean, a stage at a time (VXE_PORT_SKEW: target in ps, delay cell).
+# The test ports are left out: they belong to clk_scan, whose budget is the
+# shift mode's tenfold period.
+proc vxe_port_registers {clock} {
+    set skip {clk_core clk_cfg scan_en test_mode rst_core_n rst_cfg_n}
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {[lsearch -exact $skip $name] < 0 && ![string match scan_in* $name]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_out* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set cells [dict create]
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                     [get_fanin -to $outputs -startpoints_only -flat]] {
+        if {[sta::object_type $pin] ne "Pin"} {
+            continue
+        }
+        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[dict exists $cells [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc vxe_arrivals {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} {
+            error "post_cts: no clock arrival at [get_full_name $pin]"
+        }
+        lappend arrivals $pin $arrival
+    }
+    return $arrivals
+}
+
+if {[info exists ::env(VXE_PORT_SKEW)] && $::env(VXE_PORT_SKEW) ne ""} {
+    lassign $::env(VXE_PORT_SKEW) target delay_cell
+    set inserted 0
+    foreach clock {clk_core clk_cfg} {
+        set pins [vxe_port_registers $clock]
+        if {[llength $pins] == 0} {
+            error "post_cts: no port register of $clock"
+        }
+        for {set stage 0} {$stage < 8} {incr stage} {
+            set arrivals [vxe_arrivals $pins]
+            set values {}
+            foreach {pin arrival} $arrivals {
+                lappend values $arrival
+            }
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            set early [dict create]
+            set late 0
+            foreach {pin arrival} $arrivals {
+                if {$arrival < $mean - $target} {
+                    dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+                } elseif {$arrival > $mean + $target} {
+                    incr late
+                }
+            }
+            puts [format "Port skew: %s, %d port registers, mean %.1f ps, early %.1f ps, late %.1f ps, %d nets early, %d registers late" \
+                $clock [llength $pins] $mean [expr {$mean - [tcl::mathfunc::min {*}$values]}] \
+                [expr {[tcl::mathfunc::max {*}$values] - $mean}] [dict size $early] $late]
+            if {[dict size $early] == 0} {
+                break
+            }
+            foreach net [dict keys $early] {
+                set loads [dict get $early $net]
+                set x 0.0
+                set y 0.0
+                foreach pin $loads {
+                    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                    lassign [$inst getLocation] px py
+                    set x [expr {$x + double($px) / $dbu}]
+                    set y [expr {$y + double($py) / $dbu}]
+                }
+                set n [llength $loads]
+                set name port_skew_$inserted
+                insert_buffer -load_pins $loads -buffer_cell $delay_cell \
+                    -location [list [expr {$x / $n}] [expr {$y / $n}]] -buffer_name $name -net_name $name
+                incr inserted
+            }
+            estimate_parasitics -placement
+        }
+    }
+    puts "Port skew: $inserted delay cells of $delay_cell"
+}
+
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again once the tree is final.
 read_sdc $::env(VXE_SDC)
