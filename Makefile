@@ -120,7 +120,7 @@ top_orfs = $(call orfs,$(TOP),LANE_ABSTRACT=$(LANE_ABSTRACT) LANE_GDS=$(LANE_ABS
 
 TOP_SYNTH_HASH := $(call hash,$(DONT_USE),designs/$(TOP).json $(call design_files,$(TOP)) \
 	flow/vxe_top/config.mk constraints/vxe_top.sdc)
-TOP_FLOORPLAN_HASH := $(call hash,$(TOP_SYNTH_HASH) $(LANE_ABSTRACT_HASH),flow/vxe_top/outline.tcl \
+TOP_FLOORPLAN_HASH := $(call hash,$(TOP_SYNTH_HASH) $(LANE_ABSTRACT_HASH) $(CORES_vxe_top),flow/vxe_top/outline.tcl \
 	flow/scan_swap.tcl flow/vxe_top/macros.tcl flow/vxe_top/pdn.tcl)
 TOP_GPL_HASH := $(call hash,$(TOP_FLOORPLAN_HASH),flow/scan_stitch.tcl flow/vxe_top/pins.tcl \
 	flow/port_buffers.tcl flow/check_placed.tcl)

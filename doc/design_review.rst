@@ -211,8 +211,10 @@ and those sections. The findings and what became of them:
      - Shift-mode hold at the top and in flat timing. The scan shift
        simulation has no delays and does not cover it. Sign-off run S8 found
        the delay's effect in the functional mode instead: four lane scan
-       outputs miss setup into the top's scan_out ports by up to 83 ps
-       (open).
+       outputs missed setup into the top's scan_out ports by up to 83 ps.
+       Those ports belong to clk_scan and are sampled only in shift, so the
+       functional mode now has a false path to them, with their drivers
+       proved by tests/scan_ports.sh.
      - sign-off shift mode, ``tests/flat_timing.sh`` (shift)
    * - CR-4
      - Delay cells present when the tree is built would be balanced away, and

@@ -2,27 +2,45 @@ Integration notes
 =================
 
 These notes are for the team that places Clarence-VXE in the SoC. The port
-behaviour itself is in the Clarence-VXE interface document.
+behaviour itself is in the Clarence-VXE interface document, and how the block
+is built in the Clarence-VXE specification. Figures name the run that gave
+them (runs/runs.rst); those that rest on the SRAMs' typical-only model or on
+the lane's abstract are marked as estimates.
 
 Clocks
 ------
 
-``clk_cfg`` must be ``clk_core`` divided by two with rising edges aligned. The
-block has no synchronizer between the two clocks and times every path between
-them as synchronous, so the skew between the two clock pins must stay within
-20 ps at every corner. The block's constraints already count that skew in the
-uncertainty between the clocks. ``clk_cfg`` must never run faster than half of
-``clk_core`` or lose its phase relation while either reset is released.
+``clk_core`` runs at 1.0 GHz. ``clk_cfg`` must be ``clk_core`` divided by two
+with rising edges aligned: the block has no synchronizer between the two
+clocks and times every path between them as synchronous. The skew between the
+two clock pins must stay within 20 ps at every corner; the block's
+constraints already count that skew in the uncertainty between the clocks
+(50 ps for setup and 28 ps for hold, against 30 ps and 8 ps inside a clock).
+``clk_cfg`` must never run faster than half of ``clk_core`` or lose its phase
+relation while either reset is released.
+
+Both clock pins are on the south edge at the central channel. Inside the
+block, ``clk_core``'s tree runs along the spine to the four column stations
+and the eight lane clock pins, and each lane's own tree adds about 253 ps
+(lane run R9, sign-off S7). ``clk_cfg``'s shallow tree is delayed at its root
+to ``clk_core``'s mean register arrival, so both clocks reach their
+registers together. The port budgets below count from the mean clock arrival
+at the registers on port paths, so the SoC's clock tree should place its
+launch and capture registers at the block's insertion delay, which the
+hand-off SDC gives as numbers.
 
 Resets
 ------
 
-Both resets may be asserted at any time and released asynchronously; the block
-synchronizes the release. Hold ``rst_core_n`` low for at least 32 ``clk_core``
-cycles and ``rst_cfg_n`` for at least 16 ``clk_cfg`` cycles, with both clocks
-running. Either reset may be applied alone. A core reset alone keeps the
-weights, biases, grids and shifts, so software only has to restart the point
-stream; a lane access outstanding at that moment ends with SLVERR.
+Both resets may be asserted at any time and released asynchronously; the
+block synchronizes the release in two stages. Hold ``rst_core_n`` low for at
+least 32 ``clk_core`` cycles and ``rst_cfg_n`` for at least 16 ``clk_cfg``
+cycles, with both clocks running. No order is needed between them, and either
+reset may be applied alone. A core reset alone keeps the weights, biases,
+grids and shifts, so software only has to restart the point stream; a lane
+access outstanding at that moment ends with SLVERR. The configuration reset's
+minimum covers the longest lane read round trip (14 ``clk_core`` cycles), so
+no later read returns old data. During scan shift both resets are held high.
 
 Software start-up
 -----------------
@@ -59,34 +77,98 @@ then retires a 512-point tile in at most about 10,300 cycles, within the
 sustained workload measured 9,810 cycles. The point stream is held off with
 ``pts_tready`` while all lanes are busy.
 
-Test
+Port budgets and loads
+----------------------
+
+Each budget is the part of the cycle that belongs outside the block, counted
+from the mean clock arrival at the block's port registers, the same at setup
+for inputs and outputs. Hold outside is 0 ps (an input may change at the clock
+edge; an output holds from the edge on). Every data port is launched from or
+captured by a register, with a buffer at the port.
+
+======================================  =========  ==========  ===============
+ports                                   clock      outside     inside
+======================================  =========  ==========  ===============
+point stream in (``pts_t*``)            clk_core   450 ps      550 ps
+``pts_tready``                          clk_core   450 ps      550 ps
+``rec_tready``                          clk_core   500 ps      500 ps
+record stream out (``rec_t*``)          clk_core   500 ps      500 ps
+AXI4-Lite in and out, ``cfg_irq``       clk_cfg    800 ps      1,200 ps
+``scan_en``, ``scan_in``, ``scan_out``  clk_scan   4,500 ps    5,500 ps
+======================================  =========  ==========  ===============
+
+The constraints take a BUFx4 (ASAP7, RVT) as the driver of every input and
+5 fF on every output, with a 250 ps transition limit. The scan ports are timed
+only in the shift mode (``clk_scan``, 10 ns); ``scan_out`` is driven only by
+the last flop of a chain and is not sampled in use. ``test_mode`` is static.
+
+Pins
+----
+
+Points enter on the west edge and records leave on the east edge, both at the
+spine's height; AXI4-Lite, clocks, resets and test are on the south edge at
+the central channel.
+
+Power and bumps
+---------------
+
+The block routes signals on M1 to M7 and leaves M8 and M9 to its supply mesh,
+pairs of 1.6 um straps every 5.4 um on each. The mesh expects bumps 50 um
+apart for each rail, VDD and VSS in a checkerboard centred on the die, each
+over two straps of its rail under a 16 um pad; the block's sign-off enters a
+bump as feed points on those straps (``make bumps`` writes them from the
+final database). The static drop budget of 3% per rail is shared as 0.75%
+inside the lane, fed at its M6 pins, and 2.25% in the top. Each SRAM enters
+the drop analysis at its Liberty power plus 3 mW (about 5.8 mW), above the
+3 mW that the requirements take, so the figures are on the safe side; they
+rest on the SRAM's typical-only model and are estimates. Measured figures of
+both levels are in the README's table.
+
+Scan
 ----
 
 Drive ``test_mode`` high and ``scan_en`` as the shift enable, with the scan
-clock (10 ns) on both clock ports. There are 36 chains: four per lane
-(chains 4k to 4k + 3 for lane k), three for the top's ``clk_core`` flops and
-one for its ``clk_cfg`` flops. The scan flops of this kit have only an
-inverting output, so the data inverts at every stage of a chain. Hold both
-resets high during shift. The scan inputs are ignored in use and are timed only
-in the shift mode.
+clock (10 ns) on both clock ports and both resets high. There are 36 chains:
+four per lane (chains 4k to 4k + 3 for lane k, about 1,563 flops each), three
+for the top's ``clk_core`` flops (about 2,324 each) and one for its
+``clk_cfg`` flops (112), which sets the shift at 2,324 cycles. The scan flops
+of this kit have only an inverting output, so the data inverts at every stage
+of a chain. ``scan_in`` and ``scan_en`` carry data only in shift; ``scan_out``
+is valid only in shift. Every clock gate opens while ``scan_en`` is high, and
+``test_mode`` routes the reset ports past the synchronizers.
 
-Physical
---------
+Lane abstract
+-------------
 
-Pins: points on the west edge, records on the east edge, both at the spine's
-height; AXI4-Lite, clocks, resets and test on the south edge at the central
-channel. The block routes signals up to M7 and leaves M8 and M9 to power. Its
-supply mesh on M8 and M9 expects bumps about 50 um apart for each rail. Each
-SRAM enters the block's drop analysis at its Liberty power plus 3 mW (about
-5.8 mW), above the 3 mW that the requirements take.
+The lane is hardened once and placed eight times. Its hand-off views are a
+LEF abstract (ports on the north edge, supply pins as M6 straps, M1 to M6
+blocked), a Liberty timing view at each of the slow, typical and fast corners,
+the netlist, the SPEF and the GDS. Each Liberty view is written in a session
+with that corner alone, from constraints without a driving cell, so that its
+arcs carry neither another corner's delays nor a clock driver. The views rest
+on the lane's routed extraction and the SRAMs' typical-only model, so timing
+taken through them is an estimate; flat timing of the whole block reads the
+lanes' netlists and SPEF instead (``tests/flat_timing.sh``).
 
 Hand-off views
 --------------
 
-``make lane-abstract`` writes the lane's views into ``build/vxe_lane/abstract``
-from its final database: the LEF abstract, a Liberty timing view for each of
-the slow, fast and typical corners (each written in a session with that corner
-alone, from constraints without a driving cell), the netlist, the SPEF and the
-GDS. The top's final database, netlist, SPEF and merged GDS are in its results
-folder after ``make top-final``, with the constraints of each mode in
-``constraints/``.
+``make handoff`` writes the views of the frozen design and of the kit-update
+ECO under ``build/handoff/frozen`` and ``build/handoff/eco``: each level's
+GDS (the top with the lanes merged), netlist, SPEF and the SDC of each mode
+(``func`` and ``shift``), and the lane's LEF and Liberty views, with a
+``MANIFEST`` that names each file, its checksum and the run that made it. The
+kit has one set of extraction rules, so one SPEF serves every corner.
+``make handoff-frozen`` builds the frozen set alone.
+
+Kit update
+----------
+
+The kit update bans every SLVT flip-flop and latch, the x1 inverter of every
+Vt and every four-input AOI and OAI cell, and raises wire capacitance by 10% on
+M1 to M3 and 6% on M4 to M7. ``make kit`` applies it to copies of the installed
+kit, and ``make lane-eco`` and ``make top-eco`` re-close the frozen databases on
+it: each banned instance is replaced by the nearest legal cells of the same
+function, the routed repair stage closes timing again, and the level is routed
+again. Ports, pins, their order and the outlines stay as frozen. What the ECO
+changed at each level, and its sign-off, are in the README and the run records.

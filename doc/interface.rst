@@ -394,8 +394,9 @@ shift in every scan flop and forces every clock gate open. Chain ``4k + c``
 flops and chain 35 its clk_cfg flops. In the RTL the chains are not yet
 stitched and ``scan_out`` is 0.
 
-``scan_in`` is ignored while ``scan_en`` is low. Both resets must be held high
-during shift.
+``scan_in`` is ignored while ``scan_en`` is low. ``scan_out`` is valid only
+in shift; in use it follows the last flop of each chain and is not timed.
+Both resets must be held high during shift.
 
 Lane ports
 ----------

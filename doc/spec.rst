@@ -364,7 +364,14 @@ loads its functional input, and the scan inputs reach nothing but SI pins (at
 the top through the lanes' own scan inputs), so the functional mode has a false
 path from ``scan_in``. tests/scan_ports.sh proves that reach on both levels'
 final databases, and fails on a copy where a scan input also feeds a D pin.
-The scan outputs stay timed in both modes. During shift the tester holds both
+The scan outputs belong to ``clk_scan`` as well: the tester samples them only
+in shift, where they are timed against it. Each is driven only by the last
+flop of a chain, or at the top by a lane's scan output, through buffers, so no
+functional output rides on one; the functional mode has a false path to them,
+and tests/scan_ports.sh proves the drivers on both levels and fails on a copy
+where a scan output takes a functional gate's output. (Until closure run S8
+the functional mode timed them at 1 GHz, where the lane clock delay made four
+lane scan outputs miss by up to 83 ps.) During shift the tester holds both
 resets high, which the shift mode states by case analysis: with ``scan_en``
 high no reset value reaches a chain flop, and ``test_mode`` routes the reset
 ports past the synchronizers.

@@ -3,8 +3,11 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build
 PYTHON_EXE ?= python3
 
-# Six threads, pinned so that runs repeat exactly
+# Six threads, pinned so that runs repeat exactly, and twelve for the top,
+# whose stages run after the lane's and whose detailed routes set the length
+# of a full build. A level's thread count is part of its stage hashes.
 NUM_CORES := 6
+CORES_vxe_top := 12
 
 # The platform bars SDF* and ICG*, which the scan swap and the RTL's clock
 # gates need, and DFFHQx4 has no scan twin. The platform overwrites this list,
@@ -17,7 +20,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 orfs = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(or $(CORES_$(1)),$(NUM_CORES)) \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	$(2)
 

@@ -13,7 +13,7 @@ eco_libs = $(addprefix $(ECO_KIT)/lib/,$(notdir $(call kit_platform,$(1)_NLDM_LI
 eco_orfs = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1)_eco \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(or $(CORES_$(1)),$(NUM_CORES)) \
 	DONT_USE_CELLS='$(DONT_USE) $(shell cat $(ECO_KIT)/banned_cells.txt)' \
 	WC_NLDM_LIB_FILES='$(call eco_libs,WC)' \
 	TC_NLDM_LIB_FILES='$(call eco_libs,TC)' \
