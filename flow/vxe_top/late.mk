@@ -23,5 +23,6 @@ export VXE_LANE_CLOCK_DELAY = vxe_lane clk_core 3 BUFx8_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # port registers brought within 20 ps of their clock's mean, against the
-# sign-off limit of 50 ps (5% of the period)
-export VXE_PORT_SKEW = 20 BUFx2_ASAP7_75t_L
+# sign-off limit of 50 ps (5% of the period), by BUFx4 stages, which keep
+# the clock-pin slew of a leaf net's early registers well under 60 ps
+export VXE_PORT_SKEW = 20 BUFx4_ASAP7_75t_L
