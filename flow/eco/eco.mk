@@ -38,12 +38,17 @@ LANE_ECO := $(LANE)_eco
 LANE_ECO_RESULTS := $(BUILD)/$(LANE_ECO)/results/asap7/$(LANE)/base
 LANE_ECO_ABSTRACT := $(BUILD)/$(LANE_ECO)/abstract
 LANE_ECO_FROZEN := $(if $(filter $(LANE_RESULTS)/6_final,$(LANE_ECO_START)),$(call stamp,$(LANE),final,$(LANE_FINAL_HASH)))
-LANE_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(LANE_REPAIR_ARGS)) REPAIR_SOURCE=5_eco_swapped
+LANE_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(LANE_REPAIR_ARGS)) REPAIR_SOURCE=5_eco_routed
+# The swapped level is routed again before extraction (flow/eco/route_swapped.tcl),
+# with a first repair on the global route's estimate. The lane's margins stay
+# small, since every cell added counts against its 5% change limit.
+LANE_ECO_ROUTE_ARGS := ECO_SOURCE=5_eco_swapped ECO_TARGET=5_eco_routed ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3
 lane_eco_orfs = $(call eco_orfs,$(LANE),$(1))
 
 LANE_ECO_SWAP_HASH := $(call hash,$(LANE_FINAL_HASH) $(LANE_ECO_START) $(KIT_HASH) $(DONT_USE) $(ECO_SWAP_ARGS), \
 	flow/eco/swap_banned.tcl)
-LANE_ECO_REPAIR_HASH := $(call hash,$(LANE_ECO_SWAP_HASH) $(LANE_ECO_REPAIR_ARGS),flow/repair_routed.tcl)
+LANE_ECO_ROUTE_HASH := $(call hash,$(LANE_ECO_SWAP_HASH) $(LANE_ECO_ROUTE_ARGS),flow/eco/route_swapped.tcl)
+LANE_ECO_REPAIR_HASH := $(call hash,$(LANE_ECO_ROUTE_HASH) $(LANE_ECO_REPAIR_ARGS),flow/repair_routed.tcl)
 LANE_ECO_FINAL_HASH := $(call hash,$(LANE_ECO_REPAIR_HASH),flow/pre_final.tcl)
 LANE_ECO_ABSTRACT_HASH := $(call hash,$(LANE_ECO_FINAL_HASH),flow/write_abstract.tcl)
 
@@ -57,7 +62,12 @@ $(call stamp,$(LANE_ECO),swap,$(LANE_ECO_SWAP_HASH)): | $(LANE_ECO_FROZEN) $(KIT
 	$(call lane_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco/swap_banned.tcl RUN_LOG_NAME_STEM=5_0_swap $(ECO_SWAP_ARGS))
 	$(call restamp,$@)
 
-$(call stamp,$(LANE_ECO),repair,$(LANE_ECO_REPAIR_HASH)): | $(call stamp,$(LANE_ECO),swap,$(LANE_ECO_SWAP_HASH))
+$(call stamp,$(LANE_ECO),route,$(LANE_ECO_ROUTE_HASH)): | $(call stamp,$(LANE_ECO),swap,$(LANE_ECO_SWAP_HASH))
+	$(call lane_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco/route_swapped.tcl RUN_LOG_NAME_STEM=5_1_eco_route \
+		$(LANE_ECO_ROUTE_ARGS))
+	$(call restamp,$@)
+
+$(call stamp,$(LANE_ECO),repair,$(LANE_ECO_REPAIR_HASH)): | $(call stamp,$(LANE_ECO),route,$(LANE_ECO_ROUTE_HASH))
 	$(call lane_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair \
 		$(LANE_ECO_REPAIR_ARGS))
 	$(call restamp,$@)
@@ -80,7 +90,8 @@ $(call stamp,$(LANE_ECO),abstract,$(LANE_ECO_ABSTRACT_HASH)): | $(call stamp,$(L
 TOP_ECO := $(TOP)_eco
 TOP_ECO_RESULTS := $(BUILD)/$(TOP_ECO)/results/asap7/$(TOP)/base
 TOP_ECO_FROZEN := $(if $(filter $(TOP_RESULTS)/6_final,$(TOP_ECO_START)),$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)))
-TOP_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(TOP_REPAIR_ARGS)) REPAIR_SOURCE=5_eco_swapped
+TOP_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(TOP_REPAIR_ARGS)) REPAIR_SOURCE=5_eco_routed
+TOP_ECO_ROUTE_ARGS := ECO_SOURCE=5_eco_swapped ECO_TARGET=5_eco_routed ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=10
 top_eco_orfs = $(call eco_orfs,$(TOP),LANE_ABSTRACT=$(LANE_ECO_ABSTRACT) LANE_GDS=$(LANE_ECO_ABSTRACT)/vxe_lane.gds $(1))
 
 # lane LEF that the frozen top was built on
@@ -88,7 +99,8 @@ TOP_ECO_LANE_LEF ?= $(LANE_ABSTRACT)/vxe_lane.lef
 
 TOP_ECO_SWAP_HASH := $(call hash,$(TOP_FINISH_HASH) $(TOP_ECO_START) $(LANE_ECO_ABSTRACT_HASH) $(KIT_HASH) \
 	$(DONT_USE) $(ECO_SWAP_ARGS),flow/eco/swap_banned.tcl)
-TOP_ECO_REPAIR_HASH := $(call hash,$(TOP_ECO_SWAP_HASH) $(TOP_ECO_REPAIR_ARGS),flow/repair_routed.tcl)
+TOP_ECO_ROUTE_HASH := $(call hash,$(TOP_ECO_SWAP_HASH) $(TOP_ECO_ROUTE_ARGS),flow/eco/route_swapped.tcl)
+TOP_ECO_REPAIR_HASH := $(call hash,$(TOP_ECO_ROUTE_HASH) $(TOP_ECO_REPAIR_ARGS),flow/repair_routed.tcl)
 TOP_ECO_FINAL_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH),flow/pre_final.tcl)
 
 top-eco: $(call stamp,$(TOP_ECO),final,$(TOP_ECO_FINAL_HASH))
@@ -106,7 +118,12 @@ $(call stamp,$(TOP_ECO),swap,$(TOP_ECO_SWAP_HASH)): | $(TOP_ECO_FROZEN) $(KIT_ST
 	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco/swap_banned.tcl RUN_LOG_NAME_STEM=5_0_swap $(ECO_SWAP_ARGS))
 	$(call restamp,$@)
 
-$(call stamp,$(TOP_ECO),repair,$(TOP_ECO_REPAIR_HASH)): | $(call stamp,$(TOP_ECO),swap,$(TOP_ECO_SWAP_HASH))
+$(call stamp,$(TOP_ECO),route,$(TOP_ECO_ROUTE_HASH)): | $(call stamp,$(TOP_ECO),swap,$(TOP_ECO_SWAP_HASH))
+	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco/route_swapped.tcl RUN_LOG_NAME_STEM=5_1_eco_route \
+		$(TOP_ECO_ROUTE_ARGS))
+	$(call restamp,$@)
+
+$(call stamp,$(TOP_ECO),repair,$(TOP_ECO_REPAIR_HASH)): | $(call stamp,$(TOP_ECO),route,$(TOP_ECO_ROUTE_HASH))
 	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair \
 		$(TOP_ECO_REPAIR_ARGS))
 	$(call restamp,$@)
