@@ -21,15 +21,41 @@ proc vxe_report {label} {
         capacitance violations [sta::max_capacitance_violation_count]"
 }
 
-# only the cells that the swap left unplaced move
-proc vxe_legalize {} {
+proc vxe_place {inst} {
+    return [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+proc vxe_places {} {
+    set placed [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set placed [$inst getName] [vxe_place $inst]
+    }
+    return $placed
+}
+
+# Only new, resized and swapped cells move. A cell is locked if it is PLACED
+# and, where a record of the places is given, unchanged since then. The
+# legalizer counts a SUGGESTED cell as unplaced (DPL-0003 on 5,121 cells of
+# the lane), so the swap's cells become PLACED after the others are locked.
+proc vxe_legalize {{placed ""}} {
     set block [ord::get_db_block]
     set locked {}
+    set free {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
+        set status [$inst getPlacementStatus]
+        set name [$inst getName]
+        if {$status eq "PLACED" && ($placed eq ""
+                || ([dict exists $placed $name] && [dict get $placed $name] eq [vxe_place $inst]))} {
             lappend locked $inst
+        } elseif {$status eq "SUGGESTED"} {
+            lappend free $inst
         }
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus LOCKED
+    }
+    foreach inst $free {
+        $inst setPlacementStatus PLACED
     }
     detailed_placement
     foreach inst $locked {
@@ -50,11 +76,12 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -ver
 estimate_parasitics -global_routing
 vxe_report "global route, before repair"
 
+set placed [vxe_places]
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-vxe_legalize
+vxe_legalize $placed
 global_route -end_incremental
 estimate_parasitics -global_routing
 vxe_report "global route, after repair"
