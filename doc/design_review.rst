@@ -223,7 +223,7 @@ and those sections. The findings and what became of them:
      - They are inserted after the tree is built and marked do-not-touch. All
        24 stood in R10's routed database, but S8's grid check found their
        supply pins on no net, since global_connect skips a do-not-touch
-       cell. They are now connected first (not yet run). No script checks
+       cell. They are now connected first (first run in R12, not yet signed off). No script checks
        them.
      - sign-off grid (S8, failed); open as a check
    * - CR-5

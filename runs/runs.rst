@@ -58,7 +58,18 @@ X4     top    on R7's views: chains by gate, lane clock       global    +41.1   
               delay, new grid, long-wire repeaters            route
 R9     lane   clock gates in their own slots                  routed    +147.5  +3.2   3,805         0
 R10    top    X4's flow on R9's final views                   routed    -83.2   -5.4   5,151 holdN   0
+R11    lane   R9's flow rebuilt on a new machine              routed    +151.2  +3.2   3,805         0 [2]
+R12    top    scan outputs false in func, port-skew stages,   global    +50.3   +10.0  2,617         (overflow 0)
+              repair margins 30% and 10 ps, twelve threads    route [3]
+E1     lane   kit-update ECO on R11: swap, then repair        repair    ..      ..     ..            stopped [4]
+E2     lane   E1 with the swapped level routed again          global    +11.0   +8.2   ..            [3]
+                                                              route
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
+
+[2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
+[3] the flow's own figures at global route; the detailed route was running
+when these rows were written (record: closure, third round).
+[4] RCX wrote nets with an empty connection section (STA-1670).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the
@@ -82,6 +93,12 @@ of commit 1ce32a2, R9 signed off in S7 (SIGNOFF PASS) and R10 in S8 (FAIL);
 R10's figures are S8's after its routed repair, and its hold buffers are
 counted by flow/hold_classes.tcl (record: closure, second round).
 
+R11 and R12 ran from an empty build folder on a new machine, the lane on the
+flow of commit 6b3fa33 (unchanged for the lane since 1ce32a2) and the top on
+that of commit 6e8ac2c; R11 signed off in S9 (SIGNOFF PASS). E1 and E2 are the
+lane's kit-update ECO on R11, E1 on the flow of commit 6e8ac2c and E2 on that
+of commit cd962a3 (record: closure, third round).
+
 Records
 -------
 
@@ -99,3 +116,6 @@ Records
 * Closure, second round (X1 to X4, R9, R10, S7): the repair stage on the
   routed database, hold at the top by class, the lane's hot spot, slew and
   the top's grid.
+* Closure, third round (R11, R12, S9, E1, E2): the lane rebuilt on a new
+  machine and signed off again, the top's fixes for S8's misses, and the
+  first runs of the kit-update ECO on the lane.
