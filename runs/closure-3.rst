@@ -96,6 +96,31 @@ clock pins. Its tree step inserted 2,032 hold buffers and its global route
 585 more (by the resizer's log; flow/hold_classes.tcl counted 4,393 in R10 after the tree), and global routing ended with setup
 +50.3 ps and hold +10.0 ps in the flow's mode, without overflow.
 
+R12's detailed route cleared in its ordinary iterations (10,589, 1,134,
+654, 17, 2, 2, 0 markers) in 67 minutes on twelve threads, with the lane's
+ECO route beside it. The routed repair's extraction then read, in the flow's
+mode::
+
+    Repair before: setup 34.4 ps, hold -4.0 ps, slew violations 104, capacitance violations 0
+    Repair round 1: 814 cells new, moved or resized, 1641 nets without wires
+
+Its first round inserted 243 buffers on 181 nets and resized 234 cells for
+slew, resized 3 for setup and inserted 335 hold buffers, and routed the top
+again; that route was running when this was written. Setup at +34.4 ps is
+below the 40 ps kept for the kit update, in the flow's mode, which also
+gives the scan ports ten cycles; sign-off's figure decides.
+
+Port skew on the routed top, read before the repair with the extracted wires
+in the functional mode, by the same register query as the stage (an own
+reading, not sign-off's check)::
+
+    ROUTED clk_core: 558 port registers, mean 588.6, min 574.1, max 606.0, outside 50 ps 0, worst u_distributor/u_skid/out_data[48]$_DFF_P_/CLK
+    ROUTED clk_cfg: 89 port registers, mean 606.1, min 604.5, max 607.9, outside 50 ps 0, worst u_cfg_slave/request_wdata[26]$_DFFE_PP_/CLK
+
+So after routing every port register lies within 18 ps of its clock's mean,
+where S8 read 90 ps on R10 after its repair. Whether the repair's reroute
+moves that again is not known yet.
+
 Kit-update ECO on R11 (E1, E2)
 ------------------------------
 
@@ -129,4 +154,12 @@ the global route's estimate before the detailed route. In E2 that read::
 
 with 2 buffers inserted and 4 cells resized; the worst path is again
 ``scan_en`` into a clock gate's SE pin in the flow's mode, which sign-off's
-modes do not time at the core clock.
+modes do not time at the core clock. Its detailed route started with
+15,488 markers and was still running when this was written.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit fbf070f, with an empty build folder and
+home, passed; it took 51 minutes because both detailed routes above shared
+the machine (17 minutes on a quiet one at the previous round).

@@ -59,16 +59,17 @@ X4     top    on R7's views: chains by gate, lane clock       global    +41.1   
 R9     lane   clock gates in their own slots                  routed    +147.5  +3.2   3,805         0
 R10    top    X4's flow on R9's final views                   routed    -83.2   -5.4   5,151 holdN   0
 R11    lane   R9's flow rebuilt on a new machine              routed    +151.2  +3.2   3,805         0 [2]
-R12    top    scan outputs false in func, port-skew stages,   global    +50.3   +10.0  2,617         (overflow 0)
-              repair margins 30% and 10 ps, twelve threads    route [3]
+R12    top    scan outputs false in func, port-skew stages,   routed    +34.4   -4.0   2,617         0
+              repair margins 30% and 10 ps, twelve threads    [3]
 E1     lane   kit-update ECO on R11: swap, then repair        repair    ..      ..     ..            stopped [4]
 E2     lane   E1 with the swapped level routed again          global    +11.0   +8.2   ..            [3]
                                                               route
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
-[3] the flow's own figures at global route; the detailed route was running
-when these rows were written (record: closure, third round).
+[3] the flow's own figures: R12 extracted after detailed routing, before its
+routed repair, whose reroute was running when these rows were written; E2 at
+global route, its detailed route running (record: closure, third round).
 [4] RCX wrote nets with an empty connection section (STA-1670).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names

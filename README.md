@@ -23,8 +23,11 @@ not signed off. Its last sign-off, S8 on R10 (commit 1ce32a2), failed as the
 table shows; the fixes for each of S8's misses are in the flow of commit
 6e8ac2c (the scan outputs' false path in the functional mode, with its proof,
 port-skew stages after the tree, the delay cells joined to the supplies, wider
-repair margins) and its top run R12 had reached detailed routing when this
-was written, so none of them is measured after routing yet. `make signoff`
+repair margins). Its top run R12 routed clean; before its routed repair the
+flow read setup +34.4 ps, hold -4.0 ps and 104 slew pins, and every port
+register within 18 ps of its clock's mean (an own reading). Its repair was
+routing the top again when this was written, so none of the fixes has a
+sign-off figure yet. `make signoff`
 has not been run from a clean checkout in this round, so the design is not
 signed off. The kit-update ECO has run its banned-cell swap on the lane
 (5,011 cells replaced, none left) and is routing the swapped lane again (E2).
