@@ -157,6 +157,16 @@ with 2 buffers inserted and 4 cells resized; the worst path is again
 modes do not time at the core clock. Its detailed route started with
 15,488 markers and was still running when this was written.
 
+``duplicates`` finds that flow/eco/route_swapped.tcl repeats three short
+procedures of flow/repair_routed.tcl (the slack report, a cell's place, the
+wire removal). They stay apart for now, since the frozen stages' hashes
+include repair_routed.tcl and moving them would rebuild the frozen lane and
+top; they are to be shared at the next change of the frozen flow.
+
+At the stop, R12's repair round was in its second detailed-route iteration
+(10,570 and 1,175 markers) and E2's route in its second (15,488 and 2,461);
+neither finished in this stop.
+
 CI
 --
 
