@@ -6,6 +6,7 @@ include flow/kit/kit.mk
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-finish top-final top-report
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci bumps signoff measure scan-shift scan-shift-fault
 .PHONY: signoff-lane signoff-top flat-timing scan-ports scan-ports-fault
+.PHONY: signoff-frozen signoff-eco signoff-lane-eco signoff-top-eco eco-targets flat-timing-eco scan-shift-eco scan-ports-eco
 
 # lane partition
 LANE := vxe_lane
@@ -300,12 +301,15 @@ bumps: top-finish
 	BUMPS_ODB=$(TOP_RESULTS)/6_final.odb BUMPS_TOML=$(BUILD)/$(TOP)/bumps/vxe_top_bumps.toml \
 		openroad -exit -no_init -no_splash flow/bumps.tcl
 
-# Both levels from a clean checkout to GDS, the whole sign-off of each, and
-# the project's own checks. Each step is a target of its own, so that
-# make -k runs all of them whatever one finds. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
-signoff: signoff-lane signoff-top scan-shift scan-shift-fault scan-ports scan-ports-fault flat-timing
+# Both levels from a clean checkout to GDS, the frozen and the kit-update
+# ECO design, the whole sign-off of each, and the project's own checks. Each
+# step is a target of its own, so that make -k runs all of them whatever one
+# finds. SIGNOFF_ARGS=--record renews runs/signoff.csv; SIGNOFF_ARGS=--release
+# applies the release bars.
+signoff: signoff-frozen signoff-eco
 	tests/four_state.sh
+
+signoff-frozen: signoff-lane signoff-top scan-shift scan-shift-fault scan-ports scan-ports-fault flat-timing
 
 signoff-lane: lane-abstract
 	signoff run signoff/vxe_lane.toml -j 8 $(SIGNOFF_ARGS)
@@ -316,6 +320,40 @@ signoff-top: top-final bumps
 # Flat timing reads both sign-off runs' netlists and extraction.
 flat-timing: signoff-lane signoff-top
 	tests/flat_timing.sh
+
+# The ECO design: its sign-off at both levels, its own targets (no banned
+# cell, the change counts and the lane's 5% limit, each with its fault case),
+# flat timing on the updated kit, and scan on the ECO netlists. The chains'
+# order files are the frozen ones, since the ECO keeps every flop's name and
+# place in its chain. Four-state reads the RTL, which the ECO leaves as it is.
+signoff-eco: signoff-lane-eco signoff-top-eco eco-targets scan-shift-eco scan-ports-eco flat-timing-eco
+
+signoff-lane-eco: lane-eco
+	signoff run signoff/vxe_lane_eco.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-top-eco: top-eco bumps
+	signoff run signoff/vxe_top_eco.toml -j 8 $(SIGNOFF_ARGS)
+
+eco-targets: lane-final lane-eco top-final top-eco
+	tests/eco_targets.sh lane
+	tests/eco_targets.sh lane --break
+	tests/eco_targets.sh top
+	tests/eco_targets.sh top --break
+
+flat-timing-eco: signoff-lane-eco signoff-top-eco
+	FLAT_TOP_OUT=$(BUILD)/signoff/vxe_top_eco FLAT_LANE_OUT=$(BUILD)/signoff/vxe_lane_eco \
+		FLAT_LIB_DIR=$(BUILD)/kit/lib FLAT_WORK=$(BUILD)/flat_timing_eco tests/flat_timing.sh
+
+scan-shift-eco: lane-final lane-eco top-final top-eco
+	LANE_NETLIST=$(LANE_ECO_RESULTS)/6_final.v LANE_SCAN=$(LANE_RESULTS)/scan \
+		SCAN_SHIFT_BUILD=$(BUILD)/scan_shift_eco/lane tests/scan_shift.sh lane
+	LANE_NETLIST=$(LANE_ECO_RESULTS)/6_final.v LANE_SCAN=$(LANE_RESULTS)/scan \
+		TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v TOP_SCAN=$(TOP_RESULTS)/scan \
+		SCAN_SHIFT_BUILD=$(BUILD)/scan_shift_eco/top tests/scan_shift.sh top
+
+scan-ports-eco: lane-eco top-eco
+	SCAN_PORTS_ODB=$(LANE_ECO_RESULTS)/6_final.odb SCAN_PORTS_WORK=$(BUILD)/scan_ports_eco/lane tests/scan_ports.sh lane
+	SCAN_PORTS_ODB=$(TOP_ECO_RESULTS)/6_final.odb SCAN_PORTS_WORK=$(BUILD)/scan_ports_eco/top tests/scan_ports.sh top
 
 # scan inputs reach only SI pins, the proof of the top's false path from them
 scan-ports: lane-final top-final

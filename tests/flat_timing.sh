@@ -7,9 +7,12 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 top_out=${FLAT_TOP_OUT:-$root/build/signoff/vxe_top}
 lane_out=${FLAT_LANE_OUT:-$root/build/signoff/vxe_lane}
-out=$root/build/flat_timing
+out=${FLAT_WORK:-$root/build/flat_timing}
 mkdir -p "$out"
-lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+# The standard cells' Liberty: the installed kit's, or with FLAT_LIB_DIR the
+# kit update's copies for the ECO databases. The SRAM's view is the platform's.
+platform_lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+lib_dir=${FLAT_LIB_DIR:-$platform_lib}
 
 fail() { echo "flat_timing: FAIL: $*"; exit 1; }
 
@@ -27,7 +30,7 @@ libs() {
         echo "$lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz"
         echo "$lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib"
     done
-    echo "$lib_dir/fakeram_256x64.lib"
+    echo "$platform_lib/fakeram_256x64.lib"
 }
 
 lanes=$(grep -o 'vxe_lane u_lane[0-9]*' "$top_out/layout/final.v" | awk '{print $2}' | tr '\n' ' ')

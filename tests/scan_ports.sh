@@ -15,7 +15,7 @@ if [ ! -f "$odb" ]; then
   echo "scan_ports: missing $odb" >&2
   exit 1
 fi
-work=$root/build/scan_ports/$level${mode:+/break}
+work=${SCAN_PORTS_WORK:-$root/build/scan_ports/$level}${mode:+/break}
 mkdir -p "$work"
 
 # In fault mode one scan input also feeds a flop's D pin and one scan output
