@@ -19,16 +19,16 @@ vxe_top,bench_dense_lead_cycles,526
 vxe_top,bench_dense_tile_cycles,10318
 vxe_top,bench_sparse_tile_cycles,9792
 vxe_top,bench_tile_cycles,9810
-vxe_top,cell_area_um2,4840.66
+vxe_top,cell_area_um2,4816.24
 vxe_top,core_area_um2,132055
 vxe_top,die_area_um2,135377
-vxe_top,excepted_endpoints,48
-vxe_top,exceptions,7
-vxe_top,hold_slack_ns,-0.005387
+vxe_top,excepted_endpoints,84
+vxe_top,exceptions,8
+vxe_top,hold_slack_ns,0.002284
 vxe_top,max_delays_ns,1
 vxe_top,period_ns,1
-vxe_top,power_mw,307.694
-vxe_top,setup_slack_ns,-0.083159
+vxe_top,power_mw,307.712
+vxe_top,setup_slack_ns,0.063909
 vxe_top,synth_cells,21136
-vxe_top,timed_endpoints,39129
-vxe_top,wire_length_um,386339
+vxe_top,timed_endpoints,39093
+vxe_top,wire_length_um,387310
