@@ -3,7 +3,7 @@ include flow/common.mk
 include flow/kit/kit.mk
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-repair lane-final lane-report lane-abstract
-.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-long top-finish top-final top-report
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-finish top-final top-report
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci bumps signoff measure scan-shift scan-shift-fault
 .PHONY: signoff-lane signoff-top flat-timing scan-ports scan-ports-fault
 .PHONY: signoff-frozen signoff-eco signoff-lane-eco signoff-top-eco eco-targets flat-timing-eco scan-shift-eco scan-ports-eco
@@ -130,11 +130,7 @@ TOP_CTS_HASH := $(call hash,$(TOP_PLACE_HASH),flow/vxe_top/late.mk flow/pre_cts.
 TOP_GRT_HASH := $(call hash,$(TOP_CTS_HASH),)
 TOP_ROUTE_HASH := $(call hash,$(TOP_GRT_HASH),)
 TOP_REPAIR_HASH := $(call hash,$(TOP_ROUTE_HASH) $(TOP_REPAIR_ARGS),flow/repair_routed.tcl)
-# the repair's repeaters between lanes sized on their routed wires
-# (the clock's bound: 60 ps at TT, about 68 ps at SS, less 6%)
-TOP_LONG_ARGS := LONG_SOURCE=5_4_repaired LONG_SLEW_MARGIN=20 LONG_CLOCK_SLEW=64
-TOP_LONG_HASH := $(call hash,$(TOP_REPAIR_HASH) $(TOP_LONG_ARGS),flow/vxe_top/long_nets.tcl)
-TOP_FINISH_HASH := $(call hash,$(TOP_LONG_HASH),flow/pre_final.tcl)
+TOP_FINISH_HASH := $(call hash,$(TOP_REPAIR_HASH),flow/pre_final.tcl)
 TOP_FINAL_HASH := $(call hash,$(TOP_FINISH_HASH) $(LANE_ABSTRACT_HASH),)
 
 top-synth: $(call stamp,$(TOP),synth,$(TOP_SYNTH_HASH))
@@ -145,7 +141,6 @@ top-cts: $(call stamp,$(TOP),cts,$(TOP_CTS_HASH))
 top-grt: $(call stamp,$(TOP),grt,$(TOP_GRT_HASH))
 top-route: $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
 top-repair: $(call stamp,$(TOP),repair,$(TOP_REPAIR_HASH))
-top-long: $(call stamp,$(TOP),long,$(TOP_LONG_HASH))
 top-finish: $(call stamp,$(TOP),finish,$(TOP_FINISH_HASH))
 top-final: $(call stamp,$(TOP),final,$(TOP_FINAL_HASH))
 
@@ -184,18 +179,11 @@ $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH)): | $(call stamp,$(TOP),grt,$(TOP_GR
 # the same repair on the routed top
 $(call stamp,$(TOP),repair,$(TOP_REPAIR_HASH)): | $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair $(TOP_REPAIR_ARGS))
-	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_repaired.odb
-	$(call restamp,$@)
-
-# the drivers of the repair's long nets stepped up on the routed wires
-# (flow/vxe_top/long_nets.tcl), and the top routed again if any changed
-$(call stamp,$(TOP),long,$(TOP_LONG_HASH)): | $(call stamp,$(TOP),repair,$(TOP_REPAIR_HASH))
-	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/vxe_top/long_nets.tcl RUN_LOG_NAME_STEM=5_5_long_nets $(TOP_LONG_ARGS))
 	$(call restamp,$@)
 
 # fill, final database, netlist and SPEF; the GDS then takes in the routed
 # lane's
-$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)): | $(call stamp,$(TOP),long,$(TOP_LONG_HASH))
+$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)): | $(call stamp,$(TOP),repair,$(TOP_REPAIR_HASH))
 	$(call top_orfs,do-finish)
 	$(call restamp,$@)
 

@@ -133,3 +133,67 @@ So the stage brought the slew misses from 26 to 15 and no further, and cost
 4 ps of setup and 5 ps of hold in the flow's mode: the nets that the strips
 carried found other long ways, and a larger driver does not mend a
 resistive wire.
+
+Sign-off of R13 (S12) and the decision
+--------------------------------------
+
+S12 ran the same checks as S10 on R13's final database::
+
+    fail slew/func/SS: 15 pins over; worst wire14886/A 0.4229 ns (at most 0.25), wire14874/A 0.4143 ns (at most 0.25)
+    fail hold/func/FF: -0.002891 ns (at least 0), u_cfg_core/response_rdata[4]$_DFFE_PP_/QN to u_cfg_slave/cfg_rdata[4]$_DFFE_PP_/D; 1 of 15619 endpoints miss
+    fail slew/func/TT: 75.382 ps (at most 60), u_station3/point_data_out[78]$_DFF_P_/CLK; 3 of 7088 pins over
+
+Routing, grid, IR, power and placement passed, so the five markers against
+the strips' blockages left nothing in the layout. But the new route moved the
+gated clock leaf that the stage had stepped up from 60.3 to 75.4 ps and
+brought back a hold miss of 2.9 ps at FF, so R13 is worse than R12 on two
+checks and better on one.
+
+An own reading of R13's database (scratch script, not committed) showed
+why the slew misses stayed: ``net14881`` still has 119.7 um of M2 and
+110.8 um of M3, and its M2 runs at y = 3.82 um, from x = 132.2 to 242.3 um,
+inside ``u_lane1``'s outline (y from 2.16 um) and not in the blocked strip
+below it. The lane's abstract leaves its own 2.16 um edge ring open on M2 and
+M3 (its blockages start at its core), and the top routes through that ring.
+So the cause is not the die's edge strip but the lane's edge ring, and a net
+between channel repeaters in one row of lanes has no path over a lane but
+that ring: M7, the only signal layer above the lanes, runs north to south.
+
+The frozen top stays R12: the make chain does not run the long-nets stage
+(flow/vxe_top/long_nets.tcl is kept, out of the chain, as the record of this
+attempt), and R12's final database was rebuilt from its repaired database by
+``make top-final``. With R8 and R10 this is the third well-founded attempt
+at the top's slew limit; the miss stays in signoff/pending with R12's figure
+and its cause. What would mend it, for a later round: the long nets planned
+along the spine and channels with their repeaters there (the repair places
+them on the straight line between the ends), and the lane's abstract blocked
+out to its edge on M1 to M6, which changes the top's floorplan and rebuilds
+it.
+
+Flat timing and scan ports on R11 and R12
+-----------------------------------------
+
+tests/flat_timing.sh on the sign-off outputs of S9 (lane R11) and S11 (top
+R12) passed::
+
+    FLAT func slow max worst 43.5 ps total 0.0 ps failing 0
+    FLAT func fast min worst 2.3 ps total 0.0 ps failing 0
+    FLAT shift slow max worst 4253.2 ps total 0.0 ps failing 0
+    FLAT shift fast min worst 2.3 ps total 0.0 ps failing 0
+    flat_timing: PASS
+
+Flat setup at SS keeps 43.5 ps, above the 40 ps kept for the kit update (the
+lane alone keeps 151.2 ps and the top alone 63.9 ps). Flat hold at FF is
+2.3 ps, the same endpoint as the top's own. tests/scan_ports.sh on R12 passed
+(36 scan inputs reach only SI pins or lane scan inputs; 36 scan outputs come
+only from chain ends or lane scan outputs), and its fault case found both
+planted faults and nothing else.
+
+The lane's ECO route (E2)
+-------------------------
+
+E2's detailed route (six threads, beside the top's routes) went 15,488,
+2,461, 1,642, 122, 42, 31, 14, 7 and 7 markers in its first nine iterations
+and was in its stubborn-tile iterations when this was written, four and a
+half hours in. Its repair, final stages, views, the ECO's sign-off and the
+top's ECO have not run.

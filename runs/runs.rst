@@ -59,18 +59,25 @@ X4     top    on R7's views: chains by gate, lane clock       global    +41.1   
 R9     lane   clock gates in their own slots                  routed    +147.5  +3.2   3,805         0
 R10    top    X4's flow on R9's final views                   routed    -83.2   -5.4   5,151 holdN   0
 R11    lane   R9's flow rebuilt on a new machine              routed    +151.2  +3.2   3,805         0 [2]
-R12    top    scan outputs false in func, port-skew stages,   routed    +34.4   -4.0   2,617         0
-              repair margins 30% and 10 ps, twelve threads    [3]
+R12    top    scan outputs false in func, port-skew stages,   routed    +63.9   +2.3   2,617         0
+              repair margins 30% and 10 ps, twelve threads    [5]
+R13    top    R12's repaired top: long nets' drivers stepped  routed    +33.1   -2.9   2,617         5 [6]
+              up, die-edge strips blocked, routed again
 E1     lane   kit-update ECO on R11: swap, then repair        repair    ..      ..     ..            stopped [4]
 E2     lane   E1 with the swapped level routed again          global    +11.0   +8.2   ..            [3]
                                                               route
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
-[3] the flow's own figures: R12 extracted after detailed routing, before its
-routed repair, whose reroute was running when these rows were written; E2 at
-global route, its detailed route running (record: closure, third round).
+[3] the flow's own figures: E2 at global route, its detailed route still
+running at the end of the fourth round (record: closure, third round).
+R13's setup is the flow's, extracted after its route.
 [4] RCX wrote nets with an empty connection section (STA-1670).
+[5] sign-off S11 after the routed repair's two rounds (721 hold buffers);
+before them the flow read +34.4 and -4.0 ps.
+[6] against the strips' blockages, taken out after the route; sign-off's
+routing check passed (S12, which read hold -2.9 ps at FF). Not used: the
+frozen top is R12 (record: closure, fourth round).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the
@@ -100,6 +107,11 @@ that of commit 6e8ac2c; R11 signed off in S9 (SIGNOFF PASS). E1 and E2 are the
 lane's kit-update ECO on R11, E1 on the flow of commit 6e8ac2c and E2 on that
 of commit cd962a3 (record: closure, third round).
 
+R12's routed repair and R13 ran on the flow of commit 5e13f8e (the top's
+flow as in 6e8ac2c) and 52b23ee; S10 and S12 are sign-off runs with
+``--only`` of R12 and R13, S11 the whole run of R12 with ``--record``
+(record: closure, fourth round).
+
 Records
 -------
 
@@ -120,3 +132,6 @@ Records
 * Closure, third round (R11, R12, S9, E1, E2): the lane rebuilt on a new
   machine and signed off again, the top's fixes for S8's misses, and the
   first runs of the kit-update ECO on the lane.
+* Closure, fourth round (R12's repair, R13, S10 to S12): the top signed off
+  on all but slew and one clock pin, the long nets through the lanes' edge
+  ring, flat timing met, and the lane's ECO route.

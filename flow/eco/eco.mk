@@ -101,8 +101,7 @@ TOP_ECO_SWAP_HASH := $(call hash,$(TOP_FINISH_HASH) $(TOP_ECO_START) $(LANE_ECO_
 	$(DONT_USE) $(ECO_SWAP_ARGS),flow/eco/swap_banned.tcl)
 TOP_ECO_ROUTE_HASH := $(call hash,$(TOP_ECO_SWAP_HASH) $(TOP_ECO_ROUTE_ARGS),flow/eco/route_swapped.tcl)
 TOP_ECO_REPAIR_HASH := $(call hash,$(TOP_ECO_ROUTE_HASH) $(TOP_ECO_REPAIR_ARGS),flow/repair_routed.tcl)
-TOP_ECO_LONG_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH) $(TOP_LONG_ARGS),flow/vxe_top/long_nets.tcl)
-TOP_ECO_FINAL_HASH := $(call hash,$(TOP_ECO_LONG_HASH),flow/pre_final.tcl)
+TOP_ECO_FINAL_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH),flow/pre_final.tcl)
 
 top-eco: $(call stamp,$(TOP_ECO),final,$(TOP_ECO_FINAL_HASH))
 
@@ -127,14 +126,8 @@ $(call stamp,$(TOP_ECO),route,$(TOP_ECO_ROUTE_HASH)): | $(call stamp,$(TOP_ECO),
 $(call stamp,$(TOP_ECO),repair,$(TOP_ECO_REPAIR_HASH)): | $(call stamp,$(TOP_ECO),route,$(TOP_ECO_ROUTE_HASH))
 	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair \
 		$(TOP_ECO_REPAIR_ARGS))
-	cp $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_4_repaired.odb
 	$(call restamp,$@)
 
-$(call stamp,$(TOP_ECO),long,$(TOP_ECO_LONG_HASH)): | $(call stamp,$(TOP_ECO),repair,$(TOP_ECO_REPAIR_HASH))
-	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/vxe_top/long_nets.tcl RUN_LOG_NAME_STEM=5_5_long_nets \
-		$(TOP_LONG_ARGS))
-	$(call restamp,$@)
-
-$(call stamp,$(TOP_ECO),final,$(TOP_ECO_FINAL_HASH)): | $(call stamp,$(TOP_ECO),long,$(TOP_ECO_LONG_HASH))
+$(call stamp,$(TOP_ECO),final,$(TOP_ECO_FINAL_HASH)): | $(call stamp,$(TOP_ECO),repair,$(TOP_ECO_REPAIR_HASH))
 	$(call top_eco_orfs,do-finish do-gds)
 	$(call restamp,$@)

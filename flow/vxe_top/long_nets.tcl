@@ -1,3 +1,12 @@
+# Not in the make chain. This stage ran once, on R12's repaired top (R13,
+# runs/closure-4.rst), with LONG_SOURCE=5_4_repaired (a copy of the repair's
+# 5_route.odb), LONG_SLEW_MARGIN=20 and LONG_CLOCK_SLEW=64: its slew misses
+# fell from 26 to 15, but its full route moved a clock leaf to 75 ps and left
+# a hold miss, so the frozen top stays R12 and the stage is kept as the record
+# of that attempt. The long nets did not go round the lanes along the die's
+# edge as assumed below, but through the lanes' own 2.16 um edge ring, which
+# their abstract leaves open on M2 and M3.
+#
 # The top's long nets after its routed repair, sized on their extracted wires.
 #
 # The routed repair times the level on its extraction, which has no

@@ -13,69 +13,71 @@ the top.
 
 ## Status
 
-Closure, third round (runs/closure-3.rst). This round started on a new build
-machine with an empty build folder, so both levels are being built again from
-the committed files. The lane signs off: its rebuild R11 (the lane's flow of
-commit 6b3fa33, unchanged since R9) gives SIGNOFF PASS in sign-off run S9,
-with figures within 4 ps of R9's; its detailed route, however, needed the
-stubborn-tile pass for its last three markers where R9 had not. The top is
-not signed off. Its last sign-off, S8 on R10 (commit 1ce32a2), failed as the
-table shows; the fixes for each of S8's misses are in the flow of commit
-6e8ac2c (the scan outputs' false path in the functional mode, with its proof,
-port-skew stages after the tree, the delay cells joined to the supplies, wider
-repair margins). Its top run R12 routed clean; before its routed repair the
-flow read setup +34.4 ps, hold -4.0 ps and 104 slew pins, and every port
-register within 18 ps of its clock's mean (an own reading). Its repair was
-routing the top again when this was written, so none of the fixes has a
-sign-off figure yet. `make signoff`
-has not been run from a clean checkout in this round, so the design is not
-signed off. The kit-update ECO has run its banned-cell swap on the lane
-(5,011 cells replaced, none left) and is routing the swapped lane again (E2).
+The design is not signed off. Closure, fourth round (runs/closure-4.rst):
+the lane signs off (R11, SIGNOFF PASS in sign-off run S9). The top's frozen
+database is R12 (flow of commit 6e8ac2c, repaired and finished on commit
+5e13f8e); its whole sign-off run S11 passed every check but two: 26 pins
+over the 250 ps slew limit at SS (worst 546 ps), on repeaters that the routed
+repair sized without their wires and whose nets run through the lanes' own
+edge ring on M2 and M3, and one register clock pin at 60.3 ps against the
+60 ps clock-slew bound at TT. With R8 and R10 this is the third well-founded
+attempt at the top's slew, so that miss stays in signoff/pending with its
+cause; a fourth try (R13, a stage that steps up the long nets' drivers and
+routes again) left 15 slew pins but moved the clock pin to 75 ps and brought
+a 2.9 ps hold miss, so it is not used. Flat timing on R11 and R12 is met in
+both modes (setup +43.5 ps at SS, hold +2.3 ps at FF). `make signoff` has
+not been run from a clean checkout in this round. The kit-update ECO has
+swapped every banned cell in the lane (5,011, none left) and was routing the
+swapped lane again (E2) at the end of this round; the ECO's sign-off, the
+top's ECO, the hand-off run and the release have not run.
 
 RTL freeze: the RTL is frozen at commit 12eed96, the last commit that changed
 `rtl/`. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.0 GHz | no negative slack; at least 40 ps kept for the ECO | lane +151.2 ps; top -83.2 ps on four scan-out ports in S8 (+57.6 ps on every path in the flow's own mode, which gives the scan ports ten cycles); the functional mode no longer times the scan outputs (commit 680a145), not yet run | S9, S8 |
-| hold at FF and SS | no negative slack | lane +3.2 ps; top +2.9 ps at FF in use, -5.4 ps at FF in shift (12 endpoints) | S9, S8 |
+| setup at SS, 1.0 GHz | no negative slack; at least 40 ps kept for the ECO | lane +151.2 ps; top +63.9 ps; flat +43.5 ps | S9, S11, tests/flat_timing.sh on R11 and R12 |
+| hold at FF and SS | no negative slack | lane +3.2 ps; top +2.3 ps at FF in both modes; flat +2.3 ps | S9, S11, tests/flat_timing.sh |
 | tile time | at most 11,000 cycles | 9,810 cycles at one column | S9 |
-| die area | lane at most 14,011 um2, top at most 135,840 um2 | lane 13,959 um2 (117.504 x 118.8 um), top 135,377 um2 | S9, make measure on R10 |
+| die area | lane at most 14,011 um2, top at most 135,840 um2 | lane 13,959 um2 (117.504 x 118.8 um), top 135,377 um2 | S9, S11 |
 | SLVT share | at most 25% at each level | lane 18.2%, top 17.1% | make measure on R9, R10 |
 | lane utilization | 56% at the start | 60.5% routed (cells over the free core, fill aside) | make measure on R9 |
 | channels between lanes | plain, at most 12 um | 10.368 um, spine 25.92 um | make measure on R10 |
-| cells | lane at most 52,000, top at most 24,000 | synthesis: lane 38,413, top 21,136 | S9, S8 |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met; M7 carries 0.2% of the top's signal demand (X4, global route) | S9, S8 |
-| routing, DRC and LVS | no marker | lane 0 markers, DRC and LVS pass; top the same after the repair's second route | S9, S8 |
-| slew, capacitance, fanout | within the limits at SS | lane met; top 24 slew pins over, worst 568 ps | S9, S8 |
-| clock skew at port registers | at most 50 ps | lane 36.8 ps; top 90.1 ps (missed; port-skew stages added, not yet measured after routing) | S9, S8 |
-| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top not computed in S8 (unconnected cells), 1.65% and 1.52% estimated for the built grid | S9, S8, runs/closure-2.rst |
-| power | (recorded) | lane 37.8 mW, of which 23.3 mW in its SRAMs; top 307.7 mW with its lanes | S9, S8 |
-| bench | self-checking against the model | 12 runs pass on RTL and netlists; mutants 93.3% and 100% of control; 100% of lines and 99.6% of branches | S9, S8 |
+| cells | lane at most 52,000, top at most 24,000 | synthesis: lane 38,413, top 21,136; placed: lane 42,944, top 30,606 | S9, S11 |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met; M7 carries 276 um of the top's 387,310 um of signal wire | S9, S11 |
+| routing, DRC and LVS | no marker | both levels: 0 router markers, no open or short, DRC and LVS pass | S9, S11 |
+| slew, capacitance, fanout | within the limits at SS | lane met; top: capacitance and fanout met, 26 slew pins over, worst 546 ps (missed, in pending) | S9, S11 |
+| clock skew at port registers | at most 50 ps | lane 36.8 ps; top 16.9 ps at SS (33.4 ps at FF); top clock slew 60.3 ps at TT on one pin against 60 ps (missed, in pending) | S9, S11 |
+| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 1.59%, VSS 1.48% | S9, S11 |
+| power | (recorded) | lane 37.8 mW, of which 23.3 mW in its SRAMs; top 307.7 mW with its lanes | S9, S11 |
+| bench | self-checking against the model | 12 runs pass on RTL and netlists; mutants 93.3% and 100% of control; 100% of lines and 99.6% of branches | S9, S11 |
 | scan shift | every chain flushes | lane: 4 chains pass on R11, fault case fails as it must; top: 36 chains passed on R10 | tests/scan_shift.sh on R11, R10 |
-| scan port reach | scan inputs reach only SI pins, scan outputs come only from chain ends | lane: both pass on R11, both fault cases found; top: the inputs passed on R10, the outputs' check not yet run there | tests/scan_ports.sh on R11, R10 |
+| scan port reach | scan inputs reach only SI pins, scan outputs come only from chain ends | both levels pass, both fault cases found at each | tests/scan_ports.sh on R11, R12 |
 | four-state | no control output unknown after reset | pass | tests/four_state.sh |
-| flat timing | met at SS and FF in both modes | func: setup -89.2 ps at SS (4 endpoints, the scan-out paths), hold -3.3 ps at FF (2, u_cfg_core to u_cfg_slave); shift: hold -3.3 ps at FF (2) | tests/flat_timing.sh on R9, R10 |
-| ECO after the kit update | every target again, banned cells gone, at most 5% of a lane's cells touched | kit update built and tested (65 banned cells, +10% and +6% capacitance); lane: 5,011 banned cells swapped, none left, swapped lane being routed again (E2), top not started | tests/kit_update.sh, runs/closure-3.rst |
+| flat timing | met at SS and FF in both modes | met: func setup +43.5 ps at SS, hold +2.3 ps at FF in both modes | tests/flat_timing.sh on R11, R12 |
+| ECO after the kit update | every target again, banned cells gone, at most 5% of a lane's cells touched | kit update built and tested (65 banned cells, +10% and +6% capacitance); lane: 5,011 banned cells swapped, none left, swapped lane in detailed routing (E2); not signed off; top not started | tests/kit_update.sh, runs/closure-3.rst, runs/closure-4.rst |
 
-Open: the top's misses above, each in signoff/pending with its figure and
-cause, and its record row; flat timing as the table gives it; `make signoff`
-from a clean checkout; the kit-update ECO at both levels, the hand-off views
-(`make handoff`, written and tried on the lane's SDC and SPEF, not yet run
-whole) and the release. The routed repair stage works at both levels but
-routes the level again in full after its edits, because this OpenROAD
-build's detailed router broke nets and crashed on a routed database whose
-guides it had not made itself (runs/closure-2.rst); each full route moves
-slew and hold a little. Weaknesses: a full build takes longer than one
-working session on this machine (the lane's detailed route alone took
-2 h 40 min in R11); the lane's route did not repeat R9's convergence in its
-ordinary iterations; the lanes' scan chains are still stitched by location
-alone; and the lane-to-station hold class came back on R9's views without a
-traced cause. The specification's SRAM power limit adds 3 mW to each
+Open: the top's slew and clock-slew misses above, each in signoff/pending
+with its figure and cause; `make signoff` from a clean checkout; the
+kit-update ECO at both levels, the hand-off views (`make handoff`, written
+and tried on the lane's SDC and SPEF, not yet run whole) and the release.
+The routed repair stage works at both levels but routes the level again in
+full after its edits, because this OpenROAD build's detailed router broke
+nets and crashed on a routed database whose guides it had not made itself
+(runs/closure-2.rst); each full route moves slew and hold a little, and the
+repair sizes its own new buffers without their wires (EST-0027), which is
+the top's slew miss. Weaknesses: a full build takes longer than one working
+session on this machine (the lane's detailed route alone took 2 h 40 min in
+R11, and the ECO's route of the lane over four hours beside the top's);
+the lane's route did not repeat R9's convergence in its ordinary
+iterations; the lanes' scan chains are still stitched by location alone;
+the lane-to-station hold class came back on R9's views without a traced
+cause; and the top's scan chains were not flushed on R12 (tests/scan_shift.sh
+last passed on R10). The specification's SRAM power limit adds 3 mW to each
 macro's Liberty power (about 5.8 mW a macro), which is more severe than the
 requirement's 3 mW, so meeting it meets the requirement. Mutant survivors
 are listed in runs/bench.rst. Lane figures come from R11 (S9), top figures
-from commit 1ce32a2's flow (R10, S8), unless a row says otherwise.
+from R12 (S11), unless a row says otherwise.
 
 ## Using the repository
 
