@@ -194,6 +194,14 @@ The lane's ECO route (E2)
 
 E2's detailed route (six threads, beside the top's routes) went 15,488,
 2,461, 1,642, 122, 42, 31, 14, 7 and 7 markers in its first nine iterations
-and was in its stubborn-tile iterations when this was written, four and a
-half hours in. Its repair, final stages, views, the ECO's sign-off and the
-top's ECO have not run.
+and finished in its stubborn-tile iterations (``ECO route: 5_eco_routed.odb
+written``). Its routed repair then read, in the flow's mode with the updated
+kit::
+
+    Repair before: setup 29.6 ps, hold -1.7 ps, slew violations 0, capacitance violations 0
+    Repair round 1: 1 cells new, moved or resized, 2 nets without wires
+
+and was routing the lane again in full for that one cell at the end of the
+round. The final stages, views, the ECO's sign-off and the top's ECO have
+not run. tests/scan_shift.sh on R12 passed all 36 chains (the longest 2,324
+flops).

@@ -51,11 +51,11 @@ RTL freeze: the RTL is frozen at commit 12eed96, the last commit that changed
 | static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 1.59%, VSS 1.48% | S9, S11 |
 | power | (recorded) | lane 37.8 mW, of which 23.3 mW in its SRAMs; top 307.7 mW with its lanes | S9, S11 |
 | bench | self-checking against the model | 12 runs pass on RTL and netlists; mutants 93.3% and 100% of control; 100% of lines and 99.6% of branches | S9, S11 |
-| scan shift | every chain flushes | lane: 4 chains pass on R11, fault case fails as it must; top: 36 chains passed on R10 | tests/scan_shift.sh on R11, R10 |
+| scan shift | every chain flushes | lane: 4 chains pass on R11, fault case fails as it must; top: 36 chains pass on R12 (the longest 2,324) | tests/scan_shift.sh on R11, R12 |
 | scan port reach | scan inputs reach only SI pins, scan outputs come only from chain ends | both levels pass, both fault cases found at each | tests/scan_ports.sh on R11, R12 |
 | four-state | no control output unknown after reset | pass | tests/four_state.sh |
 | flat timing | met at SS and FF in both modes | met: func setup +43.5 ps at SS, hold +2.3 ps at FF in both modes | tests/flat_timing.sh on R11, R12 |
-| ECO after the kit update | every target again, banned cells gone, at most 5% of a lane's cells touched | kit update built and tested (65 banned cells, +10% and +6% capacitance); lane: 5,011 banned cells swapped, none left, swapped lane in detailed routing (E2); not signed off; top not started | tests/kit_update.sh, runs/closure-3.rst, runs/closure-4.rst |
+| ECO after the kit update | every target again, banned cells gone, at most 5% of a lane's cells touched | kit update built and tested (65 banned cells, +10% and +6% capacitance); lane: 5,011 banned cells swapped, none left, swapped lane routed (E2), its routed repair (one cell, hold -1.7 ps in the flow's mode) routing it again at the end of the round; not signed off; top not started | tests/kit_update.sh, runs/closure-3.rst, runs/closure-4.rst |
 
 Open: the top's slew and clock-slew misses above, each in signoff/pending
 with its figure and cause; `make signoff` from a clean checkout; the
