@@ -2,6 +2,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPAIR_SOURCE).odb 5_route.sdc
 set block [ord::get_db_block]
+if {![info exists ::env(REPAIR_ROUTE)]} {
+    set ::env(REPAIR_ROUTE) all
+} elseif {$::env(REPAIR_ROUTE) ni {all changed}} {
+    error "Repair: REPAIR_ROUTE is all or changed, not $::env(REPAIR_ROUTE)"
+}
 set ::clock_tree_built 1
 read_sdc $::env(VXE_SDC)
 source $::env(FASTROUTE_TCL)
@@ -10,9 +15,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 # One extraction read for each corner. A single read_spef leaves the fast
 # corner's hold some ps off sign-off's.
 define_process_corner -ext_model_index 0 X
-proc vxe_extract {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$name.spef
+# Extraction rewrites the routed wires that it reads (see below). Where the
+# untouched nets keep their wires (REPAIR_ROUTE changed), it therefore runs in
+# a session of its own on the database just written.
+proc vxe_extract {name odb} {
+    if {$::env(REPAIR_ROUTE) eq "changed"} {
+        set script $::env(RESULTS_DIR)/$name.extract.tcl
+        set f [open $script w]
+        puts $f "read_db $odb"
+        puts $f "define_process_corner -ext_model_index 0 X"
+        puts $f "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+        puts $f "write_spef $::env(RESULTS_DIR)/$name.spef"
+        close $f
+        exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
+            >@ stdout 2>@ stderr
+    } else {
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $::env(RESULTS_DIR)/$name.spef
+    }
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
     }
@@ -29,10 +49,19 @@ proc vxe_place {inst} {
     return [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
-# Routing after the edits starts over from a global route of the whole
-# design. An incremental global route in this fresh session, and a full one
-# with the untouched nets' wires kept, both left guides that missed pins, and
-# detailed routing then broke thousands of nets and crashed (closure top R8).
+# REPAIR_ROUTE chooses how the round's edits are routed.
+#   all      Routing starts over from a global route of the whole design. An
+#            incremental global route in this fresh session, and a full one
+#            with the untouched nets' wires kept, both left guides that missed
+#            pins, and detailed routing then broke thousands of nets and
+#            crashed (closure top R8).
+#   changed  Only the nets on new, moved or resized cells lose their wires.
+#            Every other routed signal net is held: it is made special for the
+#            detailed route, with its wire's shapes copied into a special
+#            wire, so that the router takes it as fixed and routes the changed
+#            nets alone; the copies then go and the net is a signal net again
+#            with its own wire untouched. The detailed router of this build
+#            otherwise routes every signal net again, however small the edit.
 proc vxe_route {} {
     set block [ord::get_db_block]
     foreach net [$block getNets] {
@@ -42,6 +71,96 @@ proc vxe_route {} {
     }
     pin_access
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt -verbose
+}
+
+proc vxe_hold {} {
+    set block [ord::get_db_block]
+    set held {}
+    set shapes 0
+    set length 0
+    set path [odb::dbWirePath]
+    set ps [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        # the copies take the shape type NONE: no ring, stripe or followpin
+        set swire [odb::dbSWire_create $net ROUTED]
+        set itr [odb::dbWirePathItr]
+        $itr begin [$net getWire]
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $ps]} {
+                set shape [odb::dbWirePathShape_shape_get $ps]
+                if {[$shape isVia]} {
+                    # the via's origin from its placed box and its own box
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set vbox [$via getBBox]
+                    odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$vbox xMin]}] \
+                        [expr {[$shape yMin] - [$vbox yMin]}] NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                        [$shape xMax] [$shape yMax] NONE
+                }
+                incr shapes
+            }
+        }
+        # The router takes the wires of special nets too, so the net's own
+        # wire stays apart until the route is done. The routed database's
+        # guides of a held net stop the router (DRT-0218).
+        set wire [$net getWire]
+        incr length [$wire length]
+        $wire detach
+        $net clearGuides
+        $net setSpecial
+        lappend held $net $wire
+    }
+    # The routed database's access points, kept from its own route, crashed
+    # the router as it wrote the new ones back (dbITerm::setAccessPoint,
+    # signal 11), so they go and the router finds the changed pins' again.
+    set indices [dict create]
+    foreach inst [$block getInsts] {
+        dict set indices [$inst getPinAccessIdx] 1
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    foreach index [dict keys $indices] {
+                        if {$index >= 0} {
+                            $mpin clearPinAccess $index
+                        }
+                    }
+                }
+            }
+        }
+    }
+    puts "Repair: [expr {[llength $held] / 2}] nets held with $shapes shapes, wire length $length"
+    return [list $held $length]
+}
+
+proc vxe_release {hold} {
+    lassign $hold held length
+    set after 0
+    foreach {net wire} $held {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        if {[$net getWire] ne "NULL"} {
+            error "Repair: the router wired the held net [$net getName]"
+        }
+        $wire attach $net
+        incr after [[$net getWire] length]
+    }
+    if {$after != $length} {
+        error "Repair: held nets' wire length $length before the route, $after after"
+    }
 }
 
 # One round: slew, capacitance and fanout first, then setup, then hold, with
@@ -77,6 +196,26 @@ proc vxe_round {round} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+    if {$::env(REPAIR_ROUTE) eq "changed"} {
+        set nets [dict create]
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $placed $name] || [dict get $placed $name] ne [vxe_place $inst]} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
+        }
+        foreach net [dict values $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "Repair round $round: wires of [dict size $nets] nets on changed cells removed"
+    }
     global_route -end_incremental
 
     set changed 0
@@ -106,7 +245,7 @@ proc vxe_clean {} {
 # markers and 148 shapes missing from the GDS on a lane that had not been
 # touched). So every round's database is written before it is extracted, and
 # the stage hands on the last written one, or its source when nothing changed.
-vxe_extract 5_4_repair_before
+vxe_extract 5_4_repair_before $::env(RESULTS_DIR)/$::env(REPAIR_SOURCE).odb
 vxe_report before
 
 # Fill comes out so that new and resized cells find room. A second round
@@ -122,12 +261,19 @@ for {set round 1} {$round <= $::env(REPAIR_ROUNDS)} {incr round} {
     if {$edits == 0} {
         break
     }
-    vxe_route
+    if {$::env(REPAIR_ROUTE) eq "changed"} {
+        set hold [vxe_hold]
+    } else {
+        vxe_route
+    }
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -verbose 1]
     if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
         lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
     }
     detailed_route {*}$route_args
+    if {$::env(REPAIR_ROUTE) eq "changed"} {
+        vxe_release $hold
+    }
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
@@ -136,7 +282,7 @@ for {set round 1} {$round <= $::env(REPAIR_ROUNDS)} {incr round} {
     }
     set result $::env(RESULTS_DIR)/5_4_repair_round$round.odb
     orfs_write_db $result
-    vxe_extract 5_4_repair_round$round
+    vxe_extract 5_4_repair_round$round $result
     vxe_report "after round $round"
     incr rounds
 }

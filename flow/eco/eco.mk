@@ -38,7 +38,10 @@ LANE_ECO := $(LANE)_eco
 LANE_ECO_RESULTS := $(BUILD)/$(LANE_ECO)/results/asap7/$(LANE)/base
 LANE_ECO_ABSTRACT := $(BUILD)/$(LANE_ECO)/abstract
 LANE_ECO_FROZEN := $(if $(filter $(LANE_RESULTS)/6_final,$(LANE_ECO_START)),$(call stamp,$(LANE),final,$(LANE_FINAL_HASH)))
-LANE_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(LANE_REPAIR_ARGS)) REPAIR_SOURCE=5_eco_routed
+# The routed repair routes only the nets of the cells it changed (REPAIR_ROUTE
+# changed in flow/repair_routed.tcl): a full route of the swapped lane took
+# over four hours (E2), and the first repair round changed one cell.
+LANE_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(LANE_REPAIR_ARGS)) REPAIR_SOURCE=5_eco_routed REPAIR_ROUTE=changed
 # The swapped level is routed again before extraction (flow/eco/route_swapped.tcl),
 # with a first repair on the global route's estimate. The lane's margins stay
 # small, since every cell added counts against its 5% change limit.
@@ -90,40 +93,48 @@ $(call stamp,$(LANE_ECO),abstract,$(LANE_ECO_ABSTRACT_HASH)): | $(call stamp,$(L
 TOP_ECO := $(TOP)_eco
 TOP_ECO_RESULTS := $(BUILD)/$(TOP_ECO)/results/asap7/$(TOP)/base
 TOP_ECO_FROZEN := $(if $(filter $(TOP_RESULTS)/6_final,$(TOP_ECO_START)),$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)))
-TOP_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(TOP_REPAIR_ARGS)) REPAIR_SOURCE=5_eco_routed
+TOP_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(TOP_REPAIR_ARGS)) REPAIR_SOURCE=5_eco_routed REPAIR_ROUTE=changed
 TOP_ECO_ROUTE_ARGS := ECO_SOURCE=5_eco_swapped ECO_TARGET=5_eco_routed ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=10
 top_eco_orfs = $(call eco_orfs,$(TOP),LANE_ABSTRACT=$(LANE_ECO_ABSTRACT) LANE_GDS=$(LANE_ECO_ABSTRACT)/vxe_lane.gds $(1))
 
-# lane LEF that the frozen top was built on
-TOP_ECO_LANE_LEF ?= $(LANE_ABSTRACT)/vxe_lane.lef
+# The lane views that the frozen top was built on. The top's swap and its new
+# route read of the lane only its LEF, which the kit ECO keeps, and make a
+# first repair on the global route's estimate; they run on these views, so
+# that they need not wait for the lane's ECO. The routed repair and the finish
+# take the ECO lane's views, and stop if the ECO lane's LEF differs.
+TOP_ECO_LANE_VIEWS ?= $(LANE_ABSTRACT)
+TOP_ECO_LANE_LEF := $(TOP_ECO_LANE_VIEWS)/vxe_lane.lef
+top_eco_frozen_lane_orfs = $(call eco_orfs,$(TOP),LANE_ABSTRACT=$(TOP_ECO_LANE_VIEWS) \
+	LANE_GDS=$(TOP_ECO_LANE_VIEWS)/vxe_lane.gds $(1))
 
-TOP_ECO_SWAP_HASH := $(call hash,$(TOP_FINISH_HASH) $(TOP_ECO_START) $(LANE_ECO_ABSTRACT_HASH) $(KIT_HASH) \
-	$(DONT_USE) $(ECO_SWAP_ARGS),flow/eco/swap_banned.tcl)
+TOP_ECO_SWAP_HASH := $(call hash,$(TOP_FINISH_HASH) $(TOP_ECO_START) $(TOP_ECO_LANE_VIEWS) $(LANE_ABSTRACT_HASH) \
+	$(KIT_HASH) $(DONT_USE) $(ECO_SWAP_ARGS),flow/eco/swap_banned.tcl)
 TOP_ECO_ROUTE_HASH := $(call hash,$(TOP_ECO_SWAP_HASH) $(TOP_ECO_ROUTE_ARGS),flow/eco/route_swapped.tcl)
-TOP_ECO_REPAIR_HASH := $(call hash,$(TOP_ECO_ROUTE_HASH) $(TOP_ECO_REPAIR_ARGS),flow/repair_routed.tcl)
+TOP_ECO_REPAIR_HASH := $(call hash,$(TOP_ECO_ROUTE_HASH) $(LANE_ECO_ABSTRACT_HASH) $(TOP_ECO_REPAIR_ARGS), \
+	flow/repair_routed.tcl)
 TOP_ECO_FINAL_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH),flow/pre_final.tcl)
 
 top-eco: $(call stamp,$(TOP_ECO),final,$(TOP_ECO_FINAL_HASH))
 
 # The top's database keeps the lane master it was built with, and only the
-# lane's timing views and GDS are taken from the ECO lane. The stage stops if
-# the ECO lane's LEF differs from that one.
-$(call stamp,$(TOP_ECO),swap,$(TOP_ECO_SWAP_HASH)): | $(TOP_ECO_FROZEN) $(KIT_STAMP) \
-		$(call stamp,$(LANE_ECO),abstract,$(LANE_ECO_ABSTRACT_HASH))
-	cmp $(TOP_ECO_LANE_LEF) $(LANE_ECO_ABSTRACT)/vxe_lane.lef
+# lane's timing views and GDS are taken from the ECO lane.
+$(call stamp,$(TOP_ECO),swap,$(TOP_ECO_SWAP_HASH)): | $(TOP_ECO_FROZEN) $(KIT_STAMP)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_ECO_START).odb $(TOP_ECO_RESULTS)/5_eco_frozen.odb
 	cp $(TOP_ECO_START).sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(TOP_ECO_SYNTH) $(TOP_ECO_RESULTS)/1_2_yosys.v
-	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco/swap_banned.tcl RUN_LOG_NAME_STEM=5_0_swap $(ECO_SWAP_ARGS))
+	$(call top_eco_frozen_lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco/swap_banned.tcl RUN_LOG_NAME_STEM=5_0_swap \
+		$(ECO_SWAP_ARGS))
 	$(call restamp,$@)
 
 $(call stamp,$(TOP_ECO),route,$(TOP_ECO_ROUTE_HASH)): | $(call stamp,$(TOP_ECO),swap,$(TOP_ECO_SWAP_HASH))
-	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco/route_swapped.tcl RUN_LOG_NAME_STEM=5_1_eco_route \
+	$(call top_eco_frozen_lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco/route_swapped.tcl RUN_LOG_NAME_STEM=5_1_eco_route \
 		$(TOP_ECO_ROUTE_ARGS))
 	$(call restamp,$@)
 
-$(call stamp,$(TOP_ECO),repair,$(TOP_ECO_REPAIR_HASH)): | $(call stamp,$(TOP_ECO),route,$(TOP_ECO_ROUTE_HASH))
+$(call stamp,$(TOP_ECO),repair,$(TOP_ECO_REPAIR_HASH)): | $(call stamp,$(TOP_ECO),route,$(TOP_ECO_ROUTE_HASH)) \
+		$(call stamp,$(LANE_ECO),abstract,$(LANE_ECO_ABSTRACT_HASH))
+	cmp $(TOP_ECO_LANE_LEF) $(LANE_ECO_ABSTRACT)/vxe_lane.lef
 	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair \
 		$(TOP_ECO_REPAIR_ARGS))
 	$(call restamp,$@)
