@@ -26,12 +26,14 @@ eco_orfs = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile --no-print-directory \
 ECO_SWAP_ARGS := ECO_SOURCE=5_eco_frozen ECO_TARGET=5_eco_swapped ECO_BANNED=$(ECO_KIT)/banned_cells.txt
 
 # Each level starts from its frozen final database and constraints, a path
-# without extension, and takes along the synthesis netlist beside them for
-# equivalence. Given elsewhere, the frozen stages are not built.
+# without extension. Given elsewhere, the frozen stages are not built.
 LANE_ECO_START ?= $(LANE_RESULTS)/6_final
 TOP_ECO_START ?= $(TOP_RESULTS)/6_final
-LANE_ECO_SYNTH ?= $(dir $(LANE_ECO_START))1_2_yosys.v
-TOP_ECO_SYNTH ?= $(dir $(TOP_ECO_START))1_2_yosys.v
+
+# Each level's synthesis netlist, sign-off's reference for equivalence and for
+# the mapping of cells to Liberty, is the frozen RTL synthesized again on the
+# updated kit: the frozen netlist names banned cells that the updated Liberty
+# no longer has, and sign-off could not read it.
 
 # lane
 LANE_ECO := $(LANE)_eco
@@ -55,13 +57,18 @@ LANE_ECO_REPAIR_HASH := $(call hash,$(LANE_ECO_ROUTE_HASH) $(LANE_ECO_REPAIR_ARG
 LANE_ECO_FINAL_HASH := $(call hash,$(LANE_ECO_REPAIR_HASH),flow/pre_final.tcl)
 LANE_ECO_ABSTRACT_HASH := $(call hash,$(LANE_ECO_FINAL_HASH),flow/write_abstract.tcl)
 
-lane-eco: $(call stamp,$(LANE_ECO),abstract,$(LANE_ECO_ABSTRACT_HASH))
+LANE_ECO_SYNTH_HASH := $(call hash,$(LANE_SYNTH_HASH) $(KIT_HASH),)
+
+lane-eco: $(call stamp,$(LANE_ECO),abstract,$(LANE_ECO_ABSTRACT_HASH)) $(call stamp,$(LANE_ECO),synth,$(LANE_ECO_SYNTH_HASH))
+
+$(call stamp,$(LANE_ECO),synth,$(LANE_ECO_SYNTH_HASH)): | $(KIT_STAMP)
+	$(call lane_eco_orfs,do-yosys-canonicalize do-yosys)
+	$(call restamp,$@)
 
 $(call stamp,$(LANE_ECO),swap,$(LANE_ECO_SWAP_HASH)): | $(LANE_ECO_FROZEN) $(KIT_STAMP)
 	mkdir -p $(LANE_ECO_RESULTS)
 	cp $(LANE_ECO_START).odb $(LANE_ECO_RESULTS)/5_eco_frozen.odb
 	cp $(LANE_ECO_START).sdc $(LANE_ECO_RESULTS)/5_route.sdc
-	cp $(LANE_ECO_SYNTH) $(LANE_ECO_RESULTS)/1_2_yosys.v
 	$(call lane_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco/swap_banned.tcl RUN_LOG_NAME_STEM=5_0_swap $(ECO_SWAP_ARGS))
 	$(call restamp,$@)
 
@@ -93,7 +100,11 @@ $(call stamp,$(LANE_ECO),abstract,$(LANE_ECO_ABSTRACT_HASH)): | $(call stamp,$(L
 TOP_ECO := $(TOP)_eco
 TOP_ECO_RESULTS := $(BUILD)/$(TOP_ECO)/results/asap7/$(TOP)/base
 TOP_ECO_FROZEN := $(if $(filter $(TOP_RESULTS)/6_final,$(TOP_ECO_START)),$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)))
-TOP_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(TOP_REPAIR_ARGS)) REPAIR_SOURCE=5_eco_routed REPAIR_ROUTE=changed
+# A round's new buffers are sized before their wires exist (EST-0027), and
+# the next round reads them extracted; with only the changed nets routed a
+# round costs minutes, so the top takes a third.
+TOP_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=% REPAIR_ROUNDS=%,$(TOP_REPAIR_ARGS)) REPAIR_SOURCE=5_eco_routed \
+	REPAIR_ROUTE=changed REPAIR_ROUNDS=3
 TOP_ECO_ROUTE_ARGS := ECO_SOURCE=5_eco_swapped ECO_TARGET=5_eco_routed ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=10
 top_eco_orfs = $(call eco_orfs,$(TOP),LANE_ABSTRACT=$(LANE_ECO_ABSTRACT) LANE_GDS=$(LANE_ECO_ABSTRACT)/vxe_lane.gds $(1))
 
@@ -114,7 +125,13 @@ TOP_ECO_REPAIR_HASH := $(call hash,$(TOP_ECO_ROUTE_HASH) $(LANE_ECO_ABSTRACT_HAS
 	flow/repair_routed.tcl)
 TOP_ECO_FINAL_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH),flow/pre_final.tcl)
 
-top-eco: $(call stamp,$(TOP_ECO),final,$(TOP_ECO_FINAL_HASH))
+TOP_ECO_SYNTH_HASH := $(call hash,$(TOP_SYNTH_HASH) $(KIT_HASH) $(TOP_ECO_LANE_VIEWS),)
+
+top-eco: $(call stamp,$(TOP_ECO),final,$(TOP_ECO_FINAL_HASH)) $(call stamp,$(TOP_ECO),synth,$(TOP_ECO_SYNTH_HASH))
+
+$(call stamp,$(TOP_ECO),synth,$(TOP_ECO_SYNTH_HASH)): | $(KIT_STAMP) $(TOP_ECO_FROZEN)
+	$(call top_eco_frozen_lane_orfs,do-yosys-canonicalize do-yosys)
+	$(call restamp,$@)
 
 # The top's database keeps the lane master it was built with, and only the
 # lane's timing views and GDS are taken from the ECO lane.
@@ -122,7 +139,6 @@ $(call stamp,$(TOP_ECO),swap,$(TOP_ECO_SWAP_HASH)): | $(TOP_ECO_FROZEN) $(KIT_ST
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_ECO_START).odb $(TOP_ECO_RESULTS)/5_eco_frozen.odb
 	cp $(TOP_ECO_START).sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	cp $(TOP_ECO_SYNTH) $(TOP_ECO_RESULTS)/1_2_yosys.v
 	$(call top_eco_frozen_lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco/swap_banned.tcl RUN_LOG_NAME_STEM=5_0_swap \
 		$(ECO_SWAP_ARGS))
 	$(call restamp,$@)
