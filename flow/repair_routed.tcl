@@ -163,6 +163,51 @@ proc vxe_release {hold} {
     }
 }
 
+# Held nets that a marker of the router names, from its report: "srcs:" lines
+# list the shapes' owners as net:NAME.
+proc vxe_marker_nets {report} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set markers 0
+    set f [open $report]
+    foreach line [split [read $f] "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        } elseif {[regexp {^\s*srcs:} $line]} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    dict set nets $name $net
+                }
+            }
+        }
+    }
+    close $f
+    return [list $markers [dict values $nets]]
+}
+
+# The changed nets are routed with every other net held. Where a new or moved
+# cell's pins lie under held wires, the router cannot clear its markers (R12's
+# repair in X6 kept 9 M2 shorts through 19 iterations), so each pass is cut at
+# ten iterations, and the held nets that the markers name lose their wires,
+# take a global route and are routed in the next pass with the changed ones.
+proc vxe_route_changed {report} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set hold [vxe_hold]
+        detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
+        vxe_release $hold
+        lassign [vxe_marker_nets $report] markers loose
+        puts "Repair: changed route pass $pass left $markers markers, [llength $loose] held nets in them"
+        if {$markers == 0 || [llength $loose] == 0 || $pass == 3} {
+            return
+        }
+        foreach net $loose {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+    }
+}
+
 # One round: slew, capacitance and fanout first, then setup, then hold, with
 # only new and resized cells free to move, and routing again if anything
 # changed. Unlocked, the legalizer shifted some 230 unchanged cells by up to
@@ -261,18 +306,15 @@ for {set round 1} {$round <= $::env(REPAIR_ROUNDS)} {incr round} {
     if {$edits == 0} {
         break
     }
-    if {$::env(REPAIR_ROUTE) eq "changed"} {
-        set hold [vxe_hold]
-    } else {
-        vxe_route
-    }
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -verbose 1]
     if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
         lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
     }
-    detailed_route {*}$route_args
     if {$::env(REPAIR_ROUTE) eq "changed"} {
-        vxe_release $hold
+        vxe_route_changed $::env(REPORTS_DIR)/5_4_repair_drc.rpt
+    } else {
+        vxe_route
+        detailed_route {*}$route_args
     }
     filler_placement $::env(FILL_CELLS)
     global_connect
