@@ -15,6 +15,22 @@ vxe_lane,setup_slack_ns,0.151177
 vxe_lane,synth_cells,38413
 vxe_lane,timed_endpoints,32621
 vxe_lane,wire_length_um,217816
+vxe_lane_eco,bench_dense_lead_cycles,526
+vxe_lane_eco,bench_dense_tile_cycles,10318
+vxe_lane_eco,bench_sparse_tile_cycles,9792
+vxe_lane_eco,bench_tile_cycles,9810
+vxe_lane_eco,cell_area_um2,5988.72
+vxe_lane_eco,core_area_um2,12957.3
+vxe_lane_eco,die_area_um2,13959.5
+vxe_lane_eco,excepted_endpoints,0
+vxe_lane_eco,exceptions,1
+vxe_lane_eco,hold_slack_ns,0.00185
+vxe_lane_eco,period_ns,1
+vxe_lane_eco,power_mw,37.9727
+vxe_lane_eco,setup_slack_ns,0.141878
+vxe_lane_eco,synth_cells,38357
+vxe_lane_eco,timed_endpoints,32621
+vxe_lane_eco,wire_length_um,218998
 vxe_top,bench_dense_lead_cycles,526
 vxe_top,bench_dense_tile_cycles,10318
 vxe_top,bench_sparse_tile_cycles,9792

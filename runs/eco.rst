@@ -1,0 +1,135 @@
+Kit-update ECO: the routed repair on changed nets only, the lane closed, the top
+=================================================================================
+
+This round took the kit-update ECO on from E2 (record: closure, fourth
+round). E2's routed repair had changed one cell and was routing the whole
+swapped lane again; that full route had run for over two and a half hours
+and was in its stubborn-tile iterations at the last stop. The round made the
+repair route only what it changed (X5), closed the lane's ECO on it (E3),
+gave the ECO levels a synthesis netlist that the updated kit can read, and
+started the top's ECO (E4). X6 tried the same repair on the frozen top R12.
+
+The routed repair on changed nets only (X5)
+-------------------------------------------
+
+Each try ran in a scratch copy on E2's routed database, six threads.
+
+X5a followed the ECO round of the sign-off tool's closing notes: the wires
+of the two nets on the changed cell destroyed before ``global_route
+-end_incremental``, every other wire kept. The detailed router routed every
+signal net again all the same::
+
+    [INFO DRT-0184] Done with 189292 vertical wires in 5 frboxes and 132695 horizontal wires in 5 frboxes.
+        Completing 30% with 527625 violations.
+
+and was stopped. This build's detailed router has no incremental mode
+(``detailed_route`` offers none); it takes every signal net as its own.
+
+X5b made every untouched routed net special for the route, with its wire's
+shapes copied into a special wire, so that the router takes it as fixed. The
+router then counted 43,451 special nets and 2 signal nets, and stopped on the
+held nets' guides stored in the routed database::
+
+    [ERROR DRT-0218] Guide is not connected to design for net u_ingest/_0557_
+
+X5c cleared the held nets' guides. The two nets routed in 21 s with 0
+markers, and the router crashed writing access points back::
+
+    Signal 11 received
+     2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+     3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+Two probes on the routed database (two nets' wires removed, the rest held)
+showed that with the database's stored access points cleared the router
+writes back without a crash, and that it destroys the own wire of every
+special net (43,448 nets had none after it). The stage therefore detaches
+each held net's wire before the route and attaches it again after, and
+checks the held nets' total wire length before and after; the probe ended
+with no signal net of two or more pins without a wire.
+
+Extraction rewrites the wires that it reads (record: closure, second
+round), and the held nets keep theirs, so in this mode extraction runs in a
+session of its own on the database just written.
+
+The mode is ``REPAIR_ROUTE=changed`` of flow/repair_routed.tcl, used by both
+ECO levels; the frozen stages keep ``REPAIR_ROUTE=all``, whose commands are
+as before. The change of the script's text renamed the frozen stages' stamps
+(their hash covers it); their stamps in the build folder were carried over
+to the new names by hand, since their commands did not change, and a clean
+build runs them as before.
+
+The lane's ECO (E3)
+-------------------
+
+E3 is ``make lane-eco`` from E2's routed database with the new mode (commit
+b9c77e0), six threads. Its repair, in the flow's mode with the updated kit::
+
+    Repair before: setup 29.6 ps, hold -1.7 ps, slew violations 0, capacitance violations 0
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    Repair round 1: wires of 2 nets on changed cells removed
+    Repair round 1: 1 cells new, moved or resized, 2 nets without wires
+    Repair: 43449 nets held with 803493 shapes, wire length 4514090
+    [INFO DRT-0199]   Number of violations = 0.
+    Repair after round 1: setup 29.6 ps, hold 1.8 ps, slew violations 0, capacitance violations 0
+
+The stage took about 8 minutes. The final stages and the three timing views
+followed; the ECO lane's LEF is byte for byte the frozen lane's.
+
+The ECO's own targets on E3 (tests/eco_targets.sh lane)::
+
+    eco_targets: banned cells in 6_final.v: 0 of 43657 instances
+    eco_targets: 42948 instances frozen, 42944 of them standard cells, 43657 after the ECO
+    eco_targets: replacements: 5011 swapped, 706 split inverters
+    eco_targets: other changes: 3 added, 0 removed, 2 resized, 0 replaced then resized
+    eco_targets: 5 other changes, 0.01% of the frozen standard cells
+
+and its fault mode found both planted faults.
+
+The first sign-off run of E3 failed ``size`` and could not run ``equiv``::
+
+    FAIL  size         1 of 2 items passed
+            fail mapped: 10 cell types with no Liberty and no [[macro]] entry: AOI211x1_ASAP7_75t_L, ...
+    ERROR equiv        0 of 1 items passed
+
+The ECO work folder had taken the frozen synthesis netlist along, and that
+netlist names banned cells that the updated Liberty no longer has. Each ECO
+level now synthesizes the frozen RTL again on the updated kit (banned cells
+dont_use) as sign-off's reference netlist (commit 0bf8dce). The lane's took
+3.5 minutes and has no banned cell; ``--only size,equiv,rtl`` passed on it
+(equivalence with ``scan_en`` = 0, as for the frozen lane; one of 19,368
+compare points, ``u_linear.features[63]``, rests on 20,000 random cycles in
+the rtl check).
+
+Sign-off run S13 is the whole ``signoff run signoff/vxe_lane_eco.toml`` on
+E3 with ``--record`` (four jobs; the first attempt, which failed ``size``
+and ``equiv`` as above, was stopped once that was known)::
+
+    SIGNOFF PASS vxe_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures against the frozen lane's S9 (R11):
+
+=====================================  ==================  ==================
+figure                                 frozen lane (S9)    ECO lane (S13)
+=====================================  ==================  ==================
+setup at SS, func                      +151.2 ps           +141.9 ps
+hold at FF, func and shift             +3.2 ps             +1.85 ps
+slew at SS, worst                      within 250 ps       207.8 ps
+clock slew at TT, worst                within 60 ps        47.9 ps
+port skew at SS, func                  36.8 ps             14.2 ps (shift 37.7 ps)
+static IR drop, worst rail             0.347%              0.353% (VSS)
+power                                  37.84 mW            37.97 mW
+placed cells                           42,944              43,653
+wire                                   217,816 um          218,998 um
+router markers, DRC, LVS               0, pass, pass       0, pass, pass
+=====================================  ==================  ==================
+
+The ``frozen`` check kept ports, pins, pin order and outline (0 changes) and
+counted 709 cells added, 0 removed, 5,013 resized, 1,879 moved and 26,824
+nets routed again; of those, tests/eco_targets.sh classifies all but 5 as
+the replacement of a banned cell (the 4,305 inverters that became x2 are
+resizes, the 706 split AOI and OAI cells each a resize and an added
+inverter). tests/scan_shift.sh (the ECO netlist with the frozen chain map)
+passed all four chains, and tests/scan_ports.sh on E3's database passed.
+E3's repair stage was run again in a scratch folder on the commit that cut
+the changed route into passes (d80ead4): its round-1 database is byte for
+byte E3's.
