@@ -201,10 +201,16 @@ proc vxe_route_changed {report} {
         if {$markers == 0 || [llength $loose] == 0 || $pass == 3} {
             return
         }
+        # A plain global route after the round's routed nothing here, and the
+        # router then stopped on the nets' missing guides (DRT-0218); named
+        # with grt::add_net_to_route, the global route takes these nets alone
+        # and leaves the other nets' guides as they are.
         foreach net $loose {
             odb::dbWire_destroy [$net getWire]
+            $net clearGuides
+            grt::add_net_to_route $net
         }
-        global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+        global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_pass$pass.rpt
     }
 }
 
