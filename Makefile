@@ -6,7 +6,7 @@ include flow/kit/kit.mk
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-finish top-final top-report
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci bumps signoff measure scan-shift scan-shift-fault
 .PHONY: signoff-lane signoff-top flat-timing scan-ports scan-ports-fault
-.PHONY: signoff-frozen signoff-eco signoff-lane-eco signoff-top-eco eco-targets flat-timing-eco scan-shift-eco scan-ports-eco
+.PHONY: measure-eco measure-lane-eco measure-top-eco signoff-frozen signoff-eco signoff-lane-eco signoff-top-eco eco-targets flat-timing-eco scan-shift-eco scan-ports-eco
 
 # lane partition
 LANE := vxe_lane
@@ -284,6 +284,21 @@ measure: lane-final top-final
 		REPORT_STAGE=6_final)
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
 		CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_STAGE=6_final)
+
+# the same figures on the ECO databases, lane and top apart
+measure-eco: measure-lane-eco measure-top-eco
+
+measure-lane-eco: lane-eco
+	SIGNOFF_MODE=func $(call lane_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=6_measure \
+		REPORT_STAGE=6_final)
+	$(call lane_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
+		CHECK_ODB=$(LANE_ECO_RESULTS)/6_final.odb CHECK_STAGE=6_final)
+
+measure-top-eco: top-eco
+	SIGNOFF_MODE=func $(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=6_measure \
+		REPORT_STAGE=6_final)
+	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
+		CHECK_ODB=$(TOP_ECO_RESULTS)/6_final.odb CHECK_STAGE=6_final)
 
 # Scan shift through every chain of the final netlists, and the same check on
 # a copy with two scan inputs swapped, which must fail on that chain alone

@@ -29,6 +29,23 @@ at the registers on port paths, so the SoC's clock tree should place its
 launch and capture registers at the block's insertion delay, which the
 hand-off SDC gives as numbers.
 
+Measured clock arrival at the port registers (mean over the registers on
+port paths; frozen top R12, sign-off S11; the lanes enter through their
+abstract, so these are estimates):
+
+=============  ========  ========  ========
+clock          SS        TT        FF
+=============  ========  ========  ========
+``clk_core``   548 ps    401 ps    318 ps
+``clk_cfg``    571 ps    421 ps    332 ps
+=============  ========  ========  ========
+
+The skew among the port registers is 16.9 ps at SS (33.4 ps at FF) for
+``clk_core`` and 1.7 ps for ``clk_cfg`` (limits 50 ps and 100 ps).
+The same figures after the kit-update ECO wait on the top's ECO sign-off;
+the lane's own tree after the ECO reaches its port registers at 257 ps at SS
+(S13; 253 ps in R9, S7).
+
 Resets
 ------
 
@@ -121,8 +138,11 @@ final database). The static drop budget of 3% per rail is shared as 0.75%
 inside the lane, fed at its M6 pins, and 2.25% in the top. Each SRAM enters
 the drop analysis at its Liberty power plus 3 mW (about 5.8 mW), above the
 3 mW that the requirements take, so the figures are on the safe side; they
-rest on the SRAM's typical-only model and are estimates. Measured figures of
-both levels are in the README's table.
+rest on the SRAM's typical-only model and are estimates. Measured worst
+static drop: the lane 0.347% (R11, S9; 0.353% after the ECO, S13), the top
+with its lanes VDD 1.59% and VSS 1.48% (R12, S11); the top's figure after the ECO is not yet measured. The block draws
+307.7 mW in S11 (the lane 37.8 mW, of which 23.3 mW
+in its SRAMs); the SRAM share is an estimate on the typical-only model.
 
 Scan
 ----
@@ -170,5 +190,19 @@ M1 to M3 and 6% on M4 to M7. ``make kit`` applies it to copies of the installed
 kit, and ``make lane-eco`` and ``make top-eco`` re-close the frozen databases on
 it: each banned instance is replaced by the nearest legal cells of the same
 function, the routed repair stage closes timing again, and the level is routed
-again. Ports, pins, their order and the outlines stay as frozen. What the ECO
-changed at each level, and its sign-off, are in the README and the run records.
+again; the routed repair then routes only the nets of the cells it changed.
+Ports, pins, their order and the outlines stay as frozen, and the lane's LEF
+abstract after the ECO is the frozen one byte for byte, so the top's
+floorplan and the SoC's view of the block do not change.
+
+In the lane (E3, sign-off S13: SIGNOFF PASS) the ECO replaced 5,011 banned
+cells: 4,305 x1 inverters became x2 and 706 four-input AOI and OAI cells
+became an AO or OA cell with an x2 inverter after it; no SLVT flop or latch
+was in use. Beyond that it added 3 cells and resized 2 (0.01% of the
+lane). Setup at SS went from +151.2 ps to +141.9 ps, hold at FF from
++3.2 ps to +1.85 ps, power from 37.8 mW to 38.0 mW.
+
+At the top (E4) the ECO replaced 5,833 banned cells (5,512 x1 inverters,
+317 AOI and OAI cells, and 4 SLVT scan flops taken to LVT) and routed the
+top again; its routed repair and sign-off are not finished, so the top's
+ECO figures and hand-off views are not yet available.

@@ -133,3 +133,63 @@ passed all four chains, and tests/scan_ports.sh on E3's database passed.
 E3's repair stage was run again in a scratch folder on the commit that cut
 the changed route into passes (d80ead4): its round-1 database is byte for
 byte E3's.
+
+The top's ECO (E4)
+------------------
+
+E4 is ``make top-eco`` on R12's final database, twelve threads. Its swap
+and its new route start on the frozen lane's views (the ECO keeps the lane's
+LEF), so that they ran beside the lane's ECO. The swap::
+
+    Swap before: 5833 banned cells, flop 4, latch 0, inverter 5512, and_or_invert 317
+    Swap: 5833 replaced, flop 4, latch 0, inverter 5512, and_or_invert 317
+    Swap after: 0 banned cells, flop 0, latch 0, inverter 0, and_or_invert 0
+
+(the four flops were SLVT scan flops, each taken to the LVT cell of the same
+size). The new route, in the flow's mode with the updated kit::
+
+    ECO route global route, before repair: setup 30.8 ps, hold 1.3 ps, slew violations 34, capacitance violations 0
+    [INFO RSZ-0038] Inserted 92 buffers in 43 nets.
+    [INFO RSZ-0032] Inserted 45 hold buffers.
+    ECO route global route, after repair: setup 46.6 ps, hold 10.0 ps, slew violations 3, capacitance violations 0
+
+and its detailed route went 11,084, 1,186, 673, 13, 7, 7 and 0 markers in
+1 h 07 min (``ECO route: 5_eco_routed.odb written``). The synthesis of the
+top's RTL on the updated kit ran beside it.
+
+The routed repair, extracted, with the ECO lane's views::
+
+    Repair before: setup 53.9 ps, hold 2.5 ps, slew violations 7, capacitance violations 0
+    [INFO RSZ-0038] Inserted 40 buffers in 35 nets.
+    [INFO RSZ-0032] Inserted 89 hold buffers.
+    Repair round 1: 135 cells new, moved or resized, 277 nets without wires
+    Repair: changed route pass 1 left 7 markers, 14 held nets in them
+
+The 7 markers are M2 shorts where new cells' pins lie under held wires; they
+stood through the pass's ten iterations. The second pass, with those 14 nets
+freed, stopped before routing::
+
+    [WARNING DRT-0215] Pin u_station2/u_skid/spare_data\[10\]$_DFF_P_/CLK not covered by guide.
+    [ERROR DRT-0218] Guide is not connected to design for net clknet_leaf_24_u_station2\/u_skid\/spare_clk
+
+first with a plain global route for the freed nets (commit d80ead4), then
+with the nets named by ``grt::add_net_to_route`` (commit d8e02aa); neither
+global route wrote them guides (the router read the same 230 guides both
+times). Probes on the lane ECO's database then found the cause: a second
+``detailed_route`` in one session stops on a net's stored guides (DRT-0218),
+where the first call in a fresh session routes the same net in the same
+guides, also after they are put back from a copy (probes V1 and V2: the
+net ``u_segmax/_1006_``, 6 guides; V1 routed it, V2 stopped on it). A pass
+after the first therefore has to run in a session of its own, and so does
+every round after the first in the changed-net mode; the lane's E3 needed
+one round and one pass. E4's repair is not finished: its route, swap and
+synthesis stand (stamps in the build folder), and the repair stage fails as
+committed. No sign-off of the top's ECO has run.
+
+X6 ran the same repair on R12's repaired database (scratch, frozen kit,
+three rounds asked, four threads), as a fourth attempt at the frozen top's
+slew: before it, in the flow's mode, setup 37.1 ps, hold 2.3 ps and 26 slew
+violations (S11's 26 pins); its first round changed 155 cells and routed 283
+nets, and the route kept 9 M2 shorts of the same kind through 19 iterations
+in its first try and 10 in its second, so it ended with no figure after the
+route. Both X6 and E4 wait on the fresh-session passes.

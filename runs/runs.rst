@@ -64,13 +64,21 @@ R12    top    scan outputs false in func, port-skew stages,   routed    +63.9   
 R13    top    R12's repaired top: long nets' drivers stepped  routed    +33.1   -2.9   2,617         5 [6]
               up, die-edge strips blocked, routed again
 E1     lane   kit-update ECO on R11: swap, then repair        repair    ..      ..     ..            stopped [4]
-E2     lane   E1 with the swapped level routed again          global    +11.0   +8.2   ..            [3]
-                                                              route
+E2     lane   E1 with the swapped level routed again          routed    +29.6   -1.7   ..            0 [3]
+X5     lane   E2 repaired: wires kept, incremental route;     repair    ..      ..     +1            [7]
+              then untouched nets held as special nets
+E3     lane   E2 repaired, only the changed nets routed       routed    +141.9  +1.85  +1            0
+X6     top    R12 repaired again, only the changed nets       repair    +37.1   +2.3   ..            9, stopped
+              routed (scratch)                                [8]
+E4     top    kit-update ECO on R12, on E3's views            repair    +53.9   +2.5   45 + 89       7, stopped
+                                                              [8]
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
-[3] the flow's own figures: E2 at global route, its detailed route still
-running at the end of the fourth round (record: closure, third round).
+[3] the flow's own figures in its mode with the updated kit, extracted
+after the route (at global route +11.0 and +8.2 ps); the route took over
+four hours and ended in its stubborn-tile iterations (records: closure,
+third and fourth rounds).
 R13's setup is the flow's, extracted after its route.
 [4] RCX wrote nets with an empty connection section (STA-1670).
 [5] sign-off S11 after the routed repair's two rounds (721 hold buffers);
@@ -78,6 +86,14 @@ before them the flow read +34.4 and -4.0 ps.
 [6] against the strips' blockages, taken out after the route; sign-off's
 routing check passed (S12, which read hold -2.9 ps at FF). Not used: the
 frozen top is R12 (record: closure, fourth round).
+[7] X5a routed every signal net again and was stopped (527,625 markers at
+30% of its first iteration); X5b to X5d stopped on stored guides, crashed on
+stored access points, and lost the held nets' own wires, each mended in the
+stage (record: kit-update ECO).
+[8] the flow's figures before the repair's first round; the round's route
+kept M2 shorts under held wires, and its second pass stopped on stored
+guides (DRT-0218), which a second detailed route in one session rejects
+(record: kit-update ECO).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the
@@ -107,6 +123,11 @@ that of commit 6e8ac2c; R11 signed off in S9 (SIGNOFF PASS). E1 and E2 are the
 lane's kit-update ECO on R11, E1 on the flow of commit 6e8ac2c and E2 on that
 of commit cd962a3 (record: closure, third round).
 
+X5 and X6 ran in scratch folders on the flow being written; E3 on the
+flow of commit b9c77e0 (its repair; swap and route as E2), signed off in S13
+(SIGNOFF PASS) on commit 0bf8dce; E4 on the flow of commits b9c77e0 (swap
+and route) to d8e02aa (repair), not finished (record: kit-update ECO).
+
 R12's routed repair and R13 ran on the flow of commit 5e13f8e (the top's
 flow as in 6e8ac2c) and 52b23ee; S10 and S12 are sign-off runs with
 ``--only`` of R12 and R13, S11 the whole run of R12 with ``--record``
@@ -135,3 +156,5 @@ Records
 * Closure, fourth round (R12's repair, R13, S10 to S12): the top signed off
   on all but slew and one clock pin, the long nets through the lanes' edge
   ring, flat timing met, and the lane's ECO route.
+* Kit-update ECO (X5, E3, S13, X6, E4): the routed repair on changed nets
+  only, the lane's ECO signed off, the top's ECO up to its repair.

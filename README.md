@@ -11,73 +11,76 @@ the top.
 
 ![routed top](runs/vxe_top_routed.png)
 
+## Targets and figures
+
+The frozen design is the lane R11 and the top R12 on the installed kit; the
+ECO design is the same after the kit update (banned cells, +10% and +6% wire
+capacitance), re-closed by `make lane-eco` (E3) and `make top-eco` (E4).
+Each figure names the sign-off run or script that gave it; runs are listed
+in [runs/runs.rst](runs/runs.rst) with the commit of their flow. Lane
+figures: R11 (flow of commit 6b3fa33), sign-off S9; E3 (swap and route of
+commit cd962a3, repair of b9c77e0), sign-off S13 on commit 0bf8dce. Top
+figures: R12 (flow of commit 6e8ac2c, repaired and finished on 5e13f8e),
+sign-off S11; E4 (flow of commit d8e02aa), its repair not finished, no sign-off run.
+
+| target | specification | frozen design | ECO design |
+|---|---|---|---|
+| verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (S9); top FAIL on slew and one clock pin (S11) | lane PASS (S13); top not run (E4 stopped in its routed repair) |
+| setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +151.2 ps; top +63.9 ps; flat +43.5 ps | lane +141.9 ps; top not signed off (+53.9 ps in the flow before the repair, E4); flat not run |
+| hold at FF and SS | no negative slack | lane +3.2 ps; top +2.3 ps at FF in both modes; flat +2.3 ps | lane +1.85 ps at FF in both modes; top not signed off (+2.5 ps in the flow before the repair, E4); flat not run |
+| slew, capacitance, fanout | within the limits at SS | lane met; top: capacitance and fanout met, 26 slew pins over, worst 546 ps (missed, in pending) | lane met (worst slew 207.8 ps); top not signed off (7 slew violations in the flow before the repair, E4) |
+| clock slew | at most 60 ps | lane met; top 60.3 ps at TT on one pin (missed, in pending) | lane 47.9 ps; top not run |
+| clock skew at port registers | at most 50 ps | lane 36.8 ps; top 16.9 ps at SS (33.4 ps at FF) | lane 14.2 ps at SS; top not run |
+| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 1.59%, VSS 1.48% | lane 0.353%; top not run |
+| routing, DRC and LVS | no marker | both levels: 0 router markers, DRC and LVS pass | lane: 0 markers, DRC and LVS pass; top not run (the repair's route kept 7 M2 shorts, E4) |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (the top's M7 carries 276 um of 387,310 um) | lane met; top not run |
+| die area | lane at most 14,011 um2, top at most 135,840 um2 | lane 13,959 um2, top 135,377 um2 | unchanged (outline kept by the ECO's frozen check) |
+| cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413, top 21,136; placed: lane 42,944, top 30,606 | synthesis on the updated kit: lane 38,357, top not counted; placed: lane 43,653, top not counted |
+| banned cells (ECO) | none instantiated | lane 5,011, top 5,833 (the ECO's start) | lane 0 (tests/eco_targets.sh on E3); top 0 after E4's swap stage, its final netlist not built |
+| cells changed beyond the replacements (ECO) | at most 5% of a lane's standard cells | - | lane 5 (0.01%); top not run (no final netlist) (tests/eco_targets.sh) |
+| SLVT share | at most 25% at each level | lane 18.2%, top 17.1% (make measure on R9, R10) | lane 18.2% (make measure-lane-eco on E3); top not run |
+| tile time | at most 11,000 cycles | 9,810 cycles at one column (S9) | 9,810 (S13) |
+| power | (recorded) | lane 37.8 mW (23.3 mW in its SRAMs); top 307.7 mW with its lanes | lane 37.97 mW; top not run |
+| bench, mutants, coverage | self-checking against the model | 12 runs pass on RTL and netlists; mutants 93.3% and 100% of control; 100% of lines, 99.6% of branches | pass on the ECO netlists (S13 for the lane; the top's not run) |
+| scan shift | every chain flushes | lane 4 chains on R11; top 36 chains on R12 (the longest 2,324) | lane 4 chains on E3; top not run |
+| scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels, fault cases found | lane pass on E3; top not run |
+| four-state | no control output unknown after reset | pass (tests/four_state.sh, RTL) | RTL unchanged by the ECO |
+| flat timing | met at SS and FF in both modes | met on R11 and R12 | not run (needs the top's ECO sign-off) |
+
 ## Status
 
-The design is not signed off. Closure, fourth round (runs/closure-4.rst):
-the lane signs off (R11, SIGNOFF PASS in sign-off run S9). The top's frozen
-database is R12 (flow of commit 6e8ac2c, repaired and finished on commit
-5e13f8e); its whole sign-off run S11 passed every check but two: 26 pins
-over the 250 ps slew limit at SS (worst 546 ps), on repeaters that the routed
-repair sized without their wires and whose nets run through the lanes' own
-edge ring on M2 and M3, and one register clock pin at 60.3 ps against the
-60 ps clock-slew bound at TT. With R8 and R10 this is the third well-founded
-attempt at the top's slew, so that miss stays in signoff/pending with its
-cause; a fourth try (R13, a stage that steps up the long nets' drivers and
-routes again) left 15 slew pins but moved the clock pin to 75 ps and brought
-a 2.9 ps hold miss, so it is not used. Flat timing on R11 and R12 is met in
-both modes (setup +43.5 ps at SS, hold +2.3 ps at FF). `make signoff` has
-not been run from a clean checkout in this round. The kit-update ECO has
-swapped every banned cell in the lane (5,011, none left) and was routing the
-swapped lane again (E2) at the end of this round; the ECO's sign-off, the
-top's ECO, the hand-off run and the release have not run.
+The design is not signed off. The lane signs off frozen (S9) and after the
+kit-update ECO (S13). The frozen top R12 passes every check of its sign-off
+run S11 but two: 26 pins over the 250 ps slew limit at SS and one register
+clock pin at 60.3 ps against 60 ps, both in signoff/pending with their cause
+after three well-founded attempts (runs/closure-4.rst). The top's ECO (E4) is swapped (5,833 banned cells, none left), synthesized again on the updated kit and routed again (0 markers); its routed repair stops in its second routing pass, because this OpenROAD build's detailed router rejects stored guides on a second call in one session (runs/eco.rst). The top's ECO sign-off, flat timing of the ECO design, the ECO's scan runs at the top and the release have not run.
+
+This round (runs/eco.rst) made the routed repair route only the nets of the
+cells it changed, holding every other routed net in place: the lane ECO's
+repair took about 8 minutes instead of a full route of the lane (over four
+hours for E2); the top's ECO repair needs more than one pass and stops. A scratch run
+of that repair on the frozen top (X6) is the fourth attempt at the frozen
+top's slew; its first pass kept 9 M2 shorts under held wires, so it
+stops at the same place and gave no figure after its route.
+
+Not done: `make signoff` from a clean checkout (a full build takes longer
+than one working session on this machine: the lane's detailed route alone
+took 2 h 40 min in R11, the swapped lane's over four hours in E2); the
+release. The hand-off views of the frozen design build by `make
+handoff-frozen` (manifest on commit 0bf8dce); those of the ECO design wait on the top's ECO.
+
+Weaknesses: the lane's route did not repeat R9's convergence in its ordinary
+iterations; the lanes' scan chains are stitched by location alone; the
+lane-to-station hold class came back on R9's views without a traced cause.
+The specification's SRAM power limit adds 3 mW to each macro's Liberty power (about 5.8 mW a
+macro), more severe than the requirement's 3 mW, so meeting it meets the
+requirement. Mutant survivors are listed in runs/bench.rst. The frozen
+stages' stamps in the build folder were carried over by hand when the
+repair script gained its changed-net mode (their commands did not change;
+runs/eco.rst).
 
 RTL freeze: the RTL is frozen at commit 12eed96, the last commit that changed
-`rtl/`. Runs are listed in [runs/runs.rst](runs/runs.rst).
-
-| target | specification | measured | run |
-|---|---|---|---|
-| setup at SS, 1.0 GHz | no negative slack; at least 40 ps kept for the ECO | lane +151.2 ps; top +63.9 ps; flat +43.5 ps | S9, S11, tests/flat_timing.sh on R11 and R12 |
-| hold at FF and SS | no negative slack | lane +3.2 ps; top +2.3 ps at FF in both modes; flat +2.3 ps | S9, S11, tests/flat_timing.sh |
-| tile time | at most 11,000 cycles | 9,810 cycles at one column | S9 |
-| die area | lane at most 14,011 um2, top at most 135,840 um2 | lane 13,959 um2 (117.504 x 118.8 um), top 135,377 um2 | S9, S11 |
-| SLVT share | at most 25% at each level | lane 18.2%, top 17.1% | make measure on R9, R10 |
-| lane utilization | 56% at the start | 60.5% routed (cells over the free core, fill aside) | make measure on R9 |
-| channels between lanes | plain, at most 12 um | 10.368 um, spine 25.92 um | make measure on R10 |
-| cells | lane at most 52,000, top at most 24,000 | synthesis: lane 38,413, top 21,136; placed: lane 42,944, top 30,606 | S9, S11 |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met; M7 carries 276 um of the top's 387,310 um of signal wire | S9, S11 |
-| routing, DRC and LVS | no marker | both levels: 0 router markers, no open or short, DRC and LVS pass | S9, S11 |
-| slew, capacitance, fanout | within the limits at SS | lane met; top: capacitance and fanout met, 26 slew pins over, worst 546 ps (missed, in pending) | S9, S11 |
-| clock skew at port registers | at most 50 ps | lane 36.8 ps; top 16.9 ps at SS (33.4 ps at FF); top clock slew 60.3 ps at TT on one pin against 60 ps (missed, in pending) | S9, S11 |
-| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 1.59%, VSS 1.48% | S9, S11 |
-| power | (recorded) | lane 37.8 mW, of which 23.3 mW in its SRAMs; top 307.7 mW with its lanes | S9, S11 |
-| bench | self-checking against the model | 12 runs pass on RTL and netlists; mutants 93.3% and 100% of control; 100% of lines and 99.6% of branches | S9, S11 |
-| scan shift | every chain flushes | lane: 4 chains pass on R11, fault case fails as it must; top: 36 chains pass on R12 (the longest 2,324) | tests/scan_shift.sh on R11, R12 |
-| scan port reach | scan inputs reach only SI pins, scan outputs come only from chain ends | both levels pass, both fault cases found at each | tests/scan_ports.sh on R11, R12 |
-| four-state | no control output unknown after reset | pass | tests/four_state.sh |
-| flat timing | met at SS and FF in both modes | met: func setup +43.5 ps at SS, hold +2.3 ps at FF in both modes | tests/flat_timing.sh on R11, R12 |
-| ECO after the kit update | every target again, banned cells gone, at most 5% of a lane's cells touched | kit update built and tested (65 banned cells, +10% and +6% capacitance); lane: 5,011 banned cells swapped, none left, swapped lane routed (E2), its routed repair (one cell, hold -1.7 ps in the flow's mode) routing it again at the end of the round; not signed off; top not started | tests/kit_update.sh, runs/closure-3.rst, runs/closure-4.rst |
-
-Open: the top's slew and clock-slew misses above, each in signoff/pending
-with its figure and cause; `make signoff` from a clean checkout; the
-kit-update ECO at both levels, the hand-off views (`make handoff`, written
-and tried on the lane's SDC and SPEF, not yet run whole) and the release.
-The routed repair stage works at both levels but routes the level again in
-full after its edits, because this OpenROAD build's detailed router broke
-nets and crashed on a routed database whose guides it had not made itself
-(runs/closure-2.rst); each full route moves slew and hold a little, and the
-repair sizes its own new buffers without their wires (EST-0027), which is
-the top's slew miss. Weaknesses: a full build takes longer than one working
-session on this machine (the lane's detailed route alone took 2 h 40 min in
-R11, and the ECO's route of the lane over four hours beside the top's);
-the lane's route did not repeat R9's convergence in its ordinary
-iterations; the lanes' scan chains are still stitched by location alone;
-the lane-to-station hold class came back on R9's views without a traced
-cause; and the top's scan chains were not flushed on R12 (tests/scan_shift.sh
-last passed on R10). The specification's SRAM power limit adds 3 mW to each
-macro's Liberty power (about 5.8 mW a macro), which is more severe than the
-requirement's 3 mW, so meeting it meets the requirement. Mutant survivors
-are listed in runs/bench.rst. Lane figures come from R11 (S9), top figures
-from R12 (S11), unless a row says otherwise.
+`rtl/`; the ECO changed no RTL.
 
 ## Using the repository
 
@@ -91,7 +94,8 @@ from R12 (S11), unless a row says otherwise.
 | `make measure`, `make bumps`, `make pictures` | own figures on the routed databases; the top's bump feed points; layout pictures |
 | `make lane-report`, `make top-report` | placed figures: cells by unit, outline, utilization, Vt shares, slack |
 | `make kit` | the kit update applied to copies of the installed ASAP7 Liberty, layer RC and extraction rules, in `build/kit` |
-| `make lane-eco`, `make top-eco` | the kit-update ECO on the frozen databases: banned-cell swap, the level placed and routed again, routed repair, final views (the lane's run under way, the top's not run) |
+| `make lane-eco`, `make top-eco` | the kit-update ECO on the frozen databases: banned-cell swap, the level placed and routed again, routed repair of the changed nets, final views, and the frozen RTL synthesized again on the updated kit (the lane signed off; the top's repair stops in its second routing pass) |
+| `make measure-eco` (`measure-lane-eco`, `measure-top-eco`) | the own figures of `make measure` on the ECO databases |
 | `make handoff` (`handoff-frozen`, `handoff-eco`) | hand-off views of the frozen and ECO designs with a manifest, in `build/handoff` |
 | `tests/columns.sh`, `tests/four_state.sh`, `tests/scan_shift.sh`, `tests/scan_ports.sh`, `tests/flat_timing.sh`, `tests/kit_update.sh`, `tests/eco_targets.sh` | the project's own checks |
 | `HOLD_ODB=... openroad -exit -no_init flow/hold_classes.tcl` | the top's hold buffers counted by path class |
