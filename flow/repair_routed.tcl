@@ -1,4 +1,6 @@
 # Repair on the routed database, timed with the routed wires' parasitics
+set ::vxe_flow [file dirname [file normalize [info script]]]
+source $::vxe_flow/route_held.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPAIR_SOURCE).odb 5_route.sdc
 set block [ord::get_db_block]
@@ -73,145 +75,65 @@ proc vxe_route {} {
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt -verbose
 }
 
-proc vxe_hold {} {
-    set block [ord::get_db_block]
-    set held {}
-    set shapes 0
-    set length 0
-    set path [odb::dbWirePath]
-    set ps [odb::dbWirePathShape]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        # the copies take the shape type NONE: no ring, stripe or followpin
-        set swire [odb::dbSWire_create $net ROUTED]
-        set itr [odb::dbWirePathItr]
-        $itr begin [$net getWire]
-        while {[$itr getNextPath $path]} {
-            while {[$itr getNextShape $ps]} {
-                set shape [odb::dbWirePathShape_shape_get $ps]
-                if {[$shape isVia]} {
-                    # the via's origin from its placed box and its own box
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    set vbox [$via getBBox]
-                    odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$vbox xMin]}] \
-                        [expr {[$shape yMin] - [$vbox yMin]}] NONE
-                } else {
-                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                        [$shape xMax] [$shape yMax] NONE
-                }
-                incr shapes
-            }
-        }
-        # The router takes the wires of special nets too, so the net's own
-        # wire stays apart until the route is done. The routed database's
-        # guides of a held net stop the router (DRT-0218).
-        set wire [$net getWire]
-        incr length [$wire length]
-        $wire detach
-        $net clearGuides
-        $net setSpecial
-        lappend held $net $wire
-    }
-    # The routed database's access points, kept from its own route, crashed
-    # the router as it wrote the new ones back (dbITerm::setAccessPoint,
-    # signal 11), so they go and the router finds the changed pins' again.
-    set indices [dict create]
-    foreach inst [$block getInsts] {
-        dict set indices [$inst getPinAccessIdx] 1
-        foreach iterm [$inst getITerms] {
-            $iterm clearPrefAccessPoints
-        }
-    }
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            foreach mterm [$master getMTerms] {
-                foreach mpin [$mterm getMPins] {
-                    foreach index [dict keys $indices] {
-                        if {$index >= 0} {
-                            $mpin clearPinAccess $index
-                        }
-                    }
-                }
-            }
-        }
-    }
-    puts "Repair: [expr {[llength $held] / 2}] nets held with $shapes shapes, wire length $length"
-    return [list $held $length]
-}
 
-proc vxe_release {hold} {
-    lassign $hold held length
-    set after 0
-    foreach {net wire} $held {
-        foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
-        }
-        $net clearSpecial
-        if {[$net getWire] ne "NULL"} {
-            error "Repair: the router wired the held net [$net getName]"
-        }
-        $wire attach $net
-        incr after [[$net getWire] length]
-    }
-    if {$after != $length} {
-        error "Repair: held nets' wire length $length before the route, $after after"
-    }
-}
 
-# Held nets that a marker of the router names, from its report: "srcs:" lines
-# list the shapes' owners as net:NAME.
-proc vxe_marker_nets {report} {
-    set block [ord::get_db_block]
-    set nets [dict create]
-    set markers 0
-    set f [open $report]
-    foreach line [split [read $f] "\n"] {
-        if {[string match "violation type:*" $line]} {
-            incr markers
-        } elseif {[regexp {^\s*srcs:} $line]} {
-            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-                set net [$block findNet $name]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    dict set nets $name $net
-                }
-            }
-        }
-    }
-    close $f
-    return [list $markers [dict values $nets]]
-}
 
 # The changed nets are routed with every other net held. Where a new or moved
 # cell's pins lie under held wires, the router cannot clear its markers (R12's
-# repair in X6 kept 9 M2 shorts through 19 iterations), so each pass is cut at
-# ten iterations, and the held nets that the markers name lose their wires,
-# take a global route and are routed in the next pass with the changed ones.
-proc vxe_route_changed {report} {
-    for {set pass 1} {$pass <= 3} {incr pass} {
-        set hold [vxe_hold]
-        detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
-        vxe_release $hold
-        lassign [vxe_marker_nets $report] markers loose
-        puts "Repair: changed route pass $pass left $markers markers, [llength $loose] held nets in them"
-        if {$markers == 0 || [llength $loose] == 0 || $pass == 3} {
-            return
-        }
-        # A plain global route after the round's routed nothing here, and the
-        # router then stopped on the nets' missing guides (DRT-0218); named
-        # with grt::add_net_to_route, the global route takes these nets alone
-        # and leaves the other nets' guides as they are.
-        foreach net $loose {
-            odb::dbWire_destroy [$net getWire]
-            $net clearGuides
-            grt::add_net_to_route $net
-        }
-        global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_pass$pass.rpt
+# repair in X6 kept 9 M2 shorts through 19 iterations; E4's first round 7), so
+# a pass is cut at ten iterations, and the held nets that the markers name
+# lose their wires and are routed in the next pass with the changed ones, in
+# their stored guides. A second detailed route in one session stops on stored
+# guides (DRT-0218), so the passes after the first run in sessions of their
+# own, each on the database that the one before wrote, and the last of them
+# also places the fill. Returns the database so written, or nothing when the
+# first pass ended clean in this session.
+proc vxe_route_changed {report round} {
+    set hold [vxe_hold]
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
+    vxe_release $hold
+    lassign [vxe_marker_nets $report] markers loose
+    puts "Repair: changed route pass 1 left $markers markers, [llength $loose] held nets in them"
+    if {$markers == 0 || [llength $loose] == 0} {
+        return ""
     }
+    set source 5_4_repair_round${round}_pass1
+    orfs_write_db $::env(RESULTS_DIR)/$source.odb
+    for {set pass 2} {$pass <= 3} {incr pass} {
+        set target 5_4_repair_round${round}_pass$pass
+        set script $::env(RESULTS_DIR)/$target.tcl
+        set f [open $script w]
+        puts $f "source \$::env(SCRIPTS_DIR)/load.tcl"
+        puts $f "load_design $source.odb 5_route.sdc"
+        puts $f "source \$::env(FASTROUTE_TCL)"
+        puts $f "source $::vxe_flow/route_held.tcl"
+        puts $f "set block \[ord::get_db_block\]"
+        puts $f "foreach name [list [lmap net $loose {$net getName}]] {"
+        puts $f "    set wire \[\[\$block findNet \$name\] getWire\]"
+        puts $f "    if {\$wire ne \"NULL\"} {odb::dbWire_destroy \$wire}"
+        puts $f "}"
+        puts $f "set hold \[vxe_hold\]"
+        puts $f "detailed_route -output_drc $report -verbose 1 -droute_end_iter 10"
+        puts $f "vxe_release \$hold"
+        puts $f "write_db $::env(RESULTS_DIR)/$target.odb"
+        puts $f "filler_placement [list $::env(FILL_CELLS)]"
+        puts $f "global_connect"
+        puts $f "check_placement -verbose"
+        puts $f "write_db $::env(RESULTS_DIR)/${target}_filled.odb"
+        close $f
+        exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
+            >@ stdout 2>@ stderr
+        # the nets are looked up in this session's database, whose netlist
+        # is the same
+        lassign [vxe_marker_nets $report] markers loose
+        puts "Repair: changed route pass $pass, in a session of its own, left $markers markers,\
+            [llength $loose] nets in them"
+        set source $target
+        if {$markers == 0 || [llength $loose] == 0} {
+            break
+        }
+    }
+    return $::env(RESULTS_DIR)/${source}_filled.odb
 }
 
 # One round: slew, capacitance and fanout first, then setup, then hold, with
@@ -304,7 +226,7 @@ vxe_report before
 set result $::env(RESULTS_DIR)/$::env(REPAIR_SOURCE).odb
 set rounds 0
 for {set round 1} {$round <= $::env(REPAIR_ROUNDS)} {incr round} {
-    if {$round > 1 && [vxe_clean]} {
+    if {($round > 1 || $::env(REPAIR_ROUTE) eq "changed") && [vxe_clean]} {
         break
     }
     remove_fillers
@@ -317,7 +239,17 @@ for {set round 1} {$round <= $::env(REPAIR_ROUNDS)} {incr round} {
         lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
     }
     if {$::env(REPAIR_ROUTE) eq "changed"} {
-        vxe_route_changed $::env(REPORTS_DIR)/5_4_repair_drc.rpt
+        set apart [vxe_route_changed $::env(REPORTS_DIR)/5_4_repair_drc.rpt $round]
+        if {$apart ne ""} {
+            # This session's database lacks the wires routed apart, so the
+            # round is the stage's last; make runs the stage again for more.
+            set result $apart
+            vxe_extract 5_4_repair_round$round $result
+            vxe_report "after round $round"
+            incr rounds
+            puts "Repair: round $round routed in sessions of their own; no further round in this session"
+            break
+        }
     } else {
         vxe_route
         detailed_route {*}$route_args
@@ -333,6 +265,13 @@ for {set round 1} {$round <= $::env(REPAIR_ROUNDS)} {incr round} {
     vxe_extract 5_4_repair_round$round $result
     vxe_report "after round $round"
     incr rounds
+    if {$::env(REPAIR_ROUTE) eq "changed"} {
+        # A second detailed route in this session would stop on stored
+        # guides (DRT-0218); make runs the stage again for another round.
+        break
+    }
 }
 puts "Repair: $rounds routed rounds, [file tail $result] handed on"
-file copy -force $result $::env(RESULTS_DIR)/5_route.odb
+if {[file normalize $result] ne [file normalize $::env(RESULTS_DIR)/5_route.odb]} {
+    file copy -force $result $::env(RESULTS_DIR)/5_route.odb
+}

@@ -53,7 +53,7 @@ lane_eco_orfs = $(call eco_orfs,$(LANE),$(1))
 LANE_ECO_SWAP_HASH := $(call hash,$(LANE_FINAL_HASH) $(LANE_ECO_START) $(KIT_HASH) $(DONT_USE) $(ECO_SWAP_ARGS), \
 	flow/eco/swap_banned.tcl)
 LANE_ECO_ROUTE_HASH := $(call hash,$(LANE_ECO_SWAP_HASH) $(LANE_ECO_ROUTE_ARGS),flow/eco/route_swapped.tcl)
-LANE_ECO_REPAIR_HASH := $(call hash,$(LANE_ECO_ROUTE_HASH) $(LANE_ECO_REPAIR_ARGS),flow/repair_routed.tcl)
+LANE_ECO_REPAIR_HASH := $(call hash,$(LANE_ECO_ROUTE_HASH) $(LANE_ECO_REPAIR_ARGS),flow/repair_routed.tcl flow/route_held.tcl)
 LANE_ECO_FINAL_HASH := $(call hash,$(LANE_ECO_REPAIR_HASH),flow/pre_final.tcl)
 LANE_ECO_ABSTRACT_HASH := $(call hash,$(LANE_ECO_FINAL_HASH),flow/write_abstract.tcl)
 
@@ -101,10 +101,13 @@ TOP_ECO := $(TOP)_eco
 TOP_ECO_RESULTS := $(BUILD)/$(TOP_ECO)/results/asap7/$(TOP)/base
 TOP_ECO_FROZEN := $(if $(filter $(TOP_RESULTS)/6_final,$(TOP_ECO_START)),$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)))
 # A round's new buffers are sized before their wires exist (EST-0027), and
-# the next round reads them extracted; with only the changed nets routed a
-# round costs minutes, so the top takes a third.
+# the next round reads them extracted. In the changed-net mode a session
+# routes one round (flow/repair_routed.tcl), so the stage runs up to three
+# sessions, each from the one before; a session that finds the top clean
+# hands its source on.
 TOP_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=% REPAIR_ROUNDS=%,$(TOP_REPAIR_ARGS)) REPAIR_SOURCE=5_eco_routed \
-	REPAIR_ROUTE=changed REPAIR_ROUNDS=3
+	REPAIR_ROUTE=changed REPAIR_ROUNDS=1
+TOP_ECO_REPAIR_SESSIONS := 1 2 3
 TOP_ECO_ROUTE_ARGS := ECO_SOURCE=5_eco_swapped ECO_TARGET=5_eco_routed ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=10
 top_eco_orfs = $(call eco_orfs,$(TOP),LANE_ABSTRACT=$(LANE_ECO_ABSTRACT) LANE_GDS=$(LANE_ECO_ABSTRACT)/vxe_lane.gds $(1))
 
@@ -121,8 +124,8 @@ top_eco_frozen_lane_orfs = $(call eco_orfs,$(TOP),LANE_ABSTRACT=$(TOP_ECO_LANE_V
 TOP_ECO_SWAP_HASH := $(call hash,$(TOP_FINISH_HASH) $(TOP_ECO_START) $(TOP_ECO_LANE_VIEWS) $(LANE_ABSTRACT_HASH) \
 	$(KIT_HASH) $(DONT_USE) $(ECO_SWAP_ARGS),flow/eco/swap_banned.tcl)
 TOP_ECO_ROUTE_HASH := $(call hash,$(TOP_ECO_SWAP_HASH) $(TOP_ECO_ROUTE_ARGS),flow/eco/route_swapped.tcl)
-TOP_ECO_REPAIR_HASH := $(call hash,$(TOP_ECO_ROUTE_HASH) $(LANE_ECO_ABSTRACT_HASH) $(TOP_ECO_REPAIR_ARGS), \
-	flow/repair_routed.tcl)
+TOP_ECO_REPAIR_HASH := $(call hash,$(TOP_ECO_ROUTE_HASH) $(LANE_ECO_ABSTRACT_HASH) $(TOP_ECO_REPAIR_ARGS) \
+	$(TOP_ECO_REPAIR_SESSIONS),flow/repair_routed.tcl flow/route_held.tcl)
 TOP_ECO_FINAL_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH),flow/pre_final.tcl)
 
 TOP_ECO_SYNTH_HASH := $(call hash,$(TOP_SYNTH_HASH) $(KIT_HASH) $(TOP_ECO_LANE_VIEWS),)
@@ -151,8 +154,9 @@ $(call stamp,$(TOP_ECO),route,$(TOP_ECO_ROUTE_HASH)): | $(call stamp,$(TOP_ECO),
 $(call stamp,$(TOP_ECO),repair,$(TOP_ECO_REPAIR_HASH)): | $(call stamp,$(TOP_ECO),route,$(TOP_ECO_ROUTE_HASH)) \
 		$(call stamp,$(LANE_ECO),abstract,$(LANE_ECO_ABSTRACT_HASH))
 	cmp $(TOP_ECO_LANE_LEF) $(LANE_ECO_ABSTRACT)/vxe_lane.lef
-	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair \
-		$(TOP_ECO_REPAIR_ARGS))
+	$(foreach session,$(TOP_ECO_REPAIR_SESSIONS),$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/repair_routed.tcl \
+		RUN_LOG_NAME_STEM=5_4_repair_$(session) $(TOP_ECO_REPAIR_ARGS) \
+		$(if $(filter-out 1,$(session)),REPAIR_SOURCE=5_route)) &&) true
 	$(call restamp,$@)
 
 $(call stamp,$(TOP_ECO),final,$(TOP_ECO_FINAL_HASH)): | $(call stamp,$(TOP_ECO),repair,$(TOP_ECO_REPAIR_HASH))
