@@ -180,11 +180,28 @@ times). Probes on the lane ECO's database then found the cause: a second
 where the first call in a fresh session routes the same net in the same
 guides, also after they are put back from a copy (probes V1 and V2: the
 net ``u_segmax/_1006_``, 6 guides; V1 routed it, V2 stopped on it). A pass
-after the first therefore has to run in a session of its own, and so does
-every round after the first in the changed-net mode; the lane's E3 needed
-one round and one pass. E4's repair is not finished: its route, swap and
-synthesis stand (stamps in the build folder), and the repair stage fails as
-committed. No sign-off of the top's ECO has run.
+after the first therefore runs in a session of its own, and so does every
+round after the first in the changed-net mode (commit cf00f04): the pass
+loads the database that the pass before wrote, the held nets keep their
+guides aside and get them back with their wires, the last pass places the
+fill, and the top's repair stage runs up to three sessions, each from the
+one before. The lane's E3 needed one round and one pass; the same repair on
+this script writes the same DEF for E3's round-1 database (scratch rerun),
+so E3 and S13 stand and their stamps were carried over.
+
+E4's repair with this script, first session::
+
+    Repair: changed route pass 1 left 7 markers, 14 held nets in them
+    [INFO DRT-0199]   Number of violations = 17.   (pass 2, its own session)
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+    Repair: changed route pass 2, in a session of its own, left 0 markers, 0 nets in them
+    Repair after round 1: setup 53.6 ps, hold 9.4 ps, slew violations 12, capacitance violations 0
+
+The round's new buffers raised the slew count from 7 to 12 on the extracted
+wires (they were sized without their wires, EST-0027); the second session
+took them on (52 cells changed, 90 nets) and the sessions were still running
+when this record was landed.
 
 X6 ran the same repair on R12's repaired database (scratch, frozen kit,
 three rounds asked, four threads), as a fourth attempt at the frozen top's
@@ -192,4 +209,5 @@ slew: before it, in the flow's mode, setup 37.1 ps, hold 2.3 ps and 26 slew
 violations (S11's 26 pins); its first round changed 155 cells and routed 283
 nets, and the route kept 9 M2 shorts of the same kind through 19 iterations
 in its first try and 10 in its second, so it ended with no figure after the
-route. Both X6 and E4 wait on the fresh-session passes.
+route. It was started again on commit cf00f04 (one round) and was running
+when this record was landed.

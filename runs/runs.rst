@@ -70,8 +70,7 @@ X5     lane   E2 repaired: wires kept, incremental route;     repair    ..      
 E3     lane   E2 repaired, only the changed nets routed       routed    +141.9  +1.85  +1            0
 X6     top    R12 repaired again, only the changed nets       repair    +37.1   +2.3   ..            9, stopped
               routed (scratch)                                [8]
-E4     top    kit-update ECO on R12, on E3's views            repair    +53.9   +2.5   45 + 89       7, stopped
-                                                              [8]
+E4     top    kit-update ECO on R12, on E3's views            repair    +53.6   +9.4   45 + 89 + ..  0 [8]
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -90,10 +89,13 @@ frozen top is R12 (record: closure, fourth round).
 30% of its first iteration); X5b to X5d stopped on stored guides, crashed on
 stored access points, and lost the held nets' own wires, each mended in the
 stage (record: kit-update ECO).
-[8] the flow's figures before the repair's first round; the round's route
-kept M2 shorts under held wires, and its second pass stopped on stored
-guides (DRT-0218), which a second detailed route in one session rejects
-(record: kit-update ECO).
+[8] the flow's figures, extracted. X6: before its first round; the
+round's first pass kept M2 shorts under held wires, and its second pass
+stopped on stored guides (DRT-0218), which a second detailed route in one
+session rejects. E4: after its first repair session (12 slew violations
+left; 45 hold buffers at the route, 89 in that session), its second pass
+routed in a session of its own; the later sessions were running at the
+landing (record: kit-update ECO).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the
@@ -126,7 +128,8 @@ of commit cd962a3 (record: closure, third round).
 X5 and X6 ran in scratch folders on the flow being written; E3 on the
 flow of commit b9c77e0 (its repair; swap and route as E2), signed off in S13
 (SIGNOFF PASS) on commit 0bf8dce; E4 on the flow of commits b9c77e0 (swap
-and route) to d8e02aa (repair), not finished (record: kit-update ECO).
+and route) and cf00f04 (repair), not finished at the landing (record:
+kit-update ECO).
 
 R12's routed repair and R13 ran on the flow of commit 5e13f8e (the top's
 flow as in 6e8ac2c) and 52b23ee; S10 and S12 are sign-off runs with
