@@ -6,7 +6,7 @@ include flow/kit/kit.mk
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-finish top-final top-report
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci bumps signoff measure scan-shift scan-shift-fault
 .PHONY: signoff-lane signoff-top flat-timing scan-ports scan-ports-fault
-.PHONY: measure-eco measure-lane-eco measure-top-eco signoff-frozen signoff-eco signoff-lane-eco signoff-top-eco eco-targets flat-timing-eco scan-shift-eco scan-ports-eco
+.PHONY: pictures-eco measure-eco measure-lane-eco measure-top-eco signoff-frozen signoff-eco signoff-lane-eco signoff-top-eco eco-targets flat-timing-eco scan-shift-eco scan-ports-eco
 
 # lane partition
 LANE := vxe_lane
@@ -256,6 +256,12 @@ pictures: lane-final top-finish
 		openroad -exit -no_init -no_splash flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(BUILD)/pictures/$(TOP)_routed.png \
 		openroad -exit -no_init -no_splash flow/picture.tcl
+
+pictures-eco: lane-eco top-eco
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(LANE_ECO_RESULTS)/6_final.odb \
+		PICTURE_PNG=$(BUILD)/pictures/$(LANE)_eco_routed.png openroad -exit -no_init -no_splash flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
+		PICTURE_PNG=$(BUILD)/pictures/$(TOP)_eco_routed.png openroad -exit -no_init -no_splash flow/picture.tcl
 
 # CI on a clean checkout: the function checks, the lane to global placement
 # with its gate and floorplan checks, and the constraints of both levels

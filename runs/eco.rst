@@ -211,3 +211,9 @@ nets, and the route kept 9 M2 shorts of the same kind through 19 iterations
 in its first try and 10 in its second, so it ended with no figure after the
 route. It was started again on commit cf00f04 (one round) and was running
 when this record was landed.
+
+Picture
+-------
+
+runs/vxe_lane_eco_routed.png is E3's final database (flow/picture.tcl, the
+lane command of ``make pictures-eco``; the top's waits on E4).
