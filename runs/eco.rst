@@ -198,10 +198,29 @@ E4's repair with this script, first session::
     Repair: changed route pass 2, in a session of its own, left 0 markers, 0 nets in them
     Repair after round 1: setup 53.6 ps, hold 9.4 ps, slew violations 12, capacitance violations 0
 
-The round's new buffers raised the slew count from 7 to 12 on the extracted
-wires (they were sized without their wires, EST-0027); the second session
-took them on (52 cells changed, 90 nets) and the sessions were still running
-when this record was landed.
+The three repair sessions, each one round, in the flow's mode with the
+updated kit and extracted wires::
+
+    session  before: setup  hold    slew   cells  nets  pass-1 markers  after: setup  hold     slew
+    1        53.9 ps        2.5 ps  7      135    277   7 (14 nets)     53.6 ps       9.4 ps   12
+    2        53.6 ps        9.4 ps  12     52     90    6 (4 nets)      53.0 ps       9.8 ps   5
+    3        53.0 ps        9.8 ps  5      26     38    2 (4 nets)      53.0 ps       10.0 ps  7
+
+Every second pass, in its own session, ended with 0 markers. Slew does not
+converge: each round's new repeaters are sized before their wires exist
+(EST-0027), and on their extracted wires some are again too weak, the class
+of the frozen top's slew miss. The finish and GDS followed (E4's final
+database).
+
+tests/eco_targets.sh top on E4's netlist::
+
+    eco_targets: banned cells in 6_final.v: 0 of 31261 instances
+    eco_targets: replacements: 5833 swapped, 317 split inverters
+    eco_targets: other changes: 330 added, 0 removed, 28 resized, 0 replaced then resized
+    eco_targets: 358 other changes, 1.17% of the frozen standard cells
+
+(reported only at the top; the 5% limit is the lane's), and its fault mode
+found both faults.
 
 X6 ran the same repair on R12's repaired database (scratch, frozen kit,
 three rounds asked, four threads), as a fourth attempt at the frozen top's
@@ -217,3 +236,15 @@ Picture
 
 runs/vxe_lane_eco_routed.png is E3's final database (flow/picture.tcl, the
 lane command of ``make pictures-eco``; the top's waits on E4).
+
+First sign-off figures of E4 (S14p: ``signoff run signoff/vxe_top_eco.toml
+--only timing,electrical,clocks,routing,placement,frozen``, four jobs; the
+whole run S14 was started beside it): placement, frozen (ports, pins, pin
+order and outline kept), parasitics, slack (33 of 33 items, both modes, every
+corner) and corners pass; electrical fails on slew only::
+
+    fail slew/func/SS: 7 pins over; worst wire15590/A 0.331 ns (at most 0.25), wire15575/A 0.3304 ns (at most 0.25)
+
+against 26 pins and 546 ps on the frozen top (S11). tests/scan_shift.sh
+passed all 36 chains of E4's netlist, and tests/scan_ports.sh on E4's
+database passed.

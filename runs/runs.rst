@@ -70,7 +70,7 @@ X5     lane   E2 repaired: wires kept, incremental route;     repair    ..      
 E3     lane   E2 repaired, only the changed nets routed       routed    +141.9  +1.85  +1            0
 X6     top    R12 repaired again, only the changed nets       repair    +37.1   +2.3   ..            9, stopped
               routed (scratch)                                [8]
-E4     top    kit-update ECO on R12, on E3's views            repair    +53.6   +9.4   45 + 89 + ..  0 [8]
+E4     top    kit-update ECO on R12, on E3's views            routed    +53.0   +10.0  45 + 89 + ..  0 [8]
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -92,10 +92,11 @@ stage (record: kit-update ECO).
 [8] the flow's figures, extracted. X6: before its first round; the
 round's first pass kept M2 shorts under held wires, and its second pass
 stopped on stored guides (DRT-0218), which a second detailed route in one
-session rejects. E4: after its first repair session (12 slew violations
-left; 45 hold buffers at the route, 89 in that session), its second pass
-routed in a session of its own; the later sessions were running at the
-landing (record: kit-update ECO).
+session rejects. E4: after its third repair session (7 slew violations
+left; 45 hold buffers at the route, 89 in the first session), every second
+pass routed in a session of its own; sign-off S14p (``--only``) met setup
+and hold and failed slew on 7 pins (worst 331 ps); the whole run S14 had
+not finished at the landing (record: kit-update ECO).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the
@@ -128,8 +129,7 @@ of commit cd962a3 (record: closure, third round).
 X5 and X6 ran in scratch folders on the flow being written; E3 on the
 flow of commit b9c77e0 (its repair; swap and route as E2), signed off in S13
 (SIGNOFF PASS) on commit 0bf8dce; E4 on the flow of commits b9c77e0 (swap
-and route) and cf00f04 (repair), not finished at the landing (record:
-kit-update ECO).
+and route) and cf00f04 (repair and finish) (record: kit-update ECO).
 
 R12's routed repair and R13 ran on the flow of commit 5e13f8e (the top's
 flow as in 6e8ac2c) and 52b23ee; S10 and S12 are sign-off runs with

@@ -22,14 +22,14 @@ figures: R11 (flow of commit 6b3fa33), sign-off S9; E3 (swap and route of
 commit cd962a3, repair of b9c77e0), sign-off S13 on commit 0bf8dce. Top
 figures: R12 (flow of commit 6e8ac2c, repaired and finished on 5e13f8e),
 sign-off S11; E4 (swap and route of commit b9c77e0, repair of cf00f04),
-its repair not finished at this landing, no sign-off run.
+sign-off S14p (`--only`) and S14 (whole, not finished at this landing).
 
 | target | specification | frozen design | ECO design |
 |---|---|---|---|
-| verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (S9); top FAIL on slew and one clock pin (S11) | lane PASS (S13); top not run (E4's repair not finished) |
-| setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +151.2 ps; top +63.9 ps; flat +43.5 ps | lane +141.9 ps; top not signed off (+53.9 ps in the flow before the repair, E4); flat not run |
-| hold at FF and SS | no negative slack | lane +3.2 ps; top +2.3 ps at FF in both modes; flat +2.3 ps | lane +1.85 ps at FF in both modes; top not signed off (+2.5 ps in the flow before the repair, E4); flat not run |
-| slew, capacitance, fanout | within the limits at SS | lane met; top: capacitance and fanout met, 26 slew pins over, worst 546 ps (missed, in pending) | lane met (worst slew 207.8 ps); top not signed off (12 slew violations in the flow after E4's first repair session) |
+| verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (S9); top FAIL on slew and one clock pin (S11) | lane PASS (S13); top: slew fails (S14p, `--only`), the whole run S14 not finished at this landing |
+| setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +151.2 ps; top +63.9 ps; flat +43.5 ps | lane +141.9 ps; top met at every corner (S14p); flat not run |
+| hold at FF and SS | no negative slack | lane +3.2 ps; top +2.3 ps at FF in both modes; flat +2.3 ps | lane +1.85 ps at FF in both modes; top met at every corner in both modes (S14p); flat not run |
+| slew, capacitance, fanout | within the limits at SS | lane met; top: capacitance and fanout met, 26 slew pins over, worst 546 ps (missed, in pending) | lane met (worst slew 207.8 ps); top: 7 slew pins over at SS, worst 331 ps (S14p; missed) |
 | clock slew | at most 60 ps | lane met; top 60.3 ps at TT on one pin (missed, in pending) | lane 47.9 ps; top not run |
 | clock skew at port registers | at most 50 ps | lane 36.8 ps; top 16.9 ps at SS (33.4 ps at FF) | lane 14.2 ps at SS; top not run |
 | static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 1.59%, VSS 1.48% | lane 0.353%; top not run |
@@ -37,14 +37,14 @@ its repair not finished at this landing, no sign-off run.
 | routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (the top's M7 carries 276 um of 387,310 um) | lane met; top not run |
 | die area | lane at most 14,011 um2, top at most 135,840 um2 | lane 13,959 um2, top 135,377 um2 | unchanged (outline kept by the ECO's frozen check) |
 | cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413, top 21,136; placed: lane 42,944, top 30,606 | synthesis on the updated kit: lane 38,357, top not counted; placed: lane 43,653, top not counted |
-| banned cells (ECO) | none instantiated | lane 5,011, top 5,833 (the ECO's start) | lane 0 (tests/eco_targets.sh on E3); top 0 after E4's swap stage, its final netlist not built |
-| cells changed beyond the replacements (ECO) | at most 5% of a lane's standard cells | - | lane 5 (0.01%); top not run (no final netlist) (tests/eco_targets.sh) |
+| banned cells (ECO) | none instantiated | lane 5,011, top 5,833 (the ECO's start) | 0 at both levels (tests/eco_targets.sh on E3 and E4) |
+| cells changed beyond the replacements (ECO) | at most 5% of a lane's standard cells | - | lane 5 (0.01%); top 358 (1.17%, reported) (tests/eco_targets.sh) |
 | SLVT share | at most 25% at each level | lane 18.2%, top 17.1% (make measure on R9, R10) | lane 18.2% (make measure-lane-eco on E3); top not run |
 | tile time | at most 11,000 cycles | 9,810 cycles at one column (S9) | 9,810 (S13) |
 | power | (recorded) | lane 37.8 mW (23.3 mW in its SRAMs); top 307.7 mW with its lanes | lane 37.97 mW; top not run |
 | bench, mutants, coverage | self-checking against the model | 12 runs pass on RTL and netlists; mutants 93.3% and 100% of control; 100% of lines, 99.6% of branches | pass on the ECO netlists (S13 for the lane; the top's not run) |
-| scan shift | every chain flushes | lane 4 chains on R11; top 36 chains on R12 (the longest 2,324) | lane 4 chains on E3; top not run |
-| scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels, fault cases found | lane pass on E3; top not run |
+| scan shift | every chain flushes | lane 4 chains on R11; top 36 chains on R12 (the longest 2,324) | lane 4 chains on E3; top 36 chains on E4 |
+| scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels, fault cases found | pass on E3 and E4 |
 | four-state | no control output unknown after reset | pass (tests/four_state.sh, RTL) | RTL unchanged by the ECO |
 | flat timing | met at SS and FF in both modes | met on R11 and R12 | not run (needs the top's ECO sign-off) |
 
@@ -55,21 +55,21 @@ kit-update ECO (S13). The frozen top R12 passes every check of its sign-off
 run S11 but two: 26 pins over the 250 ps slew limit at SS and one register
 clock pin at 60.3 ps against 60 ps, both in signoff/pending with their cause
 after three well-founded attempts (runs/closure-4.rst). The top's ECO (E4) is swapped (5,833 banned cells, none left), synthesized
-again on the updated kit and routed again (0 markers). Its routed repair
-first stopped in its second routing pass, because this OpenROAD build's
-detailed router rejects stored guides on a second call in one session; the
-passes and rounds after the first now run in sessions of their own (commit
-cf00f04), and E4's first repair session ended with 0 markers (flow: setup
-53.6 ps, hold 9.4 ps, 12 slew violations) while its later sessions were
-running at this landing (runs/eco.rst). The top's ECO sign-off, flat timing
-of the ECO design, the ECO's scan runs at the top, its hand-off views and
-the release have not run.
+again on the updated kit, routed again and repaired in three sessions of the
+changed-net repair (each pass after the first in a session of its own, since
+this OpenROAD build's detailed router rejects stored guides on a second call
+in one session; commit cf00f04), and finished. Its first sign-off figures
+(S14p, `--only`): setup and hold pass at every corner in both modes, ports,
+pins and outline are kept, and slew fails on 7 pins at SS (worst 331 ps,
+against 26 pins and 546 ps on the frozen top), the same class of miss
+(runs/eco.rst). Its whole sign-off run S14, flat timing of the ECO design,
+its hand-off views and the release had not finished or run at this landing.
 
 This round (runs/eco.rst) made the routed repair route only the nets of the
 cells it changed, holding every other routed net in place: the lane ECO's
 repair took about 8 minutes instead of a full route of the lane (over four
-hours for E2); the top's ECO repair needs a second pass, run in a session
-of its own. A scratch run
+hours for E2); the top's ECO repair needed second passes, each run in a
+session of its own. A scratch run
 of that repair on the frozen top (X6) is the fourth attempt at the frozen
 top's slew; its first pass kept 9 M2 shorts under held wires and stopped
 where E4 did; started again on commit cf00f04, it was running at this
