@@ -248,3 +248,27 @@ corner) and corners pass; electrical fails on slew only::
 against 26 pins and 546 ps on the frozen top (S11). tests/scan_shift.sh
 passed all 36 chains of E4's netlist, and tests/scan_ports.sh on E4's
 database passed.
+
+S14p went on to fail two more groups. ``clocks``: clock slew 70.3 ps at TT
+on 3 register clock pins (``u_station3/point_data_out[78]``, the leaf that
+read 60.3 ps on the frozen top; the kit update's wire capacitance adds to
+it). ``routing``: 44 rule markers that the router itself had not reported
+(its passes ended with 0)::
+
+    fail rules/Corner_Spacing/M2: 13 ... clknet_leaf_46_clk_core_regs and u_station2/net15480 at 257.677 126.423 um, ...
+    fail rules/Corner_Spacing/M3: 19
+    fail rules/Corner_Spacing/M4: 3
+    fail rules/Lef58EolKeepOut/M4: 6
+    fail rules/Lef58SpacingEndOfLine/M4: 2
+    fail rules/Metal_Spacing/M4: 1
+
+They lie along the spine's stations, where E4's repair sessions changed
+cells. The likely cause, not yet shown: the held nets enter the router as
+special wires, and the router judges a signal wire against special wires by
+fewer rules (corner spacing and end-of-line among them) than against another
+signal wire, so a pass can end clean beside a held wire that sign-off then
+flags. The lane's E3 routed two nets and S13's routing check passed. Next:
+list which of the 44 pairs are a held and a rerouted net, and route the
+nets that a marker names again in a session where their neighbours are held
+as signal wires' obstructions that the router checks fully, or re-check
+each pass with the router's full rule set before it is accepted.

@@ -30,10 +30,10 @@ sign-off S14p (`--only`) and S14 (whole, not finished at this landing).
 | setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +151.2 ps; top +63.9 ps; flat +43.5 ps | lane +141.9 ps; top met at every corner (S14p); flat not run |
 | hold at FF and SS | no negative slack | lane +3.2 ps; top +2.3 ps at FF in both modes; flat +2.3 ps | lane +1.85 ps at FF in both modes; top met at every corner in both modes (S14p); flat not run |
 | slew, capacitance, fanout | within the limits at SS | lane met; top: capacitance and fanout met, 26 slew pins over, worst 546 ps (missed, in pending) | lane met (worst slew 207.8 ps); top: 7 slew pins over at SS, worst 331 ps (S14p; missed) |
-| clock slew | at most 60 ps | lane met; top 60.3 ps at TT on one pin (missed, in pending) | lane 47.9 ps; top not run |
+| clock slew | at most 60 ps | lane met; top 60.3 ps at TT on one pin (missed, in pending) | lane 47.9 ps; top 70.3 ps at TT on 3 pins (S14p; missed) |
 | clock skew at port registers | at most 50 ps | lane 36.8 ps; top 16.9 ps at SS (33.4 ps at FF) | lane 14.2 ps at SS; top not run |
 | static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 1.59%, VSS 1.48% | lane 0.353%; top not run |
-| routing, DRC and LVS | no marker | both levels: 0 router markers, DRC and LVS pass | lane: 0 markers, DRC and LVS pass; top not run (E4's first repair session: 0 router markers) |
+| routing, DRC and LVS | no marker | both levels: 0 router markers, DRC and LVS pass | lane: 0 markers, DRC and LVS pass; top: 44 rule markers in the routing check (S14p; missed), DRC and LVS not run |
 | routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (the top's M7 carries 276 um of 387,310 um) | lane met; top not run |
 | die area | lane at most 14,011 um2, top at most 135,840 um2 | lane 13,959 um2, top 135,377 um2 | unchanged (outline kept by the ECO's frozen check) |
 | cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413, top 21,136; placed: lane 42,944, top 30,606 | synthesis on the updated kit: lane 38,357, top not counted; placed: lane 43,653, top not counted |
@@ -60,9 +60,14 @@ changed-net repair (each pass after the first in a session of its own, since
 this OpenROAD build's detailed router rejects stored guides on a second call
 in one session; commit cf00f04), and finished. Its first sign-off figures
 (S14p, `--only`): setup and hold pass at every corner in both modes, ports,
-pins and outline are kept, and slew fails on 7 pins at SS (worst 331 ps,
-against 26 pins and 546 ps on the frozen top), the same class of miss
-(runs/eco.rst). Its whole sign-off run S14, flat timing of the ECO design,
+pins and outline are kept; slew fails on 7 pins at SS (worst 331 ps,
+against 26 pins and 546 ps on the frozen top), the same class of miss,
+clock slew on 3 pins at 70.3 ps (the frozen top's slow leaf, now loaded
+with the kit's extra capacitance), and the routing check on 44 rule
+markers (corner spacing and end-of-line on M2 to M4 along the stations)
+that the router's own passes did not report, most likely because it judges
+wires against the held nets, which it takes as special wires, by fewer
+rules (runs/eco.rst). Its whole sign-off run S14, flat timing of the ECO design,
 its hand-off views and the release had not finished or run at this landing.
 
 This round (runs/eco.rst) made the routed repair route only the nets of the
