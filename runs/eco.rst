@@ -272,3 +272,16 @@ list which of the 44 pairs are a held and a rerouted net, and route the
 nets that a marker names again in a session where their neighbours are held
 as signal wires' obstructions that the router checks fully, or re-check
 each pass with the router's full rule set before it is accepted.
+
+S14, the whole ``signoff run signoff/vxe_top_eco.toml`` on E4 with
+``--record`` (eight jobs, about 100 minutes)::
+
+    SIGNOFF FAIL vxe_top_eco (not signed off): 28 passed; failed: routing, drc, clocks, electrical; not applicable: antenna, record
+
+The failures are S14p's (slew 7 pins, clock slew 70.3 ps on 3 pins, 44
+routing-rule markers); the DRC deck finds the same places (12 M2 and 19 M3
+corner-to-corner, 4 M4 spacing, in the windows it ran). Everything else
+passes: LVS, equivalence on the top's synthesis on the updated kit, rtl,
+bench, gatesim, mutants, faults, frozen (ports, pins, pin order, outline),
+IR drop VDD 1.60% and VSS 1.49% (share 2.25%), power 308.9 mW, setup
++69.0 ps and hold +6.8 ps as sign-off's worst.

@@ -22,18 +22,18 @@ figures: R11 (flow of commit 6b3fa33), sign-off S9; E3 (swap and route of
 commit cd962a3, repair of b9c77e0), sign-off S13 on commit 0bf8dce. Top
 figures: R12 (flow of commit 6e8ac2c, repaired and finished on 5e13f8e),
 sign-off S11; E4 (swap and route of commit b9c77e0, repair of cf00f04),
-sign-off S14p (`--only`) and S14 (whole, not finished at this landing).
+sign-off S14p (`--only`) and S14 (whole, FAIL).
 
 | target | specification | frozen design | ECO design |
 |---|---|---|---|
-| verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (S9); top FAIL on slew and one clock pin (S11) | lane PASS (S13); top: slew fails (S14p, `--only`), the whole run S14 not finished at this landing |
+| verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (S9); top FAIL on slew and one clock pin (S11) | lane PASS (S13); top FAIL on slew, clock slew and 44 routing and DRC markers (S14) |
 | setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +151.2 ps; top +63.9 ps; flat +43.5 ps | lane +141.9 ps; top met at every corner (S14p); flat not run |
 | hold at FF and SS | no negative slack | lane +3.2 ps; top +2.3 ps at FF in both modes; flat +2.3 ps | lane +1.85 ps at FF in both modes; top met at every corner in both modes (S14p); flat not run |
 | slew, capacitance, fanout | within the limits at SS | lane met; top: capacitance and fanout met, 26 slew pins over, worst 546 ps (missed, in pending) | lane met (worst slew 207.8 ps); top: 7 slew pins over at SS, worst 331 ps (S14p; missed) |
 | clock slew | at most 60 ps | lane met; top 60.3 ps at TT on one pin (missed, in pending) | lane 47.9 ps; top 70.3 ps at TT on 3 pins (S14p; missed) |
 | clock skew at port registers | at most 50 ps | lane 36.8 ps; top 16.9 ps at SS (33.4 ps at FF) | lane 14.2 ps at SS; top not run |
-| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 1.59%, VSS 1.48% | lane 0.353%; top not run |
-| routing, DRC and LVS | no marker | both levels: 0 router markers, DRC and LVS pass | lane: 0 markers, DRC and LVS pass; top: 44 rule markers in the routing check (S14p; missed), DRC and LVS not run |
+| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 1.59%, VSS 1.48% | lane 0.353%; top VDD 1.60%, VSS 1.49% (S14) |
+| routing, DRC and LVS | no marker | both levels: 0 router markers, DRC and LVS pass | lane: 0 markers, DRC and LVS pass; top: 44 rule markers in the routing check (S14p; missed), DRC fails on the same places, LVS passes (S14) |
 | routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (the top's M7 carries 276 um of 387,310 um) | lane met; top not run |
 | die area | lane at most 14,011 um2, top at most 135,840 um2 | lane 13,959 um2, top 135,377 um2 | unchanged (outline kept by the ECO's frozen check) |
 | cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413, top 21,136; placed: lane 42,944, top 30,606 | synthesis on the updated kit: lane 38,357, top not counted; placed: lane 43,653, top not counted |
@@ -41,7 +41,7 @@ sign-off S14p (`--only`) and S14 (whole, not finished at this landing).
 | cells changed beyond the replacements (ECO) | at most 5% of a lane's standard cells | - | lane 5 (0.01%); top 358 (1.17%, reported) (tests/eco_targets.sh) |
 | SLVT share | at most 25% at each level | lane 18.2%, top 17.1% (make measure on R9, R10) | lane 18.2% (make measure-lane-eco on E3); top not run |
 | tile time | at most 11,000 cycles | 9,810 cycles at one column (S9) | 9,810 (S13) |
-| power | (recorded) | lane 37.8 mW (23.3 mW in its SRAMs); top 307.7 mW with its lanes | lane 37.97 mW; top not run |
+| power | (recorded) | lane 37.8 mW (23.3 mW in its SRAMs); top 307.7 mW with its lanes | lane 37.97 mW; top 308.9 mW (S14) |
 | bench, mutants, coverage | self-checking against the model | 12 runs pass on RTL and netlists; mutants 93.3% and 100% of control; 100% of lines, 99.6% of branches | pass on the ECO netlists (S13 for the lane; the top's not run) |
 | scan shift | every chain flushes | lane 4 chains on R11; top 36 chains on R12 (the longest 2,324) | lane 4 chains on E3; top 36 chains on E4 |
 | scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels, fault cases found | pass on E3 and E4 |
@@ -67,8 +67,9 @@ with the kit's extra capacitance), and the routing check on 44 rule
 markers (corner spacing and end-of-line on M2 to M4 along the stations)
 that the router's own passes did not report, most likely because it judges
 wires against the held nets, which it takes as special wires, by fewer
-rules (runs/eco.rst). Its whole sign-off run S14, flat timing of the ECO design,
-its hand-off views and the release had not finished or run at this landing.
+rules (runs/eco.rst). The whole run S14 fails on those items alone (LVS,
+equivalence, IR, bench, mutants and faults pass). Flat timing of the ECO
+design, its hand-off views and the release have not run.
 
 This round (runs/eco.rst) made the routed repair route only the nets of the
 cells it changed, holding every other routed net in place: the lane ECO's
