@@ -126,7 +126,17 @@ TOP_ECO_SWAP_HASH := $(call hash,$(TOP_FINISH_HASH) $(TOP_ECO_START) $(TOP_ECO_L
 TOP_ECO_ROUTE_HASH := $(call hash,$(TOP_ECO_SWAP_HASH) $(TOP_ECO_ROUTE_ARGS),flow/eco/route_swapped.tcl)
 TOP_ECO_REPAIR_HASH := $(call hash,$(TOP_ECO_ROUTE_HASH) $(LANE_ECO_ABSTRACT_HASH) $(TOP_ECO_REPAIR_ARGS) \
 	$(TOP_ECO_REPAIR_SESSIONS),flow/repair_routed.tcl flow/route_held.tcl)
-TOP_ECO_FINAL_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH),flow/pre_final.tcl)
+# The mend (flow/mend_routed.tcl) takes the repair's result: it puts a
+# repeater half way along each routed net that the repair's last buffers
+# left over the slew limit, splits a clock leaf whose far registers' clock
+# pins are over the clock slew limit (60 ps at the slow corner, which reads
+# about 13% above sign-off's typical one), routes every signal net again
+# (the repair's held nets came out with 44 markers under the router's full
+# rules, and routing only the nets named did not converge), and checks the
+# result with the router's full rule check.
+TOP_ECO_MEND_ARGS := MEND_SOURCE=5_4_repair MEND_CLOCK_SLEW=60 MEND_SLEW_LIMIT=250 MEND_SLEW_MARGIN=30 MEND_BUFFER=BUFx4 MEND_ROUTE=all MEND_PASSES=3
+TOP_ECO_MEND_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH) $(TOP_ECO_MEND_ARGS),flow/mend_routed.tcl flow/route_held.tcl)
+TOP_ECO_FINAL_HASH := $(call hash,$(TOP_ECO_MEND_HASH),flow/pre_final.tcl)
 
 TOP_ECO_SYNTH_HASH := $(call hash,$(TOP_SYNTH_HASH) $(KIT_HASH) $(TOP_ECO_LANE_VIEWS),)
 
@@ -157,8 +167,14 @@ $(call stamp,$(TOP_ECO),repair,$(TOP_ECO_REPAIR_HASH)): | $(call stamp,$(TOP_ECO
 	$(foreach session,$(TOP_ECO_REPAIR_SESSIONS),$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/repair_routed.tcl \
 		RUN_LOG_NAME_STEM=5_4_repair_$(session) $(TOP_ECO_REPAIR_ARGS) \
 		$(if $(filter-out 1,$(session)),REPAIR_SOURCE=5_route)) &&) true
+	cp $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_4_repair.odb
 	$(call restamp,$@)
 
-$(call stamp,$(TOP_ECO),final,$(TOP_ECO_FINAL_HASH)): | $(call stamp,$(TOP_ECO),repair,$(TOP_ECO_REPAIR_HASH))
+$(call stamp,$(TOP_ECO),mend,$(TOP_ECO_MEND_HASH)): | $(call stamp,$(TOP_ECO),repair,$(TOP_ECO_REPAIR_HASH))
+	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/mend_routed.tcl RUN_LOG_NAME_STEM=5_5_mend \
+		$(TOP_ECO_MEND_ARGS))
+	$(call restamp,$@)
+
+$(call stamp,$(TOP_ECO),final,$(TOP_ECO_FINAL_HASH)): | $(call stamp,$(TOP_ECO),mend,$(TOP_ECO_MEND_HASH))
 	$(call top_eco_orfs,do-finish do-gds)
 	$(call restamp,$@)
