@@ -12,11 +12,16 @@
 #      MEND_CLOCK_SLEW (ps) at the slow corner: a copy of the leaf's buffer,
 #      on the same input net, drives the far group from its centroid, so that
 #      the far registers keep the same number of stages;
-#   2. puts a repeater (MEND_BUFFER, the driver's Vt) half way along each
-#      routed net whose loads are over the slew limit less MEND_SLEW_MARGIN
-#      (ps) on the extracted wires, driving those loads. A larger driver does
-#      not serve there: E4's BUFx3 stepped up to BUFx24 on its 120 um of M2
-#      and M3 still left 251 ps at the far end, the wire's own delay;
+#   2. puts a repeater (MEND_BUFFER, the driver's Vt) on each routed net
+#      whose loads are over the slew limit less MEND_SLEW_MARGIN (ps) on the
+#      extracted wires, driving those loads. It is asked for half way to
+#      them, but insert_buffer places it at the driver whatever -location
+#      says, and at the top the half-way point lies over a lane, where no
+#      cell may stand (placed there by hand, the legalizer moved it some
+#      60 um back to the channel): so on the top's long nets it serves as a
+#      stronger driver in the channel. The far end's slew there is mostly
+#      the wire's own: E4's BUFx3 stepped up to BUFx24 on 120 um of M2 and
+#      M3 still left 251 ps;
 #   3. legalizes the changed cells with every other cell locked, and routes
 #      either their nets with every other net held (flow/route_held.tcl;
 #      MEND_ROUTE changed) or every signal net again from a global route of
@@ -233,7 +238,8 @@ proc vxe_split_wires {target} {
         if {[llength $over] == 0} {
             continue
         }
-        # half way from the driver to the far loads' centroid
+        # asked for half way from the driver to the far loads' centroid (see
+        # the head of this script for where it comes to stand)
         set x 0
         set y 0
         foreach pin $over {
