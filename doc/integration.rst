@@ -42,8 +42,11 @@ clock          SS        TT        FF
 
 The skew among the port registers is 16.9 ps at SS (33.4 ps at FF) for
 ``clk_core`` and 1.7 ps for ``clk_cfg`` (limits 50 ps and 100 ps).
-The same figures after the kit-update ECO wait on the top's ECO sign-off;
-the lane's own tree after the ECO reaches its port registers at 257 ps at SS
+After the kit-update ECO (top E5, sign-off S15p; estimates in the same
+way) the means are ``clk_core`` 556, 408 and 324 ps and ``clk_cfg`` 572,
+422 and 332 ps at SS, TT and FF, and the skew among the port registers
+17.6 ps at SS (28.9 ps at FF) for ``clk_core`` and 1.6 ps for ``clk_cfg``.
+The lane's own tree after the ECO reaches its port registers at 257 ps at SS
 (S13; 253 ps in R9, S7).
 
 Resets
@@ -202,7 +205,13 @@ was in use. Beyond that it added 3 cells and resized 2 (0.01% of the
 lane). Setup at SS went from +151.2 ps to +141.9 ps, hold at FF from
 +3.2 ps to +1.85 ps, power from 37.8 mW to 38.0 mW.
 
-At the top (E4) the ECO replaced 5,833 banned cells (5,512 x1 inverters,
+At the top (E5) the ECO replaced 5,833 banned cells (5,512 x1 inverters,
 317 AOI and OAI cells, and 4 SLVT scan flops taken to LVT) and routed the
-top again; its routed repair and sign-off are not finished, so the top's
-ECO figures and hand-off views are not yet available.
+top again; its routed repair and then its mend (a second buffer for one
+clock leaf of station 3, seven repeaters on long nets of the south edge,
+every net routed again) added and resized cells: 366 changes beyond the
+replacements, 1.20% of the frozen top's cells. Sign-off S15: setup
++67.0 ps and hold +3.6 ps as its worst, clock slew 29.7 ps; five long nets
+of the south edge remain over the 250 ps slew limit at SS (worst 316 ps),
+so the ECO top is not signed off (signoff/pending). The hand-off views of
+the ECO design build by ``make handoff-eco``.

@@ -71,6 +71,9 @@ E3     lane   E2 repaired, only the changed nets routed       routed    +141.9  
 X6     top    R12 repaired again, only the changed nets       repair    +37.1   +2.3   ..            9, stopped
               routed (scratch)                                [8]
 E4     top    kit-update ECO on R12, on E3's views            routed    +53.0   +10.0  45 + 89 + ..  0 [8]
+E5     top    E4 mended: clock leaf split, 7 repeaters,       routed    +41.5   +5.4   ..            0 [9]
+              every net routed again, full rule check
+X7     top    the mend on R12 (scratch, changed nets only)    mend      ..      ..     ..            1, stopped
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -97,6 +100,12 @@ left; 45 hold buffers at the route, 89 in the first session), every second
 pass routed in a session of its own; sign-off S14p (``--only``) met setup
 and hold and failed slew on 7 pins (worst 331 ps); the whole run S14 had
 not finished at the landing (record: kit-update ECO).
+
+[9] the flow's figures, extracted after the mend, on the flow of commit
+16ac29b (comments changed in a2b5609); the router ended with 0 markers and
+its full rule check found 9 on 2 nets, which one more pass cleared; 5 slew
+violations left. X7 was stopped by the machine's memory limit (record:
+kit-update ECO, second round).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the
@@ -161,3 +170,5 @@ Records
   ring, flat timing met, and the lane's ECO route.
 * Kit-update ECO (X5, E3, S13, X6, E4): the routed repair on changed nets
   only, the lane's ECO signed off, the top's ECO up to its repair.
+* Kit-update ECO, second round (E5, X7, S15): the causes of S14's misses and
+  the mend stage after the top's routed repair.
