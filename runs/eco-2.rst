@@ -144,3 +144,72 @@ their drivers; its router check went 3, then 1 marker. It was stopped twice
 by the machine's memory (the kernel's out-of-memory kill, 22 GB, beside E5's
 sessions) and, its repeaters sharing the cause above, was not run again; it
 gives no figure.
+
+X8: lower resistance for the long nets (scratch)
+------------------------------------------------
+
+The five nets run on M2 along y = 3.93 um, inside the lanes' outline, in the
+edge ring that the lane's abstract leaves open (``mend_net_015588``: M2 from
+x = 259.1 to 376.7 um). The top may route M7 over the lanes. Two tries on
+E5's routed database, the nine nets over 220 ps with their wires removed
+and routed again with every other net held (four threads):
+
+* X8a: a global-routing region adjustment of 1.0 on M2 to M6 over each lane,
+  set before ``global_route -start_incremental``. The new guides stayed on
+  M1 to M3 (M4 and M5 for three of them): the incremental global route did
+  not take the adjustment.
+* X8b: a non-default rule of 54 nm wires on M2 and M3 (``create_ndr``,
+  ``assign_ndr``). The router left the wires 18 nm wide, and the far-end
+  slews at SS came out as before (``wire15590/A`` 315.2 ps); the rule was not
+  applied, for a reason not found.
+
+Neither changed the nets' resistance, so X8 gives no figure for the fix. What
+is left to try: the adjustment in a full global route (the mend's
+``MEND_ROUTE=all`` session routes every net from scratch), or guides on M7
+written for these nets.
+
+S15p and S15
+------------
+
+S15p, ``signoff run signoff/vxe_top_eco.toml --only
+timing,electrical,clocks,routing,placement,frozen`` on E5 (four jobs)::
+
+    PASS  routing      6 of 6 items passed, 712 s
+    PASS  clocks       13 of 13 items passed, 813 s
+    FAIL  electrical   13 of 19 items passed, 404 s
+            fail slew/func/SS: 5 pins over; worst wire15590/A 0.3159 ns (at most 0.25), wire15579/A 0.3149 ns (at most 0.25)
+    figures: ... setup_slack_ns=0.066982 hold_slack_ns=0.003604 ...
+
+Clock slew 29.7 ps at TT (``u_station0/point_valid_out[1]``; 70.3 ps in
+S14); port skew 17.6 ps at SS and 28.9 ps at FF for ``clk_core``, 1.6 ps
+for ``clk_cfg``. tests/eco_targets.sh on E5: 0 banned cells of 31,269
+instances, 366 changes beyond the replacements (338 added, 28 resized;
+1.20%), both fault cases found; tests/scan_shift.sh passed all 36 chains of
+E5's netlist and tests/scan_ports.sh its database; SLVT 17.6% of 31,183
+cells (``make measure-top-eco``).
+
+Flat timing of the ECO design, tests/flat_timing.sh on the outputs of S13
+(lane E3) and S15 (top E5), with the updated Liberty::
+
+    FLAT func slow max worst 45.3 ps total 0.0 ps failing 0
+    FLAT func fast min worst 1.8 ps total 0.0 ps failing 0
+    FLAT shift slow max worst 4249.5 ps total 0.0 ps failing 0
+    FLAT shift fast min worst 1.8 ps total 0.0 ps failing 0
+    flat_timing: PASS
+
+The hand-off views of the ECO design (``make handoff-eco``) were built on
+E3 and E5, with their manifest in ``build/handoff/eco``.
+
+S15, the whole ``signoff run signoff/vxe_top_eco.toml`` on E5 with
+``--record`` (eight jobs, 1 h 41 min)::
+
+    SIGNOFF FAIL vxe_top_eco (not signed off): 31 passed; failed: electrical; not applicable: antenna, record
+
+Electrical fails on slew alone, as in S15p. Everything else passes,
+among it routing (0 markers; 44 in S14), drc (0 judged markers in the 276
+windows it ran; S14 had found the routing markers' places there), LVS,
+equivalence with the top's synthesis on the updated kit, clocks, IR drop
+VDD 1.60% and VSS 1.49% (share 2.25%), power 308.9 mW, bench, gatesim,
+mutants and faults. The slew row was added to signoff/pending while S15
+ran, which is why its verdict reads FAIL and not OPEN; runs/signoff.csv
+holds its figures (setup +67.0 ps, hold +3.6 ps as sign-off's worst).

@@ -74,6 +74,8 @@ E4     top    kit-update ECO on R12, on E3's views            routed    +53.0   
 E5     top    E4 mended: clock leaf split, 7 repeaters,       routed    +41.5   +5.4   ..            0 [9]
               every net routed again, full rule check
 X7     top    the mend on R12 (scratch, changed nets only)    mend      ..      ..     ..            1, stopped
+X8     top    E5's 9 long nets routed again: region            repair    ..      ..     ..            0
+              adjustment, wide-wire rule (scratch)
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -104,8 +106,9 @@ not finished at the landing (record: kit-update ECO).
 [9] the flow's figures, extracted after the mend, on the flow of commit
 16ac29b (comments changed in a2b5609); the router ended with 0 markers and
 its full rule check found 9 on 2 nets, which one more pass cleared; 5 slew
-violations left. X7 was stopped by the machine's memory limit (record:
-kit-update ECO, second round).
+violations left; sign-off S15p (``--only``) and S15 (whole, ``--record``)
+on commit a2b5609. X7 was stopped by the machine's memory limit, and X8
+(scratch, on E5) changed no wire (record: kit-update ECO, second round).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the

@@ -15,38 +15,40 @@ the top.
 
 The frozen design is the lane R11 and the top R12 on the installed kit; the
 ECO design is the same after the kit update (banned cells, +10% and +6% wire
-capacitance), re-closed by `make lane-eco` (E3) and `make top-eco` (E4).
+capacitance), re-closed by `make lane-eco` (E3) and `make top-eco` (E5: E4's
+swap, route and routed repair, then the mend stage).
 Each figure names the sign-off run or script that gave it; runs are listed
 in [runs/runs.rst](runs/runs.rst) with the commit of their flow. Lane
 figures: R11 (flow of commit 6b3fa33), sign-off S9; E3 (swap and route of
 commit cd962a3, repair of b9c77e0), sign-off S13 on commit 0bf8dce. Top
 figures: R12 (flow of commit 6e8ac2c, repaired and finished on 5e13f8e),
-sign-off S11; E4 (swap and route of commit b9c77e0, repair of cf00f04),
-sign-off S14p (`--only`) and S14 (whole, FAIL).
+sign-off S11; E5 (swap and route of commit b9c77e0, repair of cf00f04, mend
+of 16ac29b, whose comments a2b5609 corrected), sign-off S15p (`--only`) and
+S15 (whole, with `--record`), on commit a2b5609.
 
 | target | specification | frozen design | ECO design |
 |---|---|---|---|
-| verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (S9); top FAIL on slew and one clock pin (S11) | lane PASS (S13); top FAIL on slew, clock slew and 44 routing and DRC markers (S14) |
-| setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +151.2 ps; top +63.9 ps; flat +43.5 ps | lane +141.9 ps; top met at every corner (S14p); flat not run |
-| hold at FF and SS | no negative slack | lane +3.2 ps; top +2.3 ps at FF in both modes; flat +2.3 ps | lane +1.85 ps at FF in both modes; top met at every corner in both modes (S14p); flat not run |
-| slew, capacitance, fanout | within the limits at SS | lane met; top: capacitance and fanout met, 26 slew pins over, worst 546 ps (missed, in pending) | lane met (worst slew 207.8 ps); top: 7 slew pins over at SS, worst 331 ps (S14p; missed) |
-| clock slew | at most 60 ps | lane met; top 60.3 ps at TT on one pin (missed, in pending) | lane 47.9 ps; top 70.3 ps at TT on 3 pins (S14p; missed) |
-| clock skew at port registers | at most 50 ps | lane 36.8 ps; top 16.9 ps at SS (33.4 ps at FF) | lane 14.2 ps at SS; top not run |
-| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 1.59%, VSS 1.48% | lane 0.353%; top VDD 1.60%, VSS 1.49% (S14) |
-| routing, DRC and LVS | no marker | both levels: 0 router markers, DRC and LVS pass | lane: 0 markers, DRC and LVS pass; top: 44 rule markers in the routing check (S14p; missed), DRC fails on the same places, LVS passes (S14) |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (the top's M7 carries 276 um of 387,310 um) | lane met; top not run |
+| verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (S9); top FAIL on slew and one clock pin (S11) | lane PASS (S13); top FAIL on slew alone (S15; 5 pins, in pending) |
+| setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +151.2 ps; top +63.9 ps; flat +43.5 ps | lane +141.9 ps; top +67.0 ps (sign-off's worst, S15p); flat +45.3 ps (tests/flat_timing.sh on S13 and S15) |
+| hold at FF and SS | no negative slack | lane +3.2 ps; top +2.3 ps at FF in both modes; flat +2.3 ps | lane +1.85 ps at FF in both modes; top +3.6 ps (sign-off's worst, S15p), met at every corner in both modes; flat +1.8 ps at FF in both modes |
+| slew, capacitance, fanout | within the limits at SS | lane met; top: capacitance and fanout met, 26 slew pins over, worst 546 ps (missed, in pending) | lane met (worst slew 207.8 ps); top: capacitance and fanout met, 5 slew pins over at SS, worst 316 ps (S15; missed, in pending) |
+| clock slew | at most 60 ps | lane met; top 60.3 ps at TT on one pin (missed, in pending) | lane 47.9 ps; top 29.7 ps at TT (S15p; 70.3 ps in S14 before the mend) |
+| clock skew at port registers | at most 50 ps | lane 36.8 ps; top 16.9 ps at SS (33.4 ps at FF) | lane 14.2 ps at SS; top 17.6 ps at SS (28.9 ps at FF) (S15p) |
+| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 1.59%, VSS 1.48% | lane 0.353%; top VDD 1.60%, VSS 1.49% (S15) |
+| routing, DRC and LVS | no marker | both levels: 0 router markers, DRC and LVS pass | lane: 0 markers, DRC and LVS pass; top: routing check passes (0 markers; 44 in S14 before the mend), DRC passes, LVS passes (S15) |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (the top's M7 carries 276 um of 387,310 um) | lane met; top: no net above M7 (S15's routing check) |
 | die area | lane at most 14,011 um2, top at most 135,840 um2 | lane 13,959 um2, top 135,377 um2 | unchanged (outline kept by the ECO's frozen check) |
-| cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413, top 21,136; placed: lane 42,944, top 30,606 | synthesis on the updated kit: lane 38,357, top not counted; placed: lane 43,653, top not counted |
-| banned cells (ECO) | none instantiated | lane 5,011, top 5,833 (the ECO's start) | 0 at both levels (tests/eco_targets.sh on E3 and E4) |
-| cells changed beyond the replacements (ECO) | at most 5% of a lane's standard cells | - | lane 5 (0.01%); top 358 (1.17%, reported) (tests/eco_targets.sh) |
-| SLVT share | at most 25% at each level | lane 18.2%, top 17.1% (make measure on R9, R10) | lane 18.2% (make measure-lane-eco on E3); top not run |
+| cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413, top 21,136; placed: lane 42,944, top 30,606 | synthesis on the updated kit: lane 38,357, top not counted; placed: lane 43,653, top 31,183 (make measure-top-eco on E5) |
+| banned cells (ECO) | none instantiated | lane 5,011, top 5,833 (the ECO's start) | 0 at both levels (tests/eco_targets.sh on E3 and E5) |
+| cells changed beyond the replacements (ECO) | at most 5% of a lane's standard cells | - | lane 5 (0.01%); top 366 (1.20%, reported) (tests/eco_targets.sh on E5) |
+| SLVT share | at most 25% at each level | lane 18.2%, top 17.1% (make measure on R9, R10) | lane 18.2% (make measure-lane-eco on E3); top 17.6% (make measure-top-eco on E5) |
 | tile time | at most 11,000 cycles | 9,810 cycles at one column (S9) | 9,810 (S13) |
-| power | (recorded) | lane 37.8 mW (23.3 mW in its SRAMs); top 307.7 mW with its lanes | lane 37.97 mW; top 308.9 mW (S14) |
-| bench, mutants, coverage | self-checking against the model | 12 runs pass on RTL and netlists; mutants 93.3% and 100% of control; 100% of lines, 99.6% of branches | pass on the ECO netlists (S13 for the lane; the top's not run) |
-| scan shift | every chain flushes | lane 4 chains on R11; top 36 chains on R12 (the longest 2,324) | lane 4 chains on E3; top 36 chains on E4 |
-| scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels, fault cases found | pass on E3 and E4 |
+| power | (recorded) | lane 37.8 mW (23.3 mW in its SRAMs); top 307.7 mW with its lanes | lane 37.97 mW; top 308.9 mW (S15) |
+| bench, mutants, coverage | self-checking against the model | 12 runs pass on RTL and netlists; mutants 93.3% and 100% of control; 100% of lines, 99.6% of branches | pass on the ECO netlists (S13 for the lane, S15 for the top) |
+| scan shift | every chain flushes | lane 4 chains on R11; top 36 chains on R12 (the longest 2,324) | lane 4 chains on E3; top 36 chains on E5 |
+| scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels, fault cases found | pass on E3 and E5 |
 | four-state | no control output unknown after reset | pass (tests/four_state.sh, RTL) | RTL unchanged by the ECO |
-| flat timing | met at SS and FF in both modes | met on R11 and R12 | not run (needs the top's ECO sign-off) |
+| flat timing | met at SS and FF in both modes | met on R11 and R12 | met on E3 and E5 (tests/flat_timing.sh on S13 and S15: func setup +45.3 ps, hold +1.8 ps at FF in both modes) |
 
 ## Status
 
@@ -54,38 +56,43 @@ The design is not signed off. The lane signs off frozen (S9) and after the
 kit-update ECO (S13). The frozen top R12 passes every check of its sign-off
 run S11 but two: 26 pins over the 250 ps slew limit at SS and one register
 clock pin at 60.3 ps against 60 ps, both in signoff/pending with their cause
-after three well-founded attempts (runs/closure-4.rst). The top's ECO (E4) is swapped (5,833 banned cells, none left), synthesized
-again on the updated kit, routed again and repaired in three sessions of the
-changed-net repair (each pass after the first in a session of its own, since
-this OpenROAD build's detailed router rejects stored guides on a second call
-in one session; commit cf00f04), and finished. Its first sign-off figures
-(S14p, `--only`): setup and hold pass at every corner in both modes, ports,
-pins and outline are kept; slew fails on 7 pins at SS (worst 331 ps,
-against 26 pins and 546 ps on the frozen top), the same class of miss,
-clock slew on 3 pins at 70.3 ps (the frozen top's slow leaf, now loaded
-with the kit's extra capacitance), and the routing check on 44 rule
-markers (corner spacing and end-of-line on M2 to M4 along the stations)
-that the router's own passes did not report, most likely because it judges
-wires against the held nets, which it takes as special wires, by fewer
-rules (runs/eco.rst). The whole run S14 fails on those items alone (LVS,
-equivalence, IR, bench, mutants and faults pass). Flat timing of the ECO
-design, its hand-off views and the release have not run.
+after three well-founded attempts (runs/closure-4.rst).
 
-This round (runs/eco.rst) made the routed repair route only the nets of the
-cells it changed, holding every other routed net in place: the lane ECO's
-repair took about 8 minutes instead of a full route of the lane (over four
-hours for E2); the top's ECO repair needed second passes, each run in a
-session of its own. A scratch run
-of that repair on the frozen top (X6) is the fourth attempt at the frozen
-top's slew; its first pass kept 9 M2 shorts under held wires and stopped
-where E4 did; started again on commit cf00f04, it was running at this
-landing.
+The top's ECO is E5: E4 (5,833 banned cells swapped, none left; synthesized
+again on the updated kit; routed again; three sessions of the changed-net
+routed repair) and then the new mend stage (flow/mend_routed.tcl,
+runs/eco-2.rst). E4's whole sign-off S14 had failed on slew (7 pins), clock
+slew (70.3 ps on 3 pins) and 44 routing-rule markers. Their causes, found on
+E4's database: the repair sizes its last repeaters before their wires exist,
+and those drive 120 um channel-to-channel nets through the lanes' edge ring
+on M2 and M3; one clock leaf spans 93 um; and the repair's held nets enter
+the router as special wires, against which it applies fewer rules, so every
+net routed beside one can break corner spacing or end of line unseen (shown
+by the router's own full rule check, which found all of sign-off's pairs,
+and by routing the named nets again, which moved the markers to their next
+held neighbour). The mend copies the clock leaf's buffer for its far
+registers, adds a repeater on each net over the slew limit, routes every
+signal net again and checks the result with the router's full rule check
+(9 markers on 2 nets, then 0). S15, the whole sign-off of E5 with
+`--record`: SIGNOFF FAIL on electrical alone (31 checks pass, among them
+LVS, DRC, equivalence, IR drop VDD 1.60% and VSS 1.49%, bench, mutants
+and faults; the pending row below was written while it ran). Clock slew, routing and DRC now pass (clock slew
+29.7 ps at TT); slew still fails on 5 pins at SS (worst 316 ps), since the
+mend's repeater can stand only in a channel (the half-way point of these
+nets lies over a lane), where it acts as a stronger driver; that row is in
+signoff/pending after three attempts (the repair's sessions, a driver
+stepped up to BUFx24, the repeater). A scratch try at moving these nets to
+lower resistance (X8: a region adjustment over the lanes in an incremental
+global route, and a wide-wire rule) changed no wire, so it gave no figure.
+Flat timing of the ECO design is met (tests/flat_timing.sh on S13 and S15: setup +45.3 ps at SS, hold +1.8 ps at FF in both modes).
+The hand-off views of the ECO design build by `make handoff-eco`
+(manifest on commit a2b5609).
 
 Not done: `make signoff` from a clean checkout (a full build takes longer
 than one working session on this machine: the lane's detailed route alone
 took 2 h 40 min in R11, the swapped lane's over four hours in E2); the
 release. The hand-off views of the frozen design build by `make
-handoff-frozen` (manifest on commit 0bf8dce); those of the ECO design wait on the top's ECO.
+handoff-frozen` (manifest on commit 0bf8dce).
 
 Weaknesses: the lane's route did not repeat R9's convergence in its ordinary
 iterations; the lanes' scan chains are stitched by location alone; the
@@ -95,7 +102,11 @@ macro), more severe than the requirement's 3 mW, so meeting it meets the
 requirement. Mutant survivors are listed in runs/bench.rst. The frozen
 stages' stamps in the build folder were carried over by hand when the
 repair script gained its changed-net mode (their commands did not change;
-runs/eco.rst).
+runs/eco.rst), and the top ECO's mend stamp when the mend script's comments
+were corrected (runs/eco-2.rst). The mend's repeaters stand beside their
+drivers, not half way (insert_buffer ignores its location, and the half-way
+points lie over lanes), and its legalizing code repeats the routed
+repair's.
 
 RTL freeze: the RTL is frozen at commit 12eed96, the last commit that changed
 `rtl/`; the ECO changed no RTL.
@@ -112,7 +123,7 @@ RTL freeze: the RTL is frozen at commit 12eed96, the last commit that changed
 | `make measure`, `make bumps`, `make pictures` | own figures on the routed databases; the top's bump feed points; layout pictures |
 | `make lane-report`, `make top-report` | placed figures: cells by unit, outline, utilization, Vt shares, slack |
 | `make kit` | the kit update applied to copies of the installed ASAP7 Liberty, layer RC and extraction rules, in `build/kit` |
-| `make lane-eco`, `make top-eco` | the kit-update ECO on the frozen databases: banned-cell swap, the level placed and routed again, routed repair of the changed nets, final views, and the frozen RTL synthesized again on the updated kit (the lane signed off; the top's repair stops in its second routing pass) |
+| `make lane-eco`, `make top-eco` | the kit-update ECO on the frozen databases: banned-cell swap, the level placed and routed again, routed repair of the changed nets, at the top the mend (clock leaf split, repeaters, every net routed again, the router's full rule check), final views, and the frozen RTL synthesized again on the updated kit |
 | `make measure-eco` (`measure-lane-eco`, `measure-top-eco`) | the own figures of `make measure` on the ECO databases |
 | `make handoff` (`handoff-frozen`, `handoff-eco`) | hand-off views of the frozen and ECO designs with a manifest, in `build/handoff` |
 | `tests/columns.sh`, `tests/four_state.sh`, `tests/scan_shift.sh`, `tests/scan_ports.sh`, `tests/flat_timing.sh`, `tests/kit_update.sh`, `tests/eco_targets.sh` | the project's own checks |
