@@ -163,10 +163,17 @@ and routed again with every other net held (four threads):
   slews at SS came out as before (``wire15590/A`` 315.2 ps); the rule was not
   applied, for a reason not found.
 
-Neither changed the nets' resistance, so X8 gives no figure for the fix. What
-is left to try: the adjustment in a full global route (the mend's
-``MEND_ROUTE=all`` session routes every net from scratch), or guides on M7
-written for these nets.
+Neither changed the nets' resistance, so X8 gives no figure for the fix.
+
+X9 tried the adjustment in a full global route (global routing only, on
+E5's database with every wire removed, four threads): 1.0 on M2, M3 and M4
+over each lane (the lanes' pins are on M5 and M6). It routed with overflow
+0 (445,817 um), but the nine nets' guides still lay on M1 to M3, five of
+them with M4 to M6 at their ends: the nets keep to the strip between the
+die's edge and the lanes (the core and the lanes start 2.16 um in), which
+the adjustment does not cover. What is left to try: that strip blocked as
+well (R13 blocked it on the frozen top, with the ring left open), or guides
+on M7 written for these nets.
 
 S15p and S15
 ------------

@@ -74,8 +74,10 @@ E4     top    kit-update ECO on R12, on E3's views            routed    +53.0   
 E5     top    E4 mended: clock leaf split, 7 repeaters,       routed    +41.5   +5.4   ..            0 [9]
               every net routed again, full rule check
 X7     top    the mend on R12 (scratch, changed nets only)    mend      ..      ..     ..            1, stopped
-X8     top    E5's 9 long nets routed again: region            repair    ..      ..     ..            0
+X8     top    E5's 9 long nets routed again: region           repair    ..      ..     ..            0
               adjustment, wide-wire rule (scratch)
+X9     top    E5 globally routed again, M2 to M4 adjusted     global    ..      ..     ..            (overflow 0)
+              out over the lanes (scratch)                    route
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -108,7 +110,7 @@ not finished at the landing (record: kit-update ECO).
 its full rule check found 9 on 2 nets, which one more pass cleared; 5 slew
 violations left; sign-off S15p (``--only``) and S15 (whole, ``--record``)
 on commit a2b5609. X7 was stopped by the machine's memory limit, and X8
-(scratch, on E5) changed no wire (record: kit-update ECO, second round).
+and X9 (scratch, on E5) moved none of the long nets to M7 (record: kit-update ECO, second round).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the

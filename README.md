@@ -81,9 +81,11 @@ and faults; the pending row below was written while it ran). Clock slew, routing
 mend's repeater can stand only in a channel (the half-way point of these
 nets lies over a lane), where it acts as a stronger driver; that row is in
 signoff/pending after three attempts (the repair's sessions, a driver
-stepped up to BUFx24, the repeater). A scratch try at moving these nets to
+stepped up to BUFx24, the repeater). Scratch tries at moving these nets to
 lower resistance (X8: a region adjustment over the lanes in an incremental
-global route, and a wide-wire rule) changed no wire, so it gave no figure.
+global route, and a wide-wire rule; X9: the adjustment in a full global
+route) moved none of them to M7, so they gave no figure: the nets keep to
+the strip between the die's edge and the lanes.
 Flat timing of the ECO design is met (tests/flat_timing.sh on S13 and S15: setup +45.3 ps at SS, hold +1.8 ps at FF in both modes).
 The hand-off views of the ECO design build by `make handoff-eco`
 (manifest on commit a2b5609).
