@@ -220,3 +220,7 @@ VDD 1.60% and VSS 1.49% (share 2.25%), power 308.9 mW, bench, gatesim,
 mutants and faults. The slew row was added to signoff/pending while S15
 ran, which is why its verdict reads FAIL and not OPEN; runs/signoff.csv
 holds its figures (setup +67.0 ps, hold +3.6 ps as sign-off's worst).
+
+CI: ``.ci/run`` passed on a clean clone of commit cdf60fb with an empty
+build folder and home in 40 min 56 s, beside X9 on the same machine (later
+commits of this round change records only).
