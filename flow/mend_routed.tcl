@@ -14,19 +14,39 @@
 #      the far registers keep the same number of stages;
 #   2. puts a repeater (MEND_BUFFER, the driver's Vt) on each routed net
 #      whose loads are over the slew limit less MEND_SLEW_MARGIN (ps) on the
-#      extracted wires, driving those loads. It is asked for half way to
-#      them, but insert_buffer places it at the driver whatever -location
-#      says, and at the top the half-way point lies over a lane, where no
-#      cell may stand (placed there by hand, the legalizer moved it some
-#      60 um back to the channel): so on the top's long nets it serves as a
-#      stronger driver in the channel. The far end's slew there is mostly
-#      the wire's own: E4's BUFx3 stepped up to BUFx24 on 120 um of M2 and
-#      M3 still left 251 ps;
-#   3. legalizes the changed cells with every other cell locked, and routes
+#      extracted wires, driving those loads, and sets it at the driver, from
+#      where the legalizer takes it to the nearest free site. At the top the
+#      half-way point of such a net lies over a lane, where no cell may
+#      stand: insert_buffer puts the repeater there as asked, and the
+#      legalizer moves it some 60 um to the nearer channel, which was the
+#      driver's for E5's seven but the loads' for two of E7's, where they did
+#      not help (the far end of net15568 read 282 ps). So on the top's long
+#      nets the repeater serves as a stronger driver in the channel. On M2 the far end's slew is
+#      mostly the wire's own: E4's BUFx3 stepped up to BUFx24 on 120 um of
+#      M2 and M3 still left 251 ps;
+#   3. routes on the clock nets' layers (M4 and up) each net with a load
+#      over MEND_PROMOTE_SLEW (ps) and each net of a repeater of 2, if
+#      MEND_PROMOTE_SLEW is set; each net whose pins span more than
+#      MEND_LONG_NET (um, half the perimeter of their box) and whose driver
+#      is weaker than MEND_BUFFER (by the drive in its name) also gets a
+#      repeater as in 2, driving all its loads. The global router takes a
+#      net's layer range from its type alone, so these nets are typed CLOCK
+#      for the global route and SIGNAL again after it. The top's long nets
+#      cross from one channel to the next through the 4.3 um strip between
+#      the die's edge and the lanes' obstruction, open on M2, M4 and M6 (its
+#      vertical layers cannot cross a lane). Left to itself the router took
+#      M2; typed CLOCK, E6's nets took M4 for their whole run, where they lay
+#      side by side and coupled: a 120 um net read 14 fF of wire on M4 in E4
+#      and 33 fF in E6, and BUFx2 and BUFx4 drivers left 223 to 294 ps at the
+#      far end. So the layers in MEND_STRIP_LAYERS lose their capacity in the
+#      strips along the die's south and north edges for the mend's global
+#      route (MEND_ROUTE all), and the horizontal runs there take M6 (E7: 117
+#      of a 120 um net on M6);
+#   4. legalizes the changed cells with every other cell locked, and routes
 #      either their nets with every other net held (flow/route_held.tcl;
 #      MEND_ROUTE changed) or every signal net again from a global route of
 #      the whole level (MEND_ROUTE all);
-#   4. checks every routed net with the router's own rule check
+#   5. checks every routed net with the router's own rule check
 #      (drt::check_drc), all nets as signal nets, and routes the nets that its
 #      markers name again, with every other net held, up to MEND_PASSES
 #      checks.
@@ -37,8 +57,8 @@
 # router does not apply to special wires. The top's mend therefore routes
 # every net again (about an hour), as its swap stage does, which ended with
 # no marker. Each route after the first and each check runs in a session of
-#      its own: this build's detailed router rejects stored guides on a
-#      second call in one session (DRT-0218).
+# its own: this build's detailed router rejects stored guides on a second
+# call in one session (DRT-0218).
 # The stage reads MEND_SOURCE.odb and writes 5_route.odb.
 set ::vxe_flow [file dirname [file normalize [info script]]]
 source $::vxe_flow/route_held.tcl
@@ -182,7 +202,72 @@ proc vxe_split_leaves {limit} {
     return $count
 }
 
-# 2. drivers of pins over the slew limit
+# the drive of a cell from its name (BUFx12f_ASAP7_75t_R: 12; INVxp67: 0)
+proc vxe_drive {name} {
+    if {[regexp {^[A-Z0-9]+x([0-9]+)} $name -> drive]} {
+        return $drive
+    }
+    return 0
+}
+
+# signal nets whose pins span more than length um (half the perimeter)
+proc vxe_long_nets {length} {
+    set block [ord::get_db_block]
+    set limit [expr {round($length * [$block getDbUnitsPerMicron])}]
+    set long {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getITermCount] < 2} {
+            continue
+        }
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] > $limit} {
+            lappend long $net
+        }
+    }
+    return $long
+}
+
+# the strips between the die's south and north edges and the nearest
+# obstruction of the level's blocks, as {xl yl xh yh} in um
+proc vxe_strips {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set low [$die yMax]
+    set high [$die yMin]
+    foreach inst [$block getInsts] {
+        if {![$inst isBlock]} {
+            continue
+        }
+        set master [$inst getMaster]
+        lassign [$inst getLocation] x y
+        set w [$master getWidth]
+        set h [$master getHeight]
+        foreach obs [$master getObstructions] {
+            set ylo [$obs yMin]
+            set yhi [$obs yMax]
+            switch [$inst getOrient] {
+                R0 - MY {set lo [expr {$y + $ylo}]; set hi [expr {$y + $yhi}]}
+                MX - R180 {set lo [expr {$y + $h - $yhi}]; set hi [expr {$y + $h - $ylo}]}
+                default {error "Mend: block [$inst getName] stands [$inst getOrient]"}
+            }
+            set low [expr {min($low, $lo)}]
+            set high [expr {max($high, $hi)}]
+        }
+    }
+    set strips {}
+    if {$low > [$die yMin]} {
+        lappend strips [list [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}] \
+            [expr {double([$die xMax]) / $units}] [expr {double($low) / $units}]]
+    }
+    if {$high < [$die yMax]} {
+        lappend strips [list [expr {double([$die xMin]) / $units}] [expr {double($high) / $units}] \
+            [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
+    }
+    return $strips
+}
+
+# 2. drivers of pins over the slew limit, and of long nets
 proc vxe_slew_pins {limit} {
     set_max_transition $limit [current_design]
     sta::redirect_string_begin
@@ -210,9 +295,10 @@ proc vxe_over_loads {net target} {
     return $over
 }
 
-proc vxe_split_wires {target} {
+proc vxe_split_wires {target long} {
     set block [ord::get_db_block]
     set nets [dict create]
+    set weak [dict create]
     foreach name [vxe_slew_pins $target] {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
@@ -227,6 +313,16 @@ proc vxe_split_wires {target} {
         }
         dict set nets [$net getName] $net
     }
+    set strength [vxe_drive $::env(MEND_BUFFER)]
+    foreach net $long {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] isBlock]
+            || [vxe_drive [[[$driver getInst] getMaster] getName]] >= $strength} {
+            continue
+        }
+        dict set nets [$net getName] $net
+        dict set weak [$net getName] 1
+    }
     set count 0
     dict for {name net} $nets {
         set driver [$net getFirstOutput]
@@ -234,7 +330,13 @@ proc vxe_split_wires {target} {
         set vt R
         regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt
         set snet [get_nets $name]
-        set over [vxe_over_loads $snet $target]
+        if {[dict exists $weak $name]} {
+            set over [get_pins -quiet -of_objects $snet -filter "direction==input"]
+            set why "its [llength $over] loads, a long net from [$master getName]"
+        } else {
+            set over [vxe_over_loads $snet $target]
+            set why "[llength $over] loads over $target ps"
+        }
         if {[llength $over] == 0} {
             continue
         }
@@ -255,12 +357,46 @@ proc vxe_split_wires {target} {
         set before [get_property [lindex $over 0] slew_max]
         insert_buffer -buffer_cell $cell -load_pins $over -buffer_name mend_buf_$count \
             -net_name mend_net_$count -location [list [expr {double($mx) / $units}] [expr {double($my) / $units}]]
-        puts "Mend: $name: $cell mend_buf_$count half way to [llength $over] loads over $target ps\
-            (first [get_full_name [lindex $over 0]] [format %.1f $before] ps), at\
-            [expr {double($mx) / $units}] [expr {double($my) / $units}] um"
+        # set at the driver (see the head of this script); the legalizer
+        # takes it to the nearest free site
+        set repeater [[[[sta::sta_to_db_pin [lindex $over 0]] getNet] getFirstOutput] getInst]
+        set was [[$repeater getBBox] xMin]
+        lassign [[$driver getInst] getLocation] x y
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        foreach pin $over {
+            lappend ::vxe_repeated [sta::sta_to_db_pin $pin]
+        }
+        puts "Mend: $name: $cell [$repeater getName] to $why\
+            (first [get_full_name [lindex $over 0]] [format %.1f $before] ps), asked for at\
+            [expr {double($mx) / $units}] [expr {double($my) / $units}] um, put at its driver\
+            [expr {double($x) / $units}] [expr {double($y) / $units}] um (insert_buffer had it at\
+            [expr {double($was) / $units}] um)"
         incr count
     }
     return $count
+}
+
+# the nets of these loads, typed CLOCK for the global route (see the head)
+proc vxe_promote {iterms} {
+    set nets [dict create]
+    foreach iterm $iterms {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    foreach net [dict values $nets] {
+        $net setSigType CLOCK
+    }
+    puts "Mend: [dict size $nets] nets routed on the clock layers: [lsort [dict keys $nets]]"
+    return [dict values $nets]
+}
+
+proc vxe_demote {nets} {
+    foreach net $nets {
+        $net setSigType SIGNAL
+    }
 }
 
 proc vxe_place {inst} {
@@ -313,7 +449,27 @@ remove_fillers
 # callback (grt::addDirtyNet; flow/repair_routed.tcl).
 global_route -start_incremental
 set split [vxe_split_leaves $::env(MEND_CLOCK_SLEW)]
-set split_wires [vxe_split_wires [expr {$::env(MEND_SLEW_LIMIT) - $::env(MEND_SLEW_MARGIN)}]]
+# the loads of the nets for the clock layers, found before the repeaters
+# change their nets
+set promote {}
+if {[info exists ::env(MEND_PROMOTE_SLEW)]} {
+    foreach name [vxe_slew_pins $::env(MEND_PROMOTE_SLEW)] {
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            lappend promote [sta::sta_to_db_pin $pin]
+        }
+    }
+}
+set long {}
+if {[info exists ::env(MEND_LONG_NET)]} {
+    set long [vxe_long_nets $::env(MEND_LONG_NET)]
+    puts "Mend: [llength $long] nets longer than $::env(MEND_LONG_NET) um"
+}
+set ::vxe_repeated {}
+set split_wires [vxe_split_wires [expr {$::env(MEND_SLEW_LIMIT) - $::env(MEND_SLEW_MARGIN)}] $long]
+if {[info exists ::env(MEND_PROMOTE_SLEW)]} {
+    lappend promote {*}$::vxe_repeated
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -347,7 +503,11 @@ foreach net [dict values $nets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
+set promoted [vxe_promote $promote]
 global_route -end_incremental
+if {$::env(MEND_ROUTE) ne "all"} {
+    vxe_demote $promoted
+}
 puts "Mend: $split clock leaves split, $split_wires repeaters added, $changed cells new, moved or\
     resized, [dict size $nets] nets to route"
 
@@ -363,7 +523,16 @@ if {$::env(MEND_ROUTE) eq "all"} {
     }
     global_connect
     pin_access
+    if {[info exists ::env(MEND_STRIP_LAYERS)]} {
+        foreach strip [vxe_strips] {
+            foreach layer $::env(MEND_STRIP_LAYERS) {
+                set_global_routing_region_adjustment $strip -layer $layer -adjustment 1.0
+                puts "Mend: $layer closed in the strip $strip um for the global route"
+            }
+        }
+    }
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_mend.rpt -verbose
+    vxe_demote $promoted
     detailed_route -output_drc $report -verbose 1
 } elseif {[dict size $nets] > 0} {
     global_connect

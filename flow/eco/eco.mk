@@ -126,16 +126,20 @@ TOP_ECO_SWAP_HASH := $(call hash,$(TOP_FINISH_HASH) $(TOP_ECO_START) $(TOP_ECO_L
 TOP_ECO_ROUTE_HASH := $(call hash,$(TOP_ECO_SWAP_HASH) $(TOP_ECO_ROUTE_ARGS),flow/eco/route_swapped.tcl)
 TOP_ECO_REPAIR_HASH := $(call hash,$(TOP_ECO_ROUTE_HASH) $(LANE_ECO_ABSTRACT_HASH) $(TOP_ECO_REPAIR_ARGS) \
 	$(TOP_ECO_REPAIR_SESSIONS),flow/repair_routed.tcl flow/route_held.tcl)
-# The mend (flow/mend_routed.tcl) takes the repair's result: it adds a
-# repeater on each routed net that the repair's last buffers left over the
-# slew limit (it comes to stand beside the driver, in the channel; see the
-# script), splits a clock leaf whose far registers' clock pins are over the
-# clock slew limit (60 ps at the slow corner, which reads about 13% above
-# sign-off's typical one), routes every signal net again (the repair's held
-# nets came out with 44 markers under the router's full rules, and routing
-# only the nets named did not converge), and checks the result with the
-# router's full rule check.
-TOP_ECO_MEND_ARGS := MEND_SOURCE=5_4_repair MEND_CLOCK_SLEW=60 MEND_SLEW_LIMIT=250 MEND_SLEW_MARGIN=30 MEND_BUFFER=BUFx4 MEND_ROUTE=all MEND_PASSES=3
+# The mend (flow/mend_routed.tcl) takes the repair's result: it splits a
+# clock leaf whose far registers' clock pins are over 60 ps at the slow corner
+# (about 13% above sign-off's typical reading), adds a BUFx6f repeater at the
+# driver of each net with a load over 180 ps and of each net longer than
+# 100 um from a driver weaker than BUFx6f, routes those nets and every net
+# with a load over 180 ps on the clock nets' layers with M4 closed in the
+# strips along the die's south and north edges, routes every signal net
+# again, and checks the result with the router's full rule check. On E4 the
+# repair's held nets had come out with 44 markers under the router's full
+# rules, and routing only the nets named did not converge; E5's five slew
+# misses were 120 um nets on M2 along the south strip, E6's two on M4 there
+# (runs/eco-3.rst).
+TOP_ECO_MEND_ARGS := MEND_SOURCE=5_4_repair MEND_CLOCK_SLEW=60 MEND_SLEW_LIMIT=250 MEND_SLEW_MARGIN=70 \
+	MEND_BUFFER=BUFx6f MEND_PROMOTE_SLEW=180 MEND_LONG_NET=100 MEND_STRIP_LAYERS=M4 MEND_ROUTE=all MEND_PASSES=5
 TOP_ECO_MEND_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH) $(TOP_ECO_MEND_ARGS),flow/mend_routed.tcl flow/route_held.tcl)
 TOP_ECO_FINAL_HASH := $(call hash,$(TOP_ECO_MEND_HASH),flow/pre_final.tcl)
 
