@@ -25,11 +25,14 @@
 #      mostly the wire's own: E4's BUFx3 stepped up to BUFx24 on 120 um of
 #      M2 and M3 still left 251 ps;
 #   3. routes on the clock nets' layers (M4 and up) each net with a load
-#      over MEND_PROMOTE_SLEW (ps) and each net of a repeater of 2, if
-#      MEND_PROMOTE_SLEW is set; each net whose pins span more than
-#      MEND_LONG_NET (um, half the perimeter of their box) and whose driver
+#      over MEND_PROMOTE_SLEW (ps), each net of a repeater of 2 and each net
+#      whose pins span more than MEND_LONG_NET (um, half the perimeter of
+#      their box), if MEND_PROMOTE_SLEW is set; such a long net whose driver
 #      is weaker than MEND_BUFFER (by the drive in its name) also gets a
-#      repeater as in 2, driving all its loads. The global router takes a
+#      repeater as in 2, driving all its loads. E8 left the long nets from
+#      strong drivers where the router put them, and with M4 closed in the
+#      strips (below) twelve of them came out on M2 there at 260 to 300 ps
+#      (E7, which moved them, read them at most 220 ps). The global router takes a
 #      net's layer range from its type alone, so these nets are typed CLOCK
 #      for the global route and SIGNAL again after it. The top's long nets
 #      cross from one channel to the next through the 4.3 um strip between
@@ -464,6 +467,15 @@ set long {}
 if {[info exists ::env(MEND_LONG_NET)]} {
     set long [vxe_long_nets $::env(MEND_LONG_NET)]
     puts "Mend: [llength $long] nets longer than $::env(MEND_LONG_NET) um"
+    if {[info exists ::env(MEND_PROMOTE_SLEW)]} {
+        foreach net $long {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend promote $iterm
+                }
+            }
+        }
+    }
 }
 set ::vxe_repeated {}
 set split_wires [vxe_split_wires [expr {$::env(MEND_SLEW_LIMIT) - $::env(MEND_SLEW_MARGIN)}] $long]

@@ -78,6 +78,16 @@ X8     top    E5's 9 long nets routed again: region           repair    ..      
               adjustment, wide-wire rule (scratch)
 X9     top    E5 globally routed again, M2 to M4 adjusted     global    ..      ..     ..            (overflow 0)
               out over the lanes (scratch)                    route
+X10    top    E5 globally routed again, three long nets       global    ..      ..     ..            (overflow 0)
+              typed as clock nets (scratch)                   route
+E6     top    E4 mended again: nets over 180 ps on the        routed    +32.9   +3.4   ..            0 [10]
+              clock layers
+E7     top    E4 mended again: long nets from weak drivers    routed    +52.0   +0.8   ..            8 [10]
+              given a BUFx6f, M4 closed in the die-edge
+              strips
+E8     top    E7's mend with repeaters at their drivers,      mend      +52.8   +0.8   ..            5 [10]
+              strong-driven long nets left in place
+X12    top    E8 routed again near its markers (scratch)      mend      ..      ..     ..            8, stopped
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -111,6 +121,15 @@ its full rule check found 9 on 2 nets, which one more pass cleared; 5 slew
 violations left; sign-off S15p (``--only``) and S15 (whole, ``--record``)
 on commit a2b5609. X7 was stopped by the machine's memory limit, and X8
 and X9 (scratch, on E5) moved none of the long nets to M7 (record: kit-update ECO, second round).
+
+[10] the flow's figures, extracted after the mend; violations are the
+router's full rule check after the mend's passes. Sign-off with ``--only``:
+S16p on E6 (slew 2 pins, worst 294 ps; setup +61.9 ps, hold +3.4 ps) and
+S17p on E7 (routing 8 markers, slew 1 pin at 282 ps; setup +64.8 ps, hold
++0.8 ps). E6 and E7 ran on working trees of the mend between commits
+9283869 and 724e206 (the record gives each one's arguments), E8 on commit
+724e206; E8 was stopped before its final database (record: kit-update
+ECO, third round).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the
@@ -177,3 +196,6 @@ Records
   only, the lane's ECO signed off, the top's ECO up to its repair.
 * Kit-update ECO, second round (E5, X7, S15): the causes of S14's misses and
   the mend stage after the top's routed repair.
+* Kit-update ECO, third round (X10, E6 to E8, X12, S16p, S17p): the long nets
+  moved to the upper layers, their coupling in the die-edge strips, and
+  strong drivers.

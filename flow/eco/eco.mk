@@ -130,14 +130,16 @@ TOP_ECO_REPAIR_HASH := $(call hash,$(TOP_ECO_ROUTE_HASH) $(LANE_ECO_ABSTRACT_HAS
 # clock leaf whose far registers' clock pins are over 60 ps at the slow corner
 # (about 13% above sign-off's typical reading), adds a BUFx6f repeater at the
 # driver of each net with a load over 180 ps and of each net longer than
-# 100 um from a driver weaker than BUFx6f, routes those nets and every net
-# with a load over 180 ps on the clock nets' layers with M4 closed in the
-# strips along the die's south and north edges, routes every signal net
-# again, and checks the result with the router's full rule check. On E4 the
-# repair's held nets had come out with 44 markers under the router's full
-# rules, and routing only the nets named did not converge; E5's five slew
-# misses were 120 um nets on M2 along the south strip, E6's two on M4 there
-# (runs/eco-3.rst).
+# 100 um from a driver weaker than BUFx6f, routes those nets, every net with a
+# load over 180 ps and every net longer than 100 um on the clock nets' layers
+# with M4 closed in the strips along the die's south and north edges, routes
+# every signal net again, and checks the result with the router's full rule
+# check, routing the nets named again up to five times. On E4 the repair's
+# held nets had come out with 44 markers under the router's full rules, and
+# routing only the nets named did not converge; E5's five slew misses were
+# 120 um nets on M2 along the south strip, E6's two on M4 there, E7's one a
+# repeater that the legalizer had put at the loads, and E8's twelve long nets
+# left on M2 in the strips (runs/eco-3.rst).
 TOP_ECO_MEND_ARGS := MEND_SOURCE=5_4_repair MEND_CLOCK_SLEW=60 MEND_SLEW_LIMIT=250 MEND_SLEW_MARGIN=70 \
 	MEND_BUFFER=BUFx6f MEND_PROMOTE_SLEW=180 MEND_LONG_NET=100 MEND_STRIP_LAYERS=M4 MEND_ROUTE=all MEND_PASSES=5
 TOP_ECO_MEND_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH) $(TOP_ECO_MEND_ARGS),flow/mend_routed.tcl flow/route_held.tcl)

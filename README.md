@@ -31,7 +31,7 @@ S15 (whole, with `--record`), on commit a2b5609.
 | verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (S9); top FAIL on slew and one clock pin (S11) | lane PASS (S13); top FAIL on slew alone (S15; 5 pins, in pending) |
 | setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +151.2 ps; top +63.9 ps; flat +43.5 ps | lane +141.9 ps; top +67.0 ps (sign-off's worst, S15p); flat +45.3 ps (tests/flat_timing.sh on S13 and S15) |
 | hold at FF and SS | no negative slack | lane +3.2 ps; top +2.3 ps at FF in both modes; flat +2.3 ps | lane +1.85 ps at FF in both modes; top +3.6 ps (sign-off's worst, S15p), met at every corner in both modes; flat +1.8 ps at FF in both modes |
-| slew, capacitance, fanout | within the limits at SS | lane met; top: capacitance and fanout met, 26 slew pins over, worst 546 ps (missed, in pending) | lane met (worst slew 207.8 ps); top: capacitance and fanout met, 5 slew pins over at SS, worst 316 ps (S15; missed, in pending) |
+| slew, capacitance, fanout | within the limits at SS | lane met; top: capacitance and fanout met, 26 slew pins over, worst 546 ps (missed, in pending) | lane met (worst slew 207.8 ps); top: capacitance and fanout met, 5 slew pins over at SS, worst 316 ps (S15; missed, in pending); later mends: E6 2 pins, worst 294 ps (S16p), E7 1 pin, 282 ps (S17p) |
 | clock slew | at most 60 ps | lane met; top 60.3 ps at TT on one pin (missed, in pending) | lane 47.9 ps; top 29.7 ps at TT (S15p; 70.3 ps in S14 before the mend) |
 | clock skew at port registers | at most 50 ps | lane 36.8 ps; top 16.9 ps at SS (33.4 ps at FF) | lane 14.2 ps at SS; top 17.6 ps at SS (28.9 ps at FF) (S15p) |
 | static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 1.59%, VSS 1.48% | lane 0.353%; top VDD 1.60%, VSS 1.49% (S15) |
@@ -87,6 +87,26 @@ global route, and a wide-wire rule; X9: the adjustment in a full global
 route) moved none of them to M7, so they gave no figure: the nets keep to
 the strip between the die's edge and the lanes.
 Flat timing of the ECO design is met (tests/flat_timing.sh on S13 and S15: setup +45.3 ps at SS, hold +1.8 ps at FF in both modes).
+
+The third ECO round (runs/eco-3.rst) moved the long nets to upper layers in
+the mend. The top's only horizontal path from one channel to the next below
+the south row of lanes is a 4.3 um strip between the die's edge and the
+lanes' obstruction, open on M2, M4 and M6; the router took M2. Typed as clock
+nets for the mend's global route, they take the clock layers (E6: every
+moved net on M4, 316 ps down to 248 ps at the worst far end; but two nets
+left in place coupled with the moved ones and went over, S16p). With M4
+closed in the strips the long nets run on M6, and long nets from weak
+drivers get a BUFx6f repeater (E7: one pin over, at 282 ps, a repeater that
+the legalizer had put at its loads; routing failed on 8 markers in one spot
+of station 0, S17p). E8 set each repeater at its driver but left the
+strong-driven long nets in place, which then ran on M2 in the strips
+(12 flow slew violations) and ended with 5 markers on one net's via stack,
+the same in each of its last four checks; routing the spot's nets again
+(X12) spread them. E9, the mend of the last commit of this round (E8's
+repeaters with E7's choice of nets), was running at the landing; its figures
+are not in this README. The routing markers that the mend's last checks
+leave are not fixed by any method tried so far.
+
 The hand-off views of the ECO design build by `make handoff-eco`
 (manifest on commit a2b5609).
 
