@@ -187,9 +187,41 @@ second pass took 133 nets; as on E4 (record: kit-update ECO, second round),
 widening the set spreads the markers to the held neighbours. It is not in
 the flow.
 
+X13: a patch over the via stack
+-------------------------------
+
+The tech vias of that stack (read from the kit's LEF in a scratch session):
+VIA45's M5 enclosure is 24 by 46 nm, upright, and its M4 one 46 by 24 nm;
+VIA56's M5 enclosure 24 by 54 nm and its M6 one 46 by 32 nm. The net's own
+M5 wire spans the 2 nm between the two M5 enclosures, yet the router's check
+reads the gap as spacing and end-of-line violations. In a scratch session on
+E8's mended database, one M5 rectangle added to the net's wire over the
+2 nm gap alone (46 nm wide) gave two min-width and rect-only markers; one
+of the enclosures' 24 nm width over the stack left the 5 markers as they
+were; one over the whole stack's box, 46 by 102 nm, left the router's check
+on the whole level with no marker.
+
+That is now a scripted stage after the top ECO's mend (flow/patch_notches.tcl,
+``make top-eco``): the router's check on the mend's result; for each marker
+whose sources are one signal net, a rectangle on the marker's layer over the
+marker and the box of every via of that net on that layer that touches it,
+added to the net's wire; markers between two nets, or with no via at them,
+are left and counted; then the check again. X13 ran it on E8's mended
+database (three threads)::
+
+    Patch: check 1: 5 markers
+    Patch: u_station2/merged\[27\]: M5 rectangle 343717 128773 343763 128875 (database units) added
+    Patch: 1 patches, 0 markers left
+    Patch: check 2: 0 markers
+
 E9
 --
 
-E9 runs the mend of the commit that follows this record: E8's repeaters at
-their drivers, with every net longer than 100 um moved to the clock layers
-again, as in E7 (61 nets). Its results are in the next record commit.
+E9 runs the mend of commit e34c20b: E8's repeaters at their drivers, with
+every net longer than 100 um moved to the clock layers again, as in E7
+(61 nets); then the patch stage and the finish. Its first start was
+stopped 20 minutes in by a mistake in ending X12's processes, which shared
+its process group; it was started again. The mend's stamp was written by
+the make of commit e34c20b, whose mend recipe did not yet copy its result
+to ``5_5_mend.odb``; that copy was made by the same command by hand before
+the patch stage ran. Its results are in the next record commit.

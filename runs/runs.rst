@@ -88,6 +88,7 @@ E7     top    E4 mended again: long nets from weak drivers    routed    +52.0   
 E8     top    E7's mend with repeaters at their drivers,      mend      +52.8   +0.8   ..            5 [10]
               strong-driven long nets left in place
 X12    top    E8 routed again near its markers (scratch)      mend      ..      ..     ..            8, stopped
+X13    top    E8 with a patch over its via stack (scratch)    patch     ..      ..     ..            0
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -196,6 +197,6 @@ Records
   only, the lane's ECO signed off, the top's ECO up to its repair.
 * Kit-update ECO, second round (E5, X7, S15): the causes of S14's misses and
   the mend stage after the top's routed repair.
-* Kit-update ECO, third round (X10, E6 to E8, X12, S16p, S17p): the long nets
+* Kit-update ECO, third round (X10, E6 to E8, X12, X13, S16p, S17p): the long nets
   moved to the upper layers, their coupling in the die-edge strips, and
-  strong drivers.
+  strong drivers, and the patch stage for a via stack's notch.
