@@ -102,10 +102,18 @@ of station 0, S17p). E8 set each repeater at its driver but left the
 strong-driven long nets in place, which then ran on M2 in the strips
 (12 flow slew violations) and ended with 5 markers on one net's via stack,
 the same in each of its last four checks; routing the spot's nets again
-(X12) spread them. E9, the mend of the last commit of this round (E8's
-repeaters with E7's choice of nets), was running at the landing; its figures
-are not in this README. The routing markers that the mend's last checks
-leave are not fixed by any method tried so far.
+(X12) spread them, while one metal rectangle over the stack cleared them
+(X13), which a new scripted stage after the mend now does
+(flow/patch_notches.tcl). E9 (the mend of commit e34c20b: E8's repeaters
+with E7's choice of nets, then the patch stage and the finish) was running
+at this landing; its figures are not in this README. Markers between two
+nets that the mend's last checks leave (E7: 8 in one spot of station 0)
+are not fixed by any method tried so far.
+
+The frozen top R12 keeps its slew and clock-slew misses: the same mend
+(clock leaf split, long nets on upper layers) is meant for it, but was not
+run on it this round (X7, on its first version, was stopped by the
+machine's memory).
 
 The hand-off views of the ECO design build by `make handoff-eco`
 (manifest on commit a2b5609).
