@@ -131,67 +131,67 @@ if {[llength $markers] == 0} {
     puts "Patch: nothing to patch; the mend's result handed on"
     file copy -force $source $::env(RESULTS_DIR)/5_6_patch.odb
     file copy -force $source $::env(RESULTS_DIR)/5_route.odb
-    return
-}
-# one rectangle for each net and layer: the markers and the touching
-# enclosures
-set patches [dict create]
-set left 0
-foreach marker $markers {
-    lassign $marker type nets layer box
-    if {[llength $nets] != 1 || [lindex $nets 0] eq "(other)"} {
-        puts "Patch: left: $type on $layer at $box between [join $nets { and }]"
-        incr left
-        continue
-    }
-    set net [$block findNet [lindex $nets 0]]
-    if {$net eq "NULL" || [$net isSpecial]} {
-        puts "Patch: left: $type on $layer at $box, [lindex $nets 0] is not a signal net"
-        incr left
-        continue
-    }
-    set cover $box
-    set found 0
-    foreach enclosure [vxe_patch_enclosures $net $layer] {
-        if {[vxe_patch_touch $enclosure $box]} {
-            lassign $cover x0 y0 x1 y1
-            lassign $enclosure ex0 ey0 ex1 ey1
-            set cover [list [expr {min($x0, $ex0)}] [expr {min($y0, $ey0)}] \
-                [expr {max($x1, $ex1)}] [expr {max($y1, $ey1)}]]
-            set found 1
+} else {
+    # one rectangle for each net and layer: the markers and the touching
+    # enclosures
+    set patches [dict create]
+    set left 0
+    foreach marker $markers {
+        lassign $marker type nets layer box
+        if {[llength $nets] != 1 || [lindex $nets 0] eq "(other)"} {
+            puts "Patch: left: $type on $layer at $box between [join $nets { and }]"
+            incr left
+            continue
         }
+        set net [$block findNet [lindex $nets 0]]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            puts "Patch: left: $type on $layer at $box, [lindex $nets 0] is not a signal net"
+            incr left
+            continue
+        }
+        set cover $box
+        set found 0
+        foreach enclosure [vxe_patch_enclosures $net $layer] {
+            if {[vxe_patch_touch $enclosure $box]} {
+                lassign $cover x0 y0 x1 y1
+                lassign $enclosure ex0 ey0 ex1 ey1
+                set cover [list [expr {min($x0, $ex0)}] [expr {min($y0, $ey0)}] \
+                    [expr {max($x1, $ex1)}] [expr {max($y1, $ey1)}]]
+                set found 1
+            }
+        }
+        if {!$found} {
+            puts "Patch: left: $type on $layer at $box on [$net getName], no via enclosure there"
+            incr left
+            continue
+        }
+        set key [list [$net getName] $layer]
+        if {[dict exists $patches $key]} {
+            lassign [dict get $patches $key] x0 y0 x1 y1
+            lassign $cover cx0 cy0 cx1 cy1
+            set cover [list [expr {min($x0, $cx0)}] [expr {min($y0, $cy0)}] \
+                [expr {max($x1, $cx1)}] [expr {max($y1, $cy1)}]]
+        }
+        dict set patches $key $cover
     }
-    if {!$found} {
-        puts "Patch: left: $type on $layer at $box on [$net getName], no via enclosure there"
-        incr left
-        continue
+    dict for {key cover} $patches {
+        lassign $key name layer
+        lassign $cover x0 y0 x1 y1
+        set cx [expr {($x0 + $x1) / 2}]
+        set cy [expr {($y0 + $y1) / 2}]
+        set encoder [odb::dbWireEncoder]
+        $encoder append [[$block findNet $name] getWire]
+        $encoder newPath [$tech findLayer $layer] ROUTED
+        $encoder addPoint $cx $cy
+        $encoder addRect [expr {$x0 - $cx}] [expr {$y0 - $cy}] [expr {$x1 - $cx}] [expr {$y1 - $cy}]
+        $encoder end
+        puts "Patch: $name: $layer rectangle $cover (database units) added"
     }
-    set key [list [$net getName] $layer]
-    if {[dict exists $patches $key]} {
-        lassign [dict get $patches $key] x0 y0 x1 y1
-        lassign $cover cx0 cy0 cx1 cy1
-        set cover [list [expr {min($x0, $cx0)}] [expr {min($y0, $cy0)}] \
-            [expr {max($x1, $cx1)}] [expr {max($y1, $cy1)}]]
-    }
-    dict set patches $key $cover
+    puts "Patch: [dict size $patches] patches, $left markers left"
+    set target $::env(RESULTS_DIR)/5_6_patch.odb
+    write_db $target
+    set report [vxe_patch_check 5_6_patch_check2 $target]
+    set after [llength [vxe_patch_markers $report [$block getDbUnitsPerMicron]]]
+    puts "Patch: check 2: $after markers"
+    file copy -force $target $::env(RESULTS_DIR)/5_route.odb
 }
-dict for {key cover} $patches {
-    lassign $key name layer
-    lassign $cover x0 y0 x1 y1
-    set cx [expr {($x0 + $x1) / 2}]
-    set cy [expr {($y0 + $y1) / 2}]
-    set encoder [odb::dbWireEncoder]
-    $encoder append [[$block findNet $name] getWire]
-    $encoder newPath [$tech findLayer $layer] ROUTED
-    $encoder addPoint $cx $cy
-    $encoder addRect [expr {$x0 - $cx}] [expr {$y0 - $cy}] [expr {$x1 - $cx}] [expr {$y1 - $cy}]
-    $encoder end
-    puts "Patch: $name: $layer rectangle $cover (database units) added"
-}
-puts "Patch: [dict size $patches] patches, $left markers left"
-set target $::env(RESULTS_DIR)/5_6_patch.odb
-write_db $target
-set report [vxe_patch_check 5_6_patch_check2 $target]
-set after [llength [vxe_patch_markers $report [$block getDbUnitsPerMicron]]]
-puts "Patch: check 2: $after markers"
-file copy -force $target $::env(RESULTS_DIR)/5_route.odb

@@ -224,4 +224,37 @@ stopped 20 minutes in by a mistake in ending X12's processes, which shared
 its process group; it was started again. The mend's stamp was written by
 the make of commit e34c20b, whose mend recipe did not yet copy its result
 to ``5_5_mend.odb``; that copy was made by the same command by hand before
-the patch stage ran. Its results are in the next record commit.
+the patch stage ran. The patch stage's first run stopped on a ``return``
+outside a procedure after handing on the mend's result (the check had found
+no marker); the script was corrected and the stage ran again.
+
+From the mend's log (``5_5_mend``; the full route's counts by iteration
+10,631, 1,239, 684, 36, 4, 4 and 0)::
+
+    Mend: 61 nets routed on the clock layers: ...
+    Mend: 1 clock leaves split, 16 repeaters added, 17 cells new, moved or resized, 34 nets to route
+    Mend: 5_5_mend_check1: 7 markers
+    Mend: 5_5_mend_check2: 0 markers
+    Mend after: setup 44.9 ps, hold -4.8 ps, slew violations 0, capacitance violations 0
+    Mend after: worst register clock pin slew 40.8 ps at u_station1/reset_n$_DFF_P_/CLK
+
+No slew violation and no marker, but hold now misses at FF on three inputs
+of lane 2. From a scratch session on the mend's result with its extraction
+at FF (``report_checks -path_delay min``)::
+
+    u_lane2/rc_credit (vxe_lane)          358.2  353.4   -4.8 (VIOLATED)
+    u_lane2/rst_n (vxe_lane)              361.8  361.4   -0.4 (VIOLATED)
+    u_lane2/pt_valid[1] (vxe_lane)        341.9  341.6   -0.4 (VIOLATED)
+
+    277.9  277.9   clock network delay (propagated)            (u_station2/rc_credit[0], launch)
+    254.9  254.9   clock network delay (propagated)            (u_lane2/clk_core, capture)
+     95.2  358.2   library hold time                           (the lane's view)
+
+The station's register is clocked 23 ps after lane 2's clock pin, and the
+path from it (two hold buffers, an inverter, one more hold buffer) leaves
+4.8 ps too little against the lane's 95.2 ps hold time. These are
+lane-to-station hold paths of the class that the top's tree balances; the
+mend routes every net again, the clock nets too, and does not repair hold
+after it. E7's mend, with the same nets moved and routed again, left hold
+at +0.8 ps, so the margin on this class is a few ps either way. Not fixed
+in this round.

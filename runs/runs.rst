@@ -89,6 +89,8 @@ E8     top    E7's mend with repeaters at their drivers,      mend      +52.8   
               strong-driven long nets left in place
 X12    top    E8 routed again near its markers (scratch)      mend      ..      ..     ..            8, stopped
 X13    top    E8 with a patch over its via stack (scratch)    patch     ..      ..     ..            0
+E9     top    E8's repeaters with E7's nets moved, then the   routed    +44.9   -4.8   ..            0 [10]
+              patch stage
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -129,8 +131,9 @@ S16p on E6 (slew 2 pins, worst 294 ps; setup +61.9 ps, hold +3.4 ps) and
 S17p on E7 (routing 8 markers, slew 1 pin at 282 ps; setup +64.8 ps, hold
 +0.8 ps). E6 and E7 ran on working trees of the mend between commits
 9283869 and 724e206 (the record gives each one's arguments), E8 on commit
-724e206; E8 was stopped before its final database (record: kit-update
-ECO, third round).
+724e206; E8 was stopped before its final database; E9 ran the mend of
+commit e34c20b and the patch stage of the commit that followed 7650fa1
+(record: kit-update ECO, third round).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the
@@ -197,6 +200,6 @@ Records
   only, the lane's ECO signed off, the top's ECO up to its repair.
 * Kit-update ECO, second round (E5, X7, S15): the causes of S14's misses and
   the mend stage after the top's routed repair.
-* Kit-update ECO, third round (X10, E6 to E8, X12, X13, S16p, S17p): the long nets
+* Kit-update ECO, third round (X10, E6 to E9, X12, X13, S16p to S18p): the long nets
   moved to the upper layers, their coupling in the die-edge strips, and
   strong drivers, and the patch stage for a via stack's notch.
