@@ -258,3 +258,23 @@ mend routes every net again, the clock nets too, and does not repair hold
 after it. E7's mend, with the same nets moved and routed again, left hold
 at +0.8 ps, so the margin on this class is a few ps either way. Not fixed
 in this round.
+
+S18p, ``signoff run signoff/vxe_top_eco.toml --only
+timing,electrical,clocks,routing`` on E9 (eight jobs, commit 1687a0e)::
+
+    FAIL  electrical   19 of 20 items passed, 254 s
+            fail pending/*: nothing fails under the pending row vxe_top_eco:electrical: remove the row
+    FAIL  slack        31 of 33 items passed, 255 s
+            fail hold/func/FF: -0.004763 ns (at least 0), u_station2/rc_credit[0]$_SDFF_PN0_/QN to u_lane2/rc_credit; 3 of 15619 endpoints miss, by 0.00554 ns in all
+            fail hold/shift/FF: -0.004763 ns (at least 0), u_station2/rc_credit[0]$_SDFF_PN0_/QN to u_lane2/rc_credit; 3 of 22770 endpoints miss, by 0.00554 ns in all
+    PASS  routing      6 of 6 items passed, 513 s
+    PASS  clocks       13 of 13 items passed, 575 s
+    figures: wire_length_um=3.9185e+05 period_ns=1 setup_slack_ns=0.063499 hold_slack_ns=-0.004763 ...
+
+Slew, capacitance and fanout pass at every corner (worst slew
+``wire15339/A`` 223 ps at SS), routing passes with no marker, clock slew
+30.1 ps at TT, port skew 20.3 ps at SS and 22.0 ps at FF for ``clk_core``;
+setup +63.5 ps. The slew row ``vxe_top_eco:electrical`` left
+signoff/pending, as the run asks. Hold misses by 4.8 ps on the three
+lane 2 inputs above, in both modes. The whole sign-off of E9 was not run.
+The routed picture ``runs/vxe_top_eco_routed.png`` is E9's.

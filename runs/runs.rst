@@ -132,8 +132,9 @@ S17p on E7 (routing 8 markers, slew 1 pin at 282 ps; setup +64.8 ps, hold
 +0.8 ps). E6 and E7 ran on working trees of the mend between commits
 9283869 and 724e206 (the record gives each one's arguments), E8 on commit
 724e206; E8 was stopped before its final database; E9 ran the mend of
-commit e34c20b and the patch stage of the commit that followed 7650fa1
-(record: kit-update ECO, third round).
+commit e34c20b and the patch stage of commit 1687a0e, and was signed off
+with ``--only`` in S18p (slack fails on hold, -4.8 ps; slew, routing and
+clocks pass) (record: kit-update ECO, third round).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the

@@ -24,18 +24,20 @@ commit cd962a3, repair of b9c77e0), sign-off S13 on commit 0bf8dce. Top
 figures: R12 (flow of commit 6e8ac2c, repaired and finished on 5e13f8e),
 sign-off S11; E5 (swap and route of commit b9c77e0, repair of cf00f04, mend
 of 16ac29b, whose comments a2b5609 corrected), sign-off S15p (`--only`) and
-S15 (whole, with `--record`), on commit a2b5609.
+S15 (whole, with `--record`), on commit a2b5609; E9 (E4 with the mend of
+e34c20b and the patch stage of 1687a0e), sign-off S18p (`--only`) on
+1687a0e.
 
 | target | specification | frozen design | ECO design |
 |---|---|---|---|
-| verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (S9); top FAIL on slew and one clock pin (S11) | lane PASS (S13); top FAIL on slew alone (S15; 5 pins, in pending) |
-| setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +151.2 ps; top +63.9 ps; flat +43.5 ps | lane +141.9 ps; top +67.0 ps (sign-off's worst, S15p); flat +45.3 ps (tests/flat_timing.sh on S13 and S15) |
-| hold at FF and SS | no negative slack | lane +3.2 ps; top +2.3 ps at FF in both modes; flat +2.3 ps | lane +1.85 ps at FF in both modes; top +3.6 ps (sign-off's worst, S15p), met at every corner in both modes; flat +1.8 ps at FF in both modes |
-| slew, capacitance, fanout | within the limits at SS | lane met; top: capacitance and fanout met, 26 slew pins over, worst 546 ps (missed, in pending) | lane met (worst slew 207.8 ps); top: capacitance and fanout met, 5 slew pins over at SS, worst 316 ps (S15; missed, in pending); later mends: E6 2 pins, worst 294 ps (S16p), E7 1 pin, 282 ps (S17p) |
-| clock slew | at most 60 ps | lane met; top 60.3 ps at TT on one pin (missed, in pending) | lane 47.9 ps; top 29.7 ps at TT (S15p; 70.3 ps in S14 before the mend) |
+| verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (S9); top FAIL on slew and one clock pin (S11) | lane PASS (S13); top: E5 FAIL on slew alone (S15, whole); E9 fails hold by 4.8 ps with slew, routing and clocks passing (S18p, `--only`; whole run not made) |
+| setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +151.2 ps; top +63.9 ps; flat +43.5 ps | lane +141.9 ps; top +67.0 ps on E5 (S15p), +63.5 ps on E9 (S18p); flat +45.3 ps (tests/flat_timing.sh on S13 and S15) |
+| hold at FF and SS | no negative slack | lane +3.2 ps; top +2.3 ps at FF in both modes; flat +2.3 ps | lane +1.85 ps at FF in both modes; top +3.6 ps on E5 (S15p); E9 -4.8 ps at FF on 3 lane 2 inputs in both modes (S18p, missed); flat +1.8 ps at FF in both modes |
+| slew, capacitance, fanout | within the limits at SS | lane met; top: capacitance and fanout met, 26 slew pins over, worst 546 ps (missed, in pending) | lane met (worst slew 207.8 ps); top: E9 met, worst slew 223 ps (S18p); E5 had 5 pins over, worst 316 ps (S15) |
+| clock slew | at most 60 ps | lane met; top 60.3 ps at TT on one pin (missed, in pending) | lane 47.9 ps; top 29.7 ps at TT on E5 (S15p; 70.3 ps in S14 before the mend), 30.1 ps on E9 (S18p) |
 | clock skew at port registers | at most 50 ps | lane 36.8 ps; top 16.9 ps at SS (33.4 ps at FF) | lane 14.2 ps at SS; top 17.6 ps at SS (28.9 ps at FF) (S15p) |
 | static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 1.59%, VSS 1.48% | lane 0.353%; top VDD 1.60%, VSS 1.49% (S15) |
-| routing, DRC and LVS | no marker | both levels: 0 router markers, DRC and LVS pass | lane: 0 markers, DRC and LVS pass; top: routing check passes (0 markers; 44 in S14 before the mend), DRC passes, LVS passes (S15) |
+| routing, DRC and LVS | no marker | both levels: 0 router markers, DRC and LVS pass | lane: 0 markers, DRC and LVS pass; top: E5 routing check passes (0 markers; 44 in S14 before the mend), DRC passes, LVS passes (S15); E9 routing passes (S18p), DRC and LVS not run on E9 |
 | routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (the top's M7 carries 276 um of 387,310 um) | lane met; top: no net above M7 (S15's routing check) |
 | die area | lane at most 14,011 um2, top at most 135,840 um2 | lane 13,959 um2, top 135,377 um2 | unchanged (outline kept by the ECO's frozen check) |
 | cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413, top 21,136; placed: lane 42,944, top 30,606 | synthesis on the updated kit: lane 38,357, top not counted; placed: lane 43,653, top 31,183 (make measure-top-eco on E5) |
@@ -58,7 +60,16 @@ run S11 but two: 26 pins over the 250 ps slew limit at SS and one register
 clock pin at 60.3 ps against 60 ps, both in signoff/pending with their cause
 after three well-founded attempts (runs/closure-4.rst).
 
-The top's ECO is E5: E4 (5,833 banned cells swapped, none left; synthesized
+The top's ECO database in the build is now E9 (runs/eco-3.rst): E4 through
+the mend of commit e34c20b and the patch stage of commit 1687a0e. Its
+partial sign-off S18p passes slew (worst 223 ps), routing (no marker) and
+clocks, with setup +63.5 ps, and fails hold at FF by 4.8 ps on three inputs
+of lane 2 in both modes (the station's register clocked 23 ps after the
+lane's clock pin; E7's mend had left this class at +0.8 ps). The whole
+sign-off of E9 was not run. The figures of the rest of the ECO column are
+E5's, whose story follows.
+
+The top's ECO was E5: E4 (5,833 banned cells swapped, none left; synthesized
 again on the updated kit; routed again; three sessions of the changed-net
 routed repair) and then the new mend stage (flow/mend_routed.tcl,
 runs/eco-2.rst). E4's whole sign-off S14 had failed on slew (7 pins), clock
@@ -76,17 +87,18 @@ signal net again and checks the result with the router's full rule check
 (9 markers on 2 nets, then 0). S15, the whole sign-off of E5 with
 `--record`: SIGNOFF FAIL on electrical alone (31 checks pass, among them
 LVS, DRC, equivalence, IR drop VDD 1.60% and VSS 1.49%, bench, mutants
-and faults; the pending row below was written while it ran). Clock slew, routing and DRC now pass (clock slew
-29.7 ps at TT); slew still fails on 5 pins at SS (worst 316 ps), since the
-mend's repeater can stand only in a channel (the half-way point of these
-nets lies over a lane), where it acts as a stronger driver; that row is in
-signoff/pending after three attempts (the repair's sessions, a driver
-stepped up to BUFx24, the repeater). Scratch tries at moving these nets to
+and faults; a pending row for slew was written while it ran). Clock slew,
+routing and DRC now pass (clock slew 29.7 ps at TT); slew still failed on
+5 pins at SS (worst 316 ps), since the mend's repeater can stand only in a
+channel (the half-way point of these nets lies over a lane), where it acts
+as a stronger driver; that row went to signoff/pending after three
+attempts (the repair's sessions, a driver stepped up to BUFx24, the
+repeater) and left it when E9 met slew (S18p, below). Scratch tries at moving these nets to
 lower resistance (X8: a region adjustment over the lanes in an incremental
 global route, and a wide-wire rule; X9: the adjustment in a full global
 route) moved none of them to M7, so they gave no figure: the nets keep to
 the strip between the die's edge and the lanes.
-Flat timing of the ECO design is met (tests/flat_timing.sh on S13 and S15: setup +45.3 ps at SS, hold +1.8 ps at FF in both modes).
+Flat timing of the ECO design was met on E5 (tests/flat_timing.sh on S13 and S15: setup +45.3 ps at SS, hold +1.8 ps at FF in both modes); it was not run on E9.
 
 The third ECO round (runs/eco-3.rst) moved the long nets to upper layers in
 the mend. The top's only horizontal path from one channel to the next below
@@ -104,11 +116,11 @@ strong-driven long nets in place, which then ran on M2 in the strips
 the same in each of its last four checks; routing the spot's nets again
 (X12) spread them, while one metal rectangle over the stack cleared them
 (X13), which a new scripted stage after the mend now does
-(flow/patch_notches.tcl). E9 (the mend of commit e34c20b: E8's repeaters
-with E7's choice of nets, then the patch stage and the finish) was running
-at this landing; its figures are not in this README. Markers between two
-nets that the mend's last checks leave (E7: 8 in one spot of station 0)
-are not fixed by any method tried so far.
+(flow/patch_notches.tcl). E9 (E8's repeaters with E7's choice of nets)
+ended with no slew violation and no marker, and the hold miss above.
+Markers between two nets that the mend's last checks might leave (E7: 8 in
+one spot of station 0) are not fixed by any method tried so far; E9 had
+none after its second check.
 
 The frozen top R12 keeps its slew and clock-slew misses: the same mend
 (clock leaf split, long nets on upper layers) is meant for it, but was not
