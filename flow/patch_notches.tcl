@@ -20,40 +20,13 @@
 # wide, and a rectangle of the enclosures' own 24 nm width on M5 left the
 # markers as they were, while the 46 nm one cleared them). Markers between two nets, or
 # with no via enclosure at them, are left and counted. It then checks the
-# patched level again. It reads the mend's result, 5_5_mend.odb, and writes
-# 5_6_patch.odb and 5_route.odb (the source itself where the check finds no
+# patched level again. It reads PATCH_SOURCE.odb (the hold stage's result
+# after the mend, flow/hold_routed.tcl) and writes 5_6_patch.odb and
+# 5_route.odb (the source itself where the check finds no
 # marker).
 set ::vxe_flow [file dirname [file normalize [info script]]]
 
-proc vxe_patch_session {name body} {
-    set script $::env(RESULTS_DIR)/$name.tcl
-    set f [open $script w]
-    puts $f $body
-    close $f
-    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
-        >@ stdout 2>@ stderr
-}
-
-# the router's check, as in the mend; returns the report
-proc vxe_patch_check {name odb} {
-    set report $::env(REPORTS_DIR)/$name.rpt
-    file delete $report
-    vxe_patch_session $name [join [list "read_db $odb" \
-        "set block \[ord::get_db_block\]" \
-        "foreach net \[\$block getNets\] { \$net clearGuides }" \
-        "set grid \[\$block getGCellGrid\]" \
-        "set die \[\$block getDieArea\]" \
-        "set step \[expr {8 * \[\[\[lindex \[\$block getRows\] 0\] getSite\] getHeight\]}\]" \
-        "\$grid resetGrid" \
-        "\$grid addGridPatternX \[\$die xMin\] \[expr {\[\$die dx\] / \$step}\] \$step" \
-        "\$grid addGridPatternY \[\$die yMin\] \[expr {\[\$die dy\] / \$step}\] \$step" \
-        "drt::check_drc -output_file $report -marker_name patch" \
-        "puts \"Patch: $name: \[\[\$block findMarkerCategory patch\] getMarkerCount\] markers\""] "\n"]
-    if {![file exists $report]} {
-        error "Patch: the check $name wrote no report"
-    }
-    return $report
-}
+source $::vxe_flow/routed_eco.tcl
 
 # the markers of a report: {type {nets} layer {x0 y0 x1 y1}} in database units
 proc vxe_patch_markers {report units} {
@@ -120,15 +93,15 @@ proc vxe_patch_touch {a b} {
     expr {$ax1 >= $bx0 && $bx1 >= $ax0 && $ay1 >= $by0 && $by1 >= $ay0}
 }
 
-set source $::env(RESULTS_DIR)/5_5_mend.odb
-set report [vxe_patch_check 5_6_patch_check1 $source]
+set source $::env(RESULTS_DIR)/$::env(PATCH_SOURCE).odb
+set report [vxe_eco_check Patch 5_6_patch_check1 $source]
 read_db $source
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set markers [vxe_patch_markers $report [$block getDbUnitsPerMicron]]
 puts "Patch: check 1: [llength $markers] markers"
 if {[llength $markers] == 0} {
-    puts "Patch: nothing to patch; the mend's result handed on"
+    puts "Patch: nothing to patch; [file tail $source] handed on"
     file copy -force $source $::env(RESULTS_DIR)/5_6_patch.odb
     file copy -force $source $::env(RESULTS_DIR)/5_route.odb
 } else {
@@ -190,7 +163,7 @@ if {[llength $markers] == 0} {
     puts "Patch: [dict size $patches] patches, $left markers left"
     set target $::env(RESULTS_DIR)/5_6_patch.odb
     write_db $target
-    set report [vxe_patch_check 5_6_patch_check2 $target]
+    set report [vxe_eco_check Patch 5_6_patch_check2 $target]
     set after [llength [vxe_patch_markers $report [$block getDbUnitsPerMicron]]]
     puts "Patch: check 2: $after markers"
     file copy -force $target $::env(RESULTS_DIR)/5_route.odb
