@@ -3,7 +3,8 @@ include flow/common.mk
 include flow/kit/kit.mk
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-repair lane-final lane-report lane-abstract
-.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-finish top-final top-report
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-mend top-hold top-patch
+.PHONY: top-finish top-final top-report
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci bumps signoff measure scan-shift scan-shift-fault
 .PHONY: signoff-lane signoff-top flat-timing scan-ports scan-ports-fault
 .PHONY: pictures-eco measure-eco measure-lane-eco measure-top-eco signoff-frozen signoff-eco signoff-lane-eco signoff-top-eco eco-targets flat-timing-eco scan-shift-eco scan-ports-eco
@@ -130,7 +131,20 @@ TOP_CTS_HASH := $(call hash,$(TOP_PLACE_HASH),flow/vxe_top/late.mk flow/pre_cts.
 TOP_GRT_HASH := $(call hash,$(TOP_CTS_HASH),)
 TOP_ROUTE_HASH := $(call hash,$(TOP_GRT_HASH),)
 TOP_REPAIR_HASH := $(call hash,$(TOP_ROUTE_HASH) $(TOP_REPAIR_ARGS),flow/repair_routed.tcl)
-TOP_FINISH_HASH := $(call hash,$(TOP_REPAIR_HASH),flow/pre_final.tcl)
+# The routed repair sizes its repeaters before their wires exist, and R12
+# came out of it with 26 pins over the slew limit (546 ps on the long station
+# and scan wires along the die's edges) and a clock leaf at 60.3 ps (S11), the
+# classes that the ECO top's mend, hold and patch stages closed (E9, E10;
+# runs/eco-3.rst): the frozen top takes the same three stages.
+TOP_MEND_ARGS := MEND_SOURCE=5_4_repair MEND_CLOCK_SLEW=60 MEND_SLEW_LIMIT=250 MEND_SLEW_MARGIN=70 \
+	MEND_BUFFER=BUFx6f MEND_PROMOTE_SLEW=180 MEND_LONG_NET=100 MEND_STRIP_LAYERS=M4 MEND_ROUTE=all MEND_PASSES=5
+TOP_HOLD_ARGS := HOLD_SOURCE=5_5_mend HOLD_MARGIN=5 HOLD_PASSES=4
+TOP_PATCH_ARGS := PATCH_SOURCE=5_5_hold
+TOP_MEND_HASH := $(call hash,$(TOP_REPAIR_HASH) $(TOP_MEND_ARGS),flow/mend_routed.tcl flow/route_held.tcl)
+TOP_HOLD_HASH := $(call hash,$(TOP_MEND_HASH) $(TOP_HOLD_ARGS),flow/hold_routed.tcl flow/routed_eco.tcl \
+	flow/route_held.tcl)
+TOP_PATCH_HASH := $(call hash,$(TOP_HOLD_HASH) $(TOP_PATCH_ARGS),flow/patch_notches.tcl flow/routed_eco.tcl)
+TOP_FINISH_HASH := $(call hash,$(TOP_PATCH_HASH),flow/pre_final.tcl)
 TOP_FINAL_HASH := $(call hash,$(TOP_FINISH_HASH) $(LANE_ABSTRACT_HASH),)
 
 top-synth: $(call stamp,$(TOP),synth,$(TOP_SYNTH_HASH))
@@ -141,6 +155,9 @@ top-cts: $(call stamp,$(TOP),cts,$(TOP_CTS_HASH))
 top-grt: $(call stamp,$(TOP),grt,$(TOP_GRT_HASH))
 top-route: $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
 top-repair: $(call stamp,$(TOP),repair,$(TOP_REPAIR_HASH))
+top-mend: $(call stamp,$(TOP),mend,$(TOP_MEND_HASH))
+top-hold: $(call stamp,$(TOP),hold,$(TOP_HOLD_HASH))
+top-patch: $(call stamp,$(TOP),patch,$(TOP_PATCH_HASH))
 top-finish: $(call stamp,$(TOP),finish,$(TOP_FINISH_HASH))
 top-final: $(call stamp,$(TOP),final,$(TOP_FINAL_HASH))
 
@@ -179,11 +196,28 @@ $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH)): | $(call stamp,$(TOP),grt,$(TOP_GR
 # the same repair on the routed top
 $(call stamp,$(TOP),repair,$(TOP_REPAIR_HASH)): | $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair $(TOP_REPAIR_ARGS))
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_repair.odb
+	$(call restamp,$@)
+
+# the mend, hold and patch stages on the repaired top (flow/mend_routed.tcl,
+# flow/hold_routed.tcl, flow/patch_notches.tcl)
+$(call stamp,$(TOP),mend,$(TOP_MEND_HASH)): | $(call stamp,$(TOP),repair,$(TOP_REPAIR_HASH))
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/mend_routed.tcl RUN_LOG_NAME_STEM=5_5_mend $(TOP_MEND_ARGS))
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_mend.odb
+	$(call restamp,$@)
+
+$(call stamp,$(TOP),hold,$(TOP_HOLD_HASH)): | $(call stamp,$(TOP),mend,$(TOP_MEND_HASH))
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/hold_routed.tcl RUN_LOG_NAME_STEM=5_5_hold $(TOP_HOLD_ARGS))
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_hold.odb
+	$(call restamp,$@)
+
+$(call stamp,$(TOP),patch,$(TOP_PATCH_HASH)): | $(call stamp,$(TOP),hold,$(TOP_HOLD_HASH))
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/patch_notches.tcl RUN_LOG_NAME_STEM=5_6_patch $(TOP_PATCH_ARGS))
 	$(call restamp,$@)
 
 # fill, final database, netlist and SPEF; the GDS then takes in the routed
 # lane's
-$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)): | $(call stamp,$(TOP),repair,$(TOP_REPAIR_HASH))
+$(call stamp,$(TOP),finish,$(TOP_FINISH_HASH)): | $(call stamp,$(TOP),patch,$(TOP_PATCH_HASH))
 	$(call top_orfs,do-finish)
 	$(call restamp,$@)
 
