@@ -5,7 +5,7 @@ include flow/kit/kit.mk
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-repair lane-final lane-report lane-abstract
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-mend top-hold top-patch
 .PHONY: top-finish top-final top-report
-.PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci bumps signoff measure scan-shift scan-shift-fault
+.PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci ci-function ci-lane ci-top bumps signoff measure scan-shift scan-shift-fault
 .PHONY: signoff-lane signoff-top flat-timing scan-ports scan-ports-fault
 .PHONY: pictures-eco measure-eco measure-lane-eco measure-top-eco signoff-frozen signoff-eco signoff-lane-eco signoff-top-eco eco-targets flat-timing-eco scan-shift-eco scan-ports-eco
 
@@ -297,20 +297,34 @@ pictures-eco: lane-eco top-eco
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
 		PICTURE_PNG=$(BUILD)/pictures/$(TOP)_eco_routed.png openroad -exit -no_init -no_splash flow/picture.tcl
 
-# CI on a clean checkout: the function checks, the lane to global placement
-# with its gate and floorplan checks, and the constraints of both levels
+# CI on a clean checkout, the test command: the function checks, the lane to
+# global placement with its gate and floorplan checks, and the constraints of
+# both levels, in three independent lines side by side. The mutant check
+# (about 11 minutes at -j 8 on this machine) is left to the whole sign-off
+# runs (make signoff), which run it at every level, so that CI stays within
+# 20 minutes (it took 43 with it, in one line).
 ci:
-	signoff run signoff/vxe_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
+	$(MAKE) -j3 --no-print-directory ci-function ci-lane ci-top
+
+# the function checks and the project's scripts on the RTL and the kit
+ci-function:
+	signoff run signoff/vxe_top.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci-function
 	tests/columns.sh
 	tests/four_state.sh
 	tests/kit_update.sh
 	tests/kit_update.sh --break
-	$(MAKE) lane-gpl
+
+# the lane through global placement, with its gates
+ci-lane:
+	$(MAKE) -j1 lane-gpl
 	signoff run signoff/vxe_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out build/signoff/ci-lane-early
 	SCAN_PORTS_ODB=$(LANE_RESULTS)/3_3_place_gp.odb tests/scan_ports.sh lane
 	SCAN_PORTS_ODB=$(LANE_RESULTS)/3_3_place_gp.odb tests/scan_ports.sh lane --break
-	$(MAKE) check-floorplan check-floorplan-fault LANE_STAGE=gpl
-	$(MAKE) top-synth
+	$(MAKE) -j1 check-floorplan check-floorplan-fault LANE_STAGE=gpl
+
+# the top's synthesis and its early sign-off
+ci-top:
+	$(MAKE) -j1 top-synth
 	signoff run signoff/vxe_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci-top-early
 
 # The project's own figures on the routed databases: cells by unit and Vt,

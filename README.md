@@ -157,7 +157,7 @@ RTL freeze: the RTL is frozen at commit 12eed96, the last commit that changed
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the column script, the four-state simulation, the lane flow through global placement with its gates, the early sign-off runs of both levels, the scan input reach, the floorplan and scan check and the kit-update script's test (each with its fault case); about 15 to 21 minutes from an empty build |
+| `make ci` | the test command, in three lines side by side: sign-off's lock, design, bench and coverage checks, the column script, the four-state simulation and the kit-update script's test; the lane flow through global placement with its early sign-off run, the scan input reach and the floorplan and scan check; the top's synthesis with its early sign-off run (each script with its fault case). The mutant check runs in the whole sign-off runs (`make signoff`), not here. 994 s from an empty build on a clean clone (.ci/run with an empty HOME, at the lowest priority beside two runs of the top) |
 | `make -k -j2 signoff` | both levels from a clean checkout to GDS, frozen and after the kit-update ECO, the whole sign-off of each of the four configurations, the scan shift and scan port scripts (each with its fault case), the ECO's own targets (with their fault cases), four-state and flat timing of both designs; -k runs every check whatever an earlier one finds, except that flat timing needs both sign-off runs of its design to finish, since it reads their netlists and extraction. `make signoff-frozen` and `make signoff-eco` run one design's part; `SIGNOFF_ARGS=--record` or `--release` is passed to every sign-off run |
 | `make lane-repair`, `make top-repair` | repair of slew, setup and hold on the routed database with its extraction, then routing again (part of the chain) |
 | `make lane-final`, `make lane-abstract` | the lane to GDS; its hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS), on which the top is built |
