@@ -3,7 +3,7 @@ include flow/common.mk
 include flow/kit/kit.mk
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-repair lane-final lane-report lane-abstract
-.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-mend top-hold top-patch
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-mend top-fixup top-patch
 .PHONY: top-finish top-final top-report
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci ci-function ci-lane ci-top bumps signoff measure scan-shift scan-shift-fault
 .PHONY: signoff-lane signoff-top flat-timing scan-ports scan-ports-fault
@@ -134,16 +134,19 @@ TOP_REPAIR_HASH := $(call hash,$(TOP_ROUTE_HASH) $(TOP_REPAIR_ARGS),flow/repair_
 # The routed repair sizes its repeaters before their wires exist, and R12
 # came out of it with 26 pins over the slew limit (546 ps on the long station
 # and scan wires along the die's edges) and a clock leaf at 60.3 ps (S11), the
-# classes that the ECO top's mend, hold and patch stages closed (E9, E10;
-# runs/eco-3.rst): the frozen top takes the same three stages.
+# classes that the ECO top's mend, fix-up and patch stages closed (E9, E10;
+# runs/eco-3.rst, runs/eco-4.rst): the frozen top takes the same three
+# stages. The fix-up steps up drivers whose pins the mend's route left over
+# 230 ps at SS, and repairs hold to 5 ps.
 TOP_MEND_ARGS := MEND_SOURCE=5_4_repair MEND_CLOCK_SLEW=60 MEND_SLEW_LIMIT=250 MEND_SLEW_MARGIN=70 \
 	MEND_BUFFER=BUFx6f MEND_PROMOTE_SLEW=180 MEND_LONG_NET=100 MEND_STRIP_LAYERS=M4 MEND_ROUTE=all MEND_PASSES=5
-TOP_HOLD_ARGS := HOLD_SOURCE=5_5_mend HOLD_MARGIN=5 HOLD_PASSES=4
-TOP_PATCH_ARGS := PATCH_SOURCE=5_5_hold
+TOP_FIXUP_ARGS := FIXUP_SOURCE=5_5_mend FIXUP_SLEW_LIMIT=250 FIXUP_SLEW_MARGIN=20 FIXUP_HOLD_MARGIN=5 \
+	FIXUP_PASSES=4 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=18
+TOP_PATCH_ARGS := PATCH_SOURCE=5_5_fixup
 TOP_MEND_HASH := $(call hash,$(TOP_REPAIR_HASH) $(TOP_MEND_ARGS),flow/mend_routed.tcl flow/route_held.tcl)
-TOP_HOLD_HASH := $(call hash,$(TOP_MEND_HASH) $(TOP_HOLD_ARGS),flow/hold_routed.tcl flow/routed_eco.tcl \
+TOP_FIXUP_HASH := $(call hash,$(TOP_MEND_HASH) $(TOP_FIXUP_ARGS),flow/fixup_routed.tcl flow/routed_eco.tcl \
 	flow/route_held.tcl)
-TOP_PATCH_HASH := $(call hash,$(TOP_HOLD_HASH) $(TOP_PATCH_ARGS),flow/patch_notches.tcl flow/routed_eco.tcl)
+TOP_PATCH_HASH := $(call hash,$(TOP_FIXUP_HASH) $(TOP_PATCH_ARGS),flow/patch_notches.tcl flow/routed_eco.tcl)
 TOP_FINISH_HASH := $(call hash,$(TOP_PATCH_HASH),flow/pre_final.tcl)
 TOP_FINAL_HASH := $(call hash,$(TOP_FINISH_HASH) $(LANE_ABSTRACT_HASH),)
 
@@ -156,7 +159,7 @@ top-grt: $(call stamp,$(TOP),grt,$(TOP_GRT_HASH))
 top-route: $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
 top-repair: $(call stamp,$(TOP),repair,$(TOP_REPAIR_HASH))
 top-mend: $(call stamp,$(TOP),mend,$(TOP_MEND_HASH))
-top-hold: $(call stamp,$(TOP),hold,$(TOP_HOLD_HASH))
+top-fixup: $(call stamp,$(TOP),fixup,$(TOP_FIXUP_HASH))
 top-patch: $(call stamp,$(TOP),patch,$(TOP_PATCH_HASH))
 top-finish: $(call stamp,$(TOP),finish,$(TOP_FINISH_HASH))
 top-final: $(call stamp,$(TOP),final,$(TOP_FINAL_HASH))
@@ -199,19 +202,19 @@ $(call stamp,$(TOP),repair,$(TOP_REPAIR_HASH)): | $(call stamp,$(TOP),route,$(TO
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_repair.odb
 	$(call restamp,$@)
 
-# the mend, hold and patch stages on the repaired top (flow/mend_routed.tcl,
-# flow/hold_routed.tcl, flow/patch_notches.tcl)
+# the mend, fix-up and patch stages on the repaired top (flow/mend_routed.tcl,
+# flow/fixup_routed.tcl, flow/patch_notches.tcl)
 $(call stamp,$(TOP),mend,$(TOP_MEND_HASH)): | $(call stamp,$(TOP),repair,$(TOP_REPAIR_HASH))
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/mend_routed.tcl RUN_LOG_NAME_STEM=5_5_mend $(TOP_MEND_ARGS))
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_mend.odb
 	$(call restamp,$@)
 
-$(call stamp,$(TOP),hold,$(TOP_HOLD_HASH)): | $(call stamp,$(TOP),mend,$(TOP_MEND_HASH))
-	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/hold_routed.tcl RUN_LOG_NAME_STEM=5_5_hold $(TOP_HOLD_ARGS))
-	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_hold.odb
+$(call stamp,$(TOP),fixup,$(TOP_FIXUP_HASH)): | $(call stamp,$(TOP),mend,$(TOP_MEND_HASH))
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/fixup_routed.tcl RUN_LOG_NAME_STEM=5_5_fixup $(TOP_FIXUP_ARGS))
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_fixup.odb
 	$(call restamp,$@)
 
-$(call stamp,$(TOP),patch,$(TOP_PATCH_HASH)): | $(call stamp,$(TOP),hold,$(TOP_HOLD_HASH))
+$(call stamp,$(TOP),patch,$(TOP_PATCH_HASH)): | $(call stamp,$(TOP),fixup,$(TOP_FIXUP_HASH))
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/patch_notches.tcl RUN_LOG_NAME_STEM=5_6_patch $(TOP_PATCH_ARGS))
 	$(call restamp,$@)
 

@@ -84,3 +84,63 @@ proc vxe_eco_reroute {source target names report} {
         "check_placement -verbose" \
         "write_db ${target}_filled.odb"] "\n"]
 }
+
+# The pins over a slew limit (ps) at the corners loaded, from the violators'
+# report; a line that names a violation and does not parse stops the stage.
+# The design's limit (restore, ps; the constraints' 250) is set again after.
+proc vxe_eco_slew_pins {limit restore} {
+    set_max_transition $limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set_max_transition $restore [current_design]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins [string map {[ \\[ ] \\]} $name]
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "unparsed slew line: $line"
+        }
+    }
+    return $pins
+}
+
+# ASAP7 names a cell KIND x DRIVE [f] _ASAP7_75t_ VT, with xp for a fraction
+# of a drive: {kind drive vt}, or nothing.
+proc vxe_eco_drive {name} {
+    if {![regexp {^(.*)x(p?)([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $name -> kind point number fast vt]} {
+        return {}
+    }
+    return [list $kind [expr {$point eq "p" ? "0.$number" : $number}] $vt]
+}
+
+# the next drive up of a cell's own kind and Vt that is not on the
+# do-not-use list, or nothing
+proc vxe_eco_next_drive {name} {
+    set own [vxe_eco_drive $name]
+    if {$own eq {}} {
+        return {}
+    }
+    lassign $own kind drive vt
+    set best {}
+    set best_drive 0
+    foreach cell [get_lib_cells */${kind}x*_ASAP7_75t_$vt] {
+        set candidate [get_name $cell]
+        set other [vxe_eco_drive $candidate]
+        if {$other eq {} || [lindex $other 0] ne $kind} {
+            continue
+        }
+        set banned 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $candidate]} {
+                set banned 1
+            }
+        }
+        set other_drive [lindex $other 1]
+        if {!$banned && $other_drive > $drive && ($best eq {} || $other_drive < $best_drive)} {
+            set best $candidate
+            set best_drive $other_drive
+        }
+    }
+    return $best
+}

@@ -144,16 +144,18 @@ TOP_ECO_MEND_ARGS := MEND_SOURCE=5_4_repair MEND_CLOCK_SLEW=60 MEND_SLEW_LIMIT=2
 	MEND_BUFFER=BUFx6f MEND_PROMOTE_SLEW=180 MEND_LONG_NET=100 MEND_STRIP_LAYERS=M4 MEND_ROUTE=all MEND_PASSES=5
 TOP_ECO_MEND_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH) $(TOP_ECO_MEND_ARGS),flow/mend_routed.tcl flow/route_held.tcl)
 # The mend routes every net again, clock nets too, and E9 came out of it with
-# hold at -4.8 ps at the fast corner on three of lane 2's inputs; the hold
-# stage (flow/hold_routed.tcl) repairs hold to 5 ps on the extracted mend and
-# routes the changed nets with every other net held.
-TOP_ECO_HOLD_ARGS := HOLD_SOURCE=5_5_mend HOLD_MARGIN=5 HOLD_PASSES=4
-TOP_ECO_HOLD_HASH := $(call hash,$(TOP_ECO_MEND_HASH) $(TOP_ECO_HOLD_ARGS),flow/hold_routed.tcl \
+# hold at -4.8 ps at the fast corner on three of lane 2's inputs; the fix-up
+# stage (flow/fixup_routed.tcl) steps up the drivers of pins over 230 ps at SS
+# and repairs hold to 5 ps on the extracted mend, and routes the changed nets
+# with every other net held.
+TOP_ECO_FIXUP_ARGS := FIXUP_SOURCE=5_5_mend FIXUP_SLEW_LIMIT=250 FIXUP_SLEW_MARGIN=20 \
+	FIXUP_HOLD_MARGIN=5 FIXUP_PASSES=4 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=18
+TOP_ECO_FIXUP_HASH := $(call hash,$(TOP_ECO_MEND_HASH) $(TOP_ECO_FIXUP_ARGS),flow/fixup_routed.tcl \
 	flow/routed_eco.tcl flow/route_held.tcl)
 # A marker that the mend's passes repeat on one net's via stack is patched
 # with a rectangle over the stack (flow/patch_notches.tcl).
-TOP_ECO_PATCH_ARGS := PATCH_SOURCE=5_5_hold
-TOP_ECO_PATCH_HASH := $(call hash,$(TOP_ECO_HOLD_HASH) $(TOP_ECO_PATCH_ARGS),flow/patch_notches.tcl flow/routed_eco.tcl)
+TOP_ECO_PATCH_ARGS := PATCH_SOURCE=5_5_fixup
+TOP_ECO_PATCH_HASH := $(call hash,$(TOP_ECO_FIXUP_HASH) $(TOP_ECO_PATCH_ARGS),flow/patch_notches.tcl flow/routed_eco.tcl)
 TOP_ECO_FINAL_HASH := $(call hash,$(TOP_ECO_PATCH_HASH),flow/pre_final.tcl)
 
 TOP_ECO_SYNTH_HASH := $(call hash,$(TOP_SYNTH_HASH) $(KIT_HASH) $(TOP_ECO_LANE_VIEWS),)
@@ -194,13 +196,13 @@ $(call stamp,$(TOP_ECO),mend,$(TOP_ECO_MEND_HASH)): | $(call stamp,$(TOP_ECO),re
 	cp $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_5_mend.odb
 	$(call restamp,$@)
 
-$(call stamp,$(TOP_ECO),hold,$(TOP_ECO_HOLD_HASH)): | $(call stamp,$(TOP_ECO),mend,$(TOP_ECO_MEND_HASH))
-	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/hold_routed.tcl RUN_LOG_NAME_STEM=5_5_hold \
-		$(TOP_ECO_HOLD_ARGS))
-	cp $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_5_hold.odb
+$(call stamp,$(TOP_ECO),fixup,$(TOP_ECO_FIXUP_HASH)): | $(call stamp,$(TOP_ECO),mend,$(TOP_ECO_MEND_HASH))
+	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/fixup_routed.tcl RUN_LOG_NAME_STEM=5_5_fixup \
+		$(TOP_ECO_FIXUP_ARGS))
+	cp $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_5_fixup.odb
 	$(call restamp,$@)
 
-$(call stamp,$(TOP_ECO),patch,$(TOP_ECO_PATCH_HASH)): | $(call stamp,$(TOP_ECO),hold,$(TOP_ECO_HOLD_HASH))
+$(call stamp,$(TOP_ECO),patch,$(TOP_ECO_PATCH_HASH)): | $(call stamp,$(TOP_ECO),fixup,$(TOP_ECO_FIXUP_HASH))
 	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/patch_notches.tcl RUN_LOG_NAME_STEM=5_6_patch \
 		$(TOP_ECO_PATCH_ARGS))
 	$(call restamp,$@)
