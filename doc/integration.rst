@@ -173,6 +173,17 @@ on the lane's routed extraction and the SRAMs' typical-only model, so timing
 taken through them is an estimate; flat timing of the whole block reads the
 lanes' netlists and SPEF instead (``tests/flat_timing.sh``).
 
+The fast view understates the hold requirement of the lane's inputs. Read
+in the lane alone on the ECO lane E3 (its final database and extraction, the
+updated kit's fast Liberty), the view's hold arcs lie 9 to 11 ps below what
+the lane's own paths need at its pins: ``rc_credit`` 95.2 ps in the view
+against 104.3 ps, ``rst_n`` 98.9 against 108.2, ``pt_tile_end`` 88.0
+against 97.5, ``pt_valid[1]`` 79.0 against 89.6 (runs/eco-4.rst). A tool
+that times the top through the view should therefore add about 10 ps of
+hold margin at the lane's inputs, as the top's own flow does (18 ps of hold
+uncertainty at the lanes' clock pins in its fix-up stage, against the
+constraints' 8 ps), or time the block flat.
+
 Hand-off views
 --------------
 
@@ -205,13 +216,16 @@ was in use. Beyond that it added 3 cells and resized 2 (0.01% of the
 lane). Setup at SS went from +151.2 ps to +141.9 ps, hold at FF from
 +3.2 ps to +1.85 ps, power from 37.8 mW to 38.0 mW.
 
-At the top (E5) the ECO replaced 5,833 banned cells (5,512 x1 inverters,
-317 AOI and OAI cells, and 4 SLVT scan flops taken to LVT) and routed the
-top again; its routed repair and then its mend (a second buffer for one
-clock leaf of station 3, seven repeaters on long nets of the south edge,
-every net routed again) added and resized cells: 366 changes beyond the
-replacements, 1.20% of the frozen top's cells. Sign-off S15: setup
-+67.0 ps and hold +3.6 ps as its worst, clock slew 29.7 ps; five long nets
-of the south edge remain over the 250 ps slew limit at SS (worst 316 ps),
-so the ECO top is not signed off (signoff/pending). The hand-off views of
-the ECO design build by ``make handoff-eco``.
+At the top (E5, then E10) the ECO replaced 5,833 banned cells (5,512 x1
+inverters, 317 AOI and OAI cells, and 4 SLVT scan flops taken to LVT) and
+routed the top again; its routed repair added and resized cells (366
+changes beyond the replacements on E5, 1.20% of the frozen top's cells).
+Its mend then split one clock leaf of station 3, put BUFx6f repeaters on
+the long nets between channels and routed every net again with those nets
+on M4 to M7, and a last stage repaired hold. Sign-off S19 on E10: SIGNOFF
+PASS, setup +63.5 ps at SS, hold +5.8 ps at FF, worst slew 223 ps, clock
+slew 30.1 ps, static drop VDD 1.60% and VSS 1.49%, 308.9 mW. Flat timing of
+E10 misses hold at FF by 3.0 ps on three station to lane paths, the view's
+gap above, so the ECO design is not closed; the fix-up stage that reads
+hold with that gap ran on E11 (runs/eco-4.rst). The hand-off views of the
+ECO design build by ``make handoff-eco``.

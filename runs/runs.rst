@@ -91,6 +91,10 @@ X12    top    E8 routed again near its markers (scratch)      mend      ..      
 X13    top    E8 with a patch over its via stack (scratch)    patch     ..      ..     ..            0
 E9     top    E8's repeaters with E7's nets moved, then the   routed    +44.9   -4.8   ..            0 [10]
               patch stage
+E10    top    E9's mend, then the hold stage (6 buffers)      routed    +44.9   +5.8   6             0 [11]
+R14    top    R12's repair, then the mend, the hold stage     routed    +45.5   +5.5   2             0 [11]
+              and the patch stage
+X14    top    R14's mend through the fix-up stage (scratch)   fix-up    +45.5   +5.5   2             0 [11]
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -135,6 +139,16 @@ S17p on E7 (routing 8 markers, slew 1 pin at 282 ps; setup +64.8 ps, hold
 commit e34c20b and the patch stage of commit 1687a0e, and was signed off
 with ``--only`` in S18p (slack fails on hold, -4.8 ps; slew, routing and
 clocks pass) (record: kit-update ECO, third round).
+
+[11] the flow's figures, extracted after the stage after the mend (the
+hold stage or the fix-up stage); hold buffers are those that stage added;
+violations are the router's full rule check. E10 ran the hold stage of
+commit 0532092 on E9's mend and was signed off whole in S19 (SIGNOFF PASS,
+``--record``, commit 5104703), where flat timing missed hold by 3.0 ps;
+R14 ran the frozen top's new stages of commit 5104703 and was not signed
+off (4 slew pins over 250 ps in the flow); X14 ran the fix-up stage of
+commit bdeef16 without the lanes' clock-pin uncertainty (record: kit-update
+ECO, fourth round).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the
@@ -204,3 +218,6 @@ Records
 * Kit-update ECO, third round (X10, E6 to E9, X12, X13, S16p to S18p): the long nets
   moved to the upper layers, their coupling in the die-edge strips, and
   strong drivers, and the patch stage for a via stack's notch.
+* Kit-update ECO, fourth round (E10, S19, R14, X14, E11, R15): a hold stage
+  after the mend, the ECO top signed off, flat timing and the lane's fast
+  view, the fix-up stage, and the frozen top through the same stages.

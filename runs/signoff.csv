@@ -52,16 +52,16 @@ vxe_top_eco,bench_dense_lead_cycles,526
 vxe_top_eco,bench_dense_tile_cycles,10318
 vxe_top_eco,bench_sparse_tile_cycles,9792
 vxe_top_eco,bench_tile_cycles,9810
-vxe_top_eco,cell_area_um2,4951.88
+vxe_top_eco,cell_area_um2,4953.93
 vxe_top_eco,core_area_um2,132055
 vxe_top_eco,die_area_um2,135377
 vxe_top_eco,excepted_endpoints,84
 vxe_top_eco,exceptions,8
-vxe_top_eco,hold_slack_ns,0.003604
+vxe_top_eco,hold_slack_ns,0.005786
 vxe_top_eco,max_delays_ns,1
 vxe_top_eco,period_ns,1
-vxe_top_eco,power_mw,308.887
-vxe_top_eco,setup_slack_ns,0.066982
+vxe_top_eco,power_mw,308.903
+vxe_top_eco,setup_slack_ns,0.063499
 vxe_top_eco,synth_cells,21438
 vxe_top_eco,timed_endpoints,39093
-vxe_top_eco,wire_length_um,388572
+vxe_top_eco,wire_length_um,391854
