@@ -176,3 +176,125 @@ cleared::
 
     Fixup after: setup 45.5 ps, hold 5.5 ps, slew violations 0, capacitance violations 0
     Fixup: 1 pins over 230 ps after the repair: wire14870/A
+
+E11 and R15: the fix-up stage
+-----------------------------
+
+Both on commit bdeef16, twelve threads. E11: the fix-up, patch and finish
+stages on E9's mend (the mend's result of E9, unchanged), run in the ECO
+build folder by the ECO chain's own commands from a scratch makefile
+without its stamps, since the frozen top's new stages make every ECO stamp
+stale (``make top-eco`` would build the ECO top again from the swap). Its
+first start was stopped by the machine's memory limit (the router's check
+of the whole top takes 22 GB, and two ran at once beside a lane's detailed
+route; the kernel ended the larger); it was started again alone. R15: the
+frozen top's chain (``make top-final``) from R14's mend through the fix-up,
+patch and finish stages.
+
+E11, from the fix-up stage's log (``5_5_fixup``): with 18 ps of hold
+uncertainty at the lanes' clock pins, 14 endpoints stood under the 5 ps
+margin, all of them lane inputs::
+
+    Fixup: hold uncertainty 18 ps at 8 block clock pins
+    Fixup before: setup 44.9 ps, hold -14.8 ps, slew violations 0, capacitance violations 0
+    u_lane2/rc_credit (vxe_lane)          368.2  353.4  -14.8 (VIOLATED)
+    u_lane2/rst_n (vxe_lane)              371.8  361.4  -10.4 (VIOLATED)
+    u_lane2/pt_valid[1] (vxe_lane)        351.9  341.6  -10.4 (VIOLATED)
+    ...
+    Fixup: 0 pins over 230 ps:
+    [INFO RSZ-0046] Found 14 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 19 hold buffers.
+    Fixup: 5_5_fixup_check1: 1 markers
+    Fixup: 5_5_fixup_check2: 0 markers
+    Fixup after: setup 44.9 ps, hold 5.8 ps, slew violations 0, capacitance violations 0
+
+R15, from the same stage's log: the same five drivers stepped up as in
+X14, 8 hold buffers, 26 nets routed, one marker cleared by the second
+pass::
+
+    Fixup before: setup 45.5 ps, hold -3.0 ps, slew violations 4, capacitance violations 0
+    Fixup: 6 pins over 230 ps: output7528/A u_collector/u_skid/_1420_/Y wire14870/A wire14872/A wire14888/A wire14830/A
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    Fixup: 5_5_fixup_check2: 0 markers
+    Fixup after: setup 45.5 ps, hold 5.1 ps, slew violations 0, capacitance violations 0
+    Fixup: 1 pins over 230 ps after the repair: wire14870/A
+
+Both patch stages found no marker and handed their source on.
+
+Sign-off of R15 and E11
+-----------------------
+
+S20, the whole run of R15 (``signoff run signoff/vxe_top.toml -j 8
+--record``, commit 66fb96e), found slew and clock slew passing and failed
+only on the two pending rows, which sign-off asks to remove once nothing
+fails under them::
+
+    FAIL  electrical   19 of 20 items passed, 374 s
+            fail pending/*: nothing fails under the pending row vxe_top:electrical: remove the row
+    FAIL  clocks       13 of 14 items passed, 794 s
+            fail pending/*: nothing fails under the pending row vxe_top:clocks: remove the row
+
+It was stopped there and the rows left signoff/pending, which is now
+empty. S21 and S22, the whole runs of R15 and E11 side by side beside the
+own checks, a scan-shift build and the clean-checkout run's lane route, ran
+out of time on gate-level simulation (``no verdict after 20 minutes`` on
+one seed each, and the tests after it not run), with every other check
+passed so far; the machine's memory limit had meanwhile ended the lane's
+route. Both were stopped, and S23 and S24 ran side by side alone (seven
+jobs each, commit 66fb96e with the pending list emptied, ``--record``)::
+
+    SIGNOFF PASS vxe_top: 31 passed; not applicable: frozen, antenna, record
+    SIGNOFF PASS vxe_top_eco: 32 passed; not applicable: antenna, record
+
+=============================  ===================  ===================
+item                           S23 (R15, frozen)    S24 (E11, ECO)
+=============================  ===================  ===================
+setup at SS                    +63.1 ps             +63.5 ps
+hold at FF, func / shift       +5.5 / +7.4 ps       +5.8 / +5.8 ps
+worst slew at SS               238 ps               223 ps
+clock slew at TT               28.8 ps              30.2 ps
+port skew, clk_core, SS / FF   19.1 / 19.8 ps       20.3 / 22.0 ps
+static drop VDD / VSS          1.589 / 1.482%       1.595 / 1.488%
+power                          307.7 mW             308.9 mW
+=============================  ===================  ===================
+
+The project's own checks, as make runs them:
+
+* tests/flat_timing.sh on S23 with S9's lane (frozen) and on S24 with S13's
+  lane and the updated kit (ECO)::
+
+      frozen: FLAT func slow max worst 41.6 ps, func fast min worst 3.8 ps,
+              shift slow max worst 4265.6 ps, shift fast min worst 3.8 ps, failing 0
+      ECO:    FLAT func slow max worst 38.1 ps, func fast min worst 1.8 ps,
+              shift slow max worst 4259.5 ps, shift fast min worst 1.8 ps, failing 0
+
+  Both pass. The ECO's flat setup (+38.1 ps) is under the 40 ps kept at
+  closure for the ECO, which applies to the frozen design (+41.6 ps).
+* tests/scan_shift.sh top and tests/scan_ports.sh top on R15 and on E11:
+  PASS (36 chains, 2,452 shift cycles; 36 scan inputs reach 4 SI pins and
+  32 lane scan inputs).
+* tests/eco_targets.sh top on E11: no banned cell in 31,297 instances
+  (PASS); the change classification against the build's frozen netlist,
+  now R15's, FAILS (``1 listed replacements not in the ECO netlist, first
+  u_collector/u_skid/_1420_``: the fix-up stepped that INVx1 up to INVx2 in
+  R15, while E11 started from R12). Against E11's own start, R12's netlist
+  as ``make handoff-frozen`` copied it on commit 0bf8dce
+  (``ECO_FROZEN_NETLIST``): 5,833 swapped, 317 split inverters, 366 added,
+  28 resized, 394 other changes (1.29% of the frozen standard cells,
+  reported), PASS. Its fault case passes.
+* make measure on R15 and make measure-top-eco on E11 (own figures): SLVT
+  17.2% and 17.6%, utilization 25.3% and 25.9%, channels 10.368 um, spine
+  25.920 um, floorplan check pass.
+
+The clean-checkout run
+----------------------
+
+``make -k -j2 signoff SIGNOFF_ARGS=--record`` was started from an empty
+build folder in a fresh clone on commit bb30bde (lane stages unchanged
+since R11). The machine's memory limit ended its lane's detailed route
+46 minutes in, while two of the top's fix-up stages ran their router
+checks (22 GB each) beside it; it was started again on commit 66fb96e with
+the lane's stages through global route kept (their inputs unchanged), and
+the limit ended the route again about 40 minutes in, beside two sign-off runs and a scan-shift build.
+It has not run to its end. Its lane and top stages up to the mend have the
+same inputs on both commits.

@@ -95,6 +95,8 @@ E10    top    E9's mend, then the hold stage (6 buffers)      routed    +44.9   
 R14    top    R12's repair, then the mend, the hold stage     routed    +45.5   +5.5   2             0 [11]
               and the patch stage
 X14    top    R14's mend through the fix-up stage (scratch)   fix-up    +45.5   +5.5   2             0 [11]
+E11    top    E9's mend through the fix-up stage              routed    +44.9   +5.8   19            0 [11]
+R15    top    R14's mend through the fix-up stage             routed    +45.5   +5.1   8             0 [11]
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -147,8 +149,12 @@ commit 0532092 on E9's mend and was signed off whole in S19 (SIGNOFF PASS,
 ``--record``, commit 5104703), where flat timing missed hold by 3.0 ps;
 R14 ran the frozen top's new stages of commit 5104703 and was not signed
 off (4 slew pins over 250 ps in the flow); X14 ran the fix-up stage of
-commit bdeef16 without the lanes' clock-pin uncertainty (record: kit-update
-ECO, fourth round).
+commit bdeef16 without the lanes' clock-pin uncertainty. E11 and R15 ran
+the fix-up stage of commit bdeef16 (hold read with 18 ps of uncertainty at
+the lanes' clock pins), E11 from a scratch makefile in the ECO build
+folder; S23 (R15) and S24 (E11) are their whole sign-off runs with
+``--record`` on commit 66fb96e: SIGNOFF PASS; S20 to S22 were stopped
+(record: kit-update ECO, fourth round).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the

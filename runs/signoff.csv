@@ -35,24 +35,24 @@ vxe_top,bench_dense_lead_cycles,526
 vxe_top,bench_dense_tile_cycles,10318
 vxe_top,bench_sparse_tile_cycles,9792
 vxe_top,bench_tile_cycles,9810
-vxe_top,cell_area_um2,4816.24
+vxe_top,cell_area_um2,4826.08
 vxe_top,core_area_um2,132055
 vxe_top,die_area_um2,135377
 vxe_top,excepted_endpoints,84
 vxe_top,exceptions,8
-vxe_top,hold_slack_ns,0.002284
+vxe_top,hold_slack_ns,0.005543
 vxe_top,max_delays_ns,1
 vxe_top,period_ns,1
-vxe_top,power_mw,307.712
-vxe_top,setup_slack_ns,0.063909
+vxe_top,power_mw,307.719
+vxe_top,setup_slack_ns,0.063128
 vxe_top,synth_cells,21136
 vxe_top,timed_endpoints,39093
-vxe_top,wire_length_um,387310
+vxe_top,wire_length_um,389964
 vxe_top_eco,bench_dense_lead_cycles,526
 vxe_top_eco,bench_dense_tile_cycles,10318
 vxe_top_eco,bench_sparse_tile_cycles,9792
 vxe_top_eco,bench_tile_cycles,9810
-vxe_top_eco,cell_area_um2,4953.93
+vxe_top_eco,cell_area_um2,4954.88
 vxe_top_eco,core_area_um2,132055
 vxe_top_eco,die_area_um2,135377
 vxe_top_eco,excepted_endpoints,84
@@ -64,4 +64,4 @@ vxe_top_eco,power_mw,308.903
 vxe_top_eco,setup_slack_ns,0.063499
 vxe_top_eco,synth_cells,21438
 vxe_top_eco,timed_endpoints,39093
-vxe_top_eco,wire_length_um,391854
+vxe_top_eco,wire_length_um,391872

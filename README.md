@@ -13,93 +13,100 @@ the top.
 
 ## Targets and figures
 
-The frozen design is the lane R11 and the top R12 on the installed kit; the
+The frozen design is the lane R11 and the top R15 on the installed kit; the
 ECO design is the same after the kit update (banned cells, +10% and +6% wire
-capacitance), re-closed by `make lane-eco` (E3) and `make top-eco` (E10).
+capacitance), re-closed by `make lane-eco` (E3) and `make top-eco` (E11).
 Each figure names the sign-off run or script that gave it; runs are listed
 in [runs/runs.rst](runs/runs.rst) with the commit of their flow. Lane
 figures: R11 (flow of commit 6b3fa33), sign-off S9; E3 (swap and route of
 commit cd962a3, repair of b9c77e0), sign-off S13 on commit 0bf8dce. Top
-figures: R12 (flow of commit 6e8ac2c, repaired and finished on 5e13f8e),
-sign-off S11; E10 (E4's swap, route and repair, the mend of e34c20b, the
-hold stage of 0532092 and the patch stage of 1687a0e), sign-off S19
-(whole, with `--record`) on commit 5104703.
+figures: R15 (R12's flow of commit 6e8ac2c through its routed repair, then
+the mend, fix-up and patch stages of commit bdeef16), sign-off S23; E11
+(E4's swap, route and repair, the mend of e34c20b, then the fix-up and
+patch stages of bdeef16), sign-off S24. S23 and S24 are whole runs with
+`--record`, on commit 66fb96e with the pending list emptied.
 
 | target | specification | frozen design | ECO design |
 |---|---|---|---|
-| verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (S9); top FAIL on slew and one clock pin (S11) | lane PASS (S13); top PASS (S19 on E10) |
-| setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +151.2 ps; top +63.9 ps; flat +43.5 ps | lane +141.9 ps; top +63.5 ps (S19); flat +38.0 ps (tests/flat_timing.sh on S13 and S19) |
-| hold at FF and SS | no negative slack | lane +3.2 ps; top +2.3 ps at FF in both modes; flat +2.3 ps | lane +1.85 ps at FF in both modes; top +5.8 ps at FF in both modes (S19); flat -3.0 ps at FF in func on 3 station 2 to lane 2 paths (missed: the lane's fast view states its inputs' hold 9 to 11 ps low, runs/eco-4.rst) |
-| slew, capacitance, fanout | within the limits at SS | lane met; top: capacitance and fanout met, 26 slew pins over, worst 546 ps (missed, in pending) | lane met (worst slew 207.8 ps); top met, worst slew 223 ps (S19) |
-| clock slew | at most 60 ps | lane met; top 60.3 ps at TT on one pin (missed, in pending) | lane 47.9 ps; top 30.1 ps at TT (S19) |
-| clock skew at port registers | at most 50 ps | lane 36.8 ps; top 16.9 ps at SS (33.4 ps at FF) | lane 14.2 ps at SS; top 20.3 ps at SS (22.0 ps at FF) (S19) |
-| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 1.59%, VSS 1.48% | lane 0.353%; top VDD 1.60%, VSS 1.49% (S19) |
-| routing, DRC and LVS | no marker | both levels: 0 router markers, DRC and LVS pass | both levels: 0 markers, DRC and LVS pass (S13, S19) |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (the top's M7 carries 276 um of 387,310 um) | lane met; top: no net above M7 (S19's routing check) |
-| die area | lane at most 14,011 um2, top at most 135,840 um2 | lane 13,959 um2, top 135,377 um2 | unchanged (outline kept by the ECO's frozen check; S19) |
-| cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413, top 21,136; placed: lane 42,944, top 30,606 | synthesis on the updated kit: lane 38,357, top 21,438 (S19); placed: lane 43,653, top 31,183 (make measure-top-eco on E5) |
-| banned cells (ECO) | none instantiated | lane 5,011, top 5,833 (the ECO's start) | 0 at both levels (tests/eco_targets.sh on E3 and E5; not run on E10) |
-| cells changed beyond the replacements (ECO) | at most 5% of a lane's standard cells | - | lane 5 (0.01%); top 366 (1.20%, reported) (tests/eco_targets.sh on E5; not run on E10) |
-| SLVT share | at most 25% at each level | lane 18.2%, top 17.1% (make measure on R9, R10) | lane 18.2% (make measure-lane-eco on E3); top 17.6% (make measure-top-eco on E5) |
-| tile time | at most 11,000 cycles | 9,810 cycles at one column (S9) | 9,810 (S13, S19) |
-| power | (recorded) | lane 37.8 mW (23.3 mW in its SRAMs); top 307.7 mW with its lanes | lane 37.97 mW; top 308.9 mW (S19) |
-| bench, mutants, coverage | self-checking against the model | 12 runs pass on RTL and netlists; mutants 93.3% and 100% of control; 100% of lines, 99.6% of branches | pass on the ECO netlists (S13 for the lane, S19 for the top) |
-| scan shift | every chain flushes | lane 4 chains on R11; top 36 chains on R12 (the longest 2,324) | lane 4 chains on E3; top 36 chains on E5 (not run on E10) |
-| scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels, fault cases found | pass on E3 and E5 (not run on E10) |
-| four-state | no control output unknown after reset | pass (tests/four_state.sh, RTL) | RTL unchanged by the ECO; the fault case passes in S19 |
-| flat timing | met at SS and FF in both modes | met on R11 and R12 | missed on E10: hold -3.0 ps at FF in func (3 paths); setup +38.0 ps; shift setup met (tests/flat_timing.sh on S13 and S19) |
+| verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (S9); top PASS (S23) | lane PASS (S13); top PASS (S24) |
+| setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +151.2 ps; top +63.1 ps; flat +41.6 ps | lane +141.9 ps; top +63.5 ps; flat +38.1 ps |
+| hold at FF and SS | no negative slack | lane +3.2 ps; top +5.5 ps at FF (func), +7.4 ps (shift); flat +3.8 ps at FF in both modes | lane +1.85 ps at FF in both modes; top +5.8 ps at FF in both modes; flat +1.8 ps at FF in both modes |
+| slew, capacitance, fanout | within the limits at SS | lane met; top met, worst slew 238 ps (S23) | lane met (worst slew 207.8 ps); top met, worst slew 223 ps (S24) |
+| clock slew | at most 60 ps | lane met; top 28.8 ps at TT (S23) | lane 47.9 ps; top 30.2 ps at TT (S24) |
+| clock skew at port registers | at most 50 ps | lane 36.8 ps; top 19.1 ps at SS (19.8 ps at FF) | lane 14.2 ps at SS; top 20.3 ps at SS (22.0 ps at FF) |
+| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347%; top VDD 1.59%, VSS 1.48% (S23) | lane 0.353%; top VDD 1.60%, VSS 1.49% (S24) |
+| routing, DRC and LVS | no marker | both levels: 0 router markers, DRC and LVS pass (S9, S23) | both levels: 0 markers, DRC and LVS pass (S13, S24) |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (sign-off's routing check, S9 and S23) | met (S13, S24) |
+| die area | lane at most 14,011 um2, top at most 135,840 um2 | lane 13,959 um2, top 135,377 um2 | unchanged (outline kept by the ECO's frozen check; S24) |
+| cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413, top 21,136; placed: lane 42,944, top 30,595 (make measure on R15) | synthesis on the updated kit: lane 38,357, top 21,438 (S24); placed: lane 43,653, top 31,211 (make measure-top-eco on E11) |
+| banned cells (ECO) | none instantiated | lane 5,011, top 5,833 (the ECO's start) | 0 at both levels (tests/eco_targets.sh on E3 and E11) |
+| cells changed beyond the replacements (ECO) | at most 5% of a lane's standard cells | - | lane 5 (0.01%); top 394 (1.29%, reported) (tests/eco_targets.sh on E3 and on E11 against its start, R12) |
+| SLVT share | at most 25% at each level | lane 18.2% (make measure on R11), top 17.2% (make measure on R15) | lane 18.2% (make measure-lane-eco on E3); top 17.6% (make measure-top-eco on E11) |
+| tile time | at most 11,000 cycles | 9,810 cycles at one column (S9, S23) | 9,810 (S13, S24) |
+| power | (recorded) | lane 37.8 mW (23.3 mW in its SRAMs); top 307.7 mW with its lanes (S23) | lane 37.97 mW; top 308.9 mW (S24) |
+| bench, mutants, coverage | self-checking against the model | pass on RTL and netlists (S9, S23); mutants 93.3% and 100% of control; 100% of lines, 99.6% of branches | pass on the ECO netlists (S13, S24) |
+| scan shift | every chain flushes | lane 4 chains on R11; top 36 chains on R15 (tests/scan_shift.sh) | lane 4 chains on E3; top 36 chains on E11 |
+| scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels (R11, R15), fault cases found | pass on E3 and E11 |
+| four-state | no control output unknown after reset | pass (tests/four_state.sh, RTL; its fault case in S23) | RTL unchanged by the ECO; the fault case passes in S24 |
+| flat timing | met at SS and FF in both modes | met on R11 and R15 (tests/flat_timing.sh on S9 and S23) | met on E3 and E11 (tests/flat_timing.sh on S13 and S24) |
 
 ## Status
 
-The design is not signed off. The lane signs off frozen (S9) and after the
-kit-update ECO (S13). The ECO top E10 signs off (S19, SIGNOFF PASS, with
-`--record`), but flat timing misses hold on it, so the ECO design is not
-closed. The frozen top R12 passes every check of its sign-off run S11 but
-two: 26 pins over the 250 ps slew limit at SS and one register clock pin at
-60.3 ps against 60 ps, both in signoff/pending.
+Both levels sign off in both configurations: the lane frozen (S9) and after
+the kit-update ECO (S13), the top frozen (R15, S23) and after the ECO (E11,
+S24), each SIGNOFF PASS in a whole run, and flat timing is met at SS and FF
+in both modes for both designs. The signoff/pending list is empty. The
+design is not yet released: `make signoff` from a clean checkout has not
+run to its end (below), and R15 and E11 were built in a build folder that
+earlier stops had carried over, with hand steps recorded in runs/eco-4.rst.
 
 This stop (records: runs/eco-4.rst, before it runs/eco-3.rst):
 
 * E9's hold miss (the mend routes every net again, the clock nets too) was
   closed by a new stage after the mend, which repaired hold to 5 ps and
-  routed the six new buffers' nets with every other net held (E10); its
-  whole sign-off S19 passes.
-* Flat timing on E10 then read -3.0 ps on three station 2 to lane 2 paths
-  that the top reads at +5.8 ps. Cause: the lane's fast view, as
+  routed the six new buffers' nets with every other net held (E10, S19:
+  SIGNOFF PASS). Flat timing then read -3.0 ps on three station 2 to lane 2
+  paths that the top read at +5.8 ps. Cause: the lane's fast view, as
   `write_timing_model` writes it, states its inputs' hold 9 to 11 ps below
   what the lane's own paths need (read in the lane alone); sign-off times the
-  top by the views as given. The routed repair's 10 ps margin had covered it
-  on R12 and E5.
+  top by the views as given.
 * The stage became the fix-up stage (flow/fixup_routed.tcl, commit
   bdeef16): hold read with 18 ps of uncertainty at the lanes' clock pins,
   and drivers of pins over 230 ps at SS stepped up. The frozen top now takes
-  the mend, fix-up and patch stages as well (Makefile): R14 (the mend and
-  the hold stage) left four slew pins (272 ps at worst), which the fix-up
-  cleared in X14.
-* E11 (the fix-up on E10's mend) and R15 (the frozen top through the fix-up)
-  were built at the end of this stop; their figures are in runs/eco-4.rst
-  where they finished.
+  the mend, fix-up and patch stages (Makefile) after its routed repair: its
+  26 slew pins and its 60.3 ps clock pin (S11 on R12) are gone in R15, and
+  the pending rows for them were removed as sign-off asked.
+* E11 is E10's mend through the fix-up stage (19 hold buffers, all on lane
+  inputs), run by the ECO chain's commands from a scratch makefile, since
+  the frozen top's new stages make every ECO stamp stale: `make top-eco`
+  now builds the ECO top again from the swap on R15.
+* CI runs in three lines side by side and leaves the mutant check to the
+  whole sign-off runs (994 s on a clean clone, 43 min at the last stop).
 
-Not done: `make signoff` from a clean checkout and the release. A clean
-checkout's run was started in a separate build folder on commit bb30bde
-(lane stages, whose flow has not changed since); the top's flow changed
-after it, so its top stages must run on a later commit. A full build takes
-longer than one working session on this machine (the lane's detailed route
-alone took 2 h 40 min in R11, the swapped lane's over four hours in E2).
-The hand-off views build by `make handoff-frozen` (manifest on commit
-0bf8dce) and `make handoff-eco` (manifest on commit a2b5609, E5).
+Not done: the release. `make signoff` from a clean checkout was started
+twice in a separate build folder (commit bb30bde, then 66fb96e with the lane
+stages through global route kept); the machine's memory limit ended its
+lane's detailed route both times while the tops' stages ran beside it. A
+full build takes longer than one working session on this machine (the
+lane's detailed route alone took 2 h 40 min in R11, the swapped lane's over
+four hours in E2). The ECO top is therefore built on R12 (E11), not on R15,
+until that run. The hand-off views build by `make handoff-frozen` (manifest
+on commit 0bf8dce, R12) and `make handoff-eco` (manifest on commit a2b5609,
+E5); they were not built for R15 and E11.
 
 Weaknesses: the lane's fast view understates its inputs' hold by 9 to
 11 ps (above), so sign-off's top check alone can pass a hold miss at the
 lanes' inputs: flat timing is the check that counts there, and chip
-integration must know it (doc/integration.rst). The lane's route did not
-repeat R9's convergence in its ordinary iterations; the lanes' scan chains
-are stitched by location alone; the lane-to-station hold class came back on
-R9's views without a traced cause. The specification's SRAM power limit
-adds 3 mW to each macro's Liberty power (about 5.8 mW a macro), more severe
-than the requirement's 3 mW, so meeting it meets the requirement. Mutant
-survivors are listed in runs/bench.rst. Several stamps in the build folder
-were carried over or stages run by hand (runs/eco.rst, eco-2.rst, eco-3.rst,
+integration must know it (doc/integration.rst). The router's full check of
+the top takes 22 GB, so two top stages and a lane's route cannot run side by
+side on this machine. The lane's route did not repeat R9's convergence in
+its ordinary iterations; the lanes' scan chains are stitched by location
+alone; the lane-to-station hold class came back on R9's views without a
+traced cause. The specification's SRAM power limit adds 3 mW to each
+macro's Liberty power (about 5.8 mW a macro), more severe than the
+requirement's 3 mW, so meeting it meets the requirement. Mutant survivors
+are listed in runs/bench.rst. Several stamps in the build folder were
+carried over or stages run by hand (runs/eco.rst, eco-2.rst, eco-3.rst,
 eco-4.rst). The mend's repeaters stand beside their drivers, not half way;
 the mend's, the routed repair's and the fix-up's legalizing and routing
 code repeat one another (flow/routed_eco.tcl holds what the fix-up and
