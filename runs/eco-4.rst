@@ -296,5 +296,7 @@ since R11). The machine's memory limit ended its lane's detailed route
 checks (22 GB each) beside it; it was started again on commit 66fb96e with
 the lane's stages through global route kept (their inputs unchanged), and
 the limit ended the route again about 40 minutes in, beside two sign-off runs and a scan-shift build.
-It has not run to its end. Its lane and top stages up to the mend have the
-same inputs on both commits.
+It was started a third time on commit be9c143, alone on the machine but
+for the frozen hand-off views, and was in its lane's detailed route when
+this stop ended. Its lane and top stages up to the mend have the same
+inputs on all three commits.

@@ -84,15 +84,18 @@ This stop (records: runs/eco-4.rst, before it runs/eco-3.rst):
   whole sign-off runs (994 s on a clean clone, 43 min at the last stop).
 
 Not done: the release. `make signoff` from a clean checkout was started
-twice in a separate build folder (commit bb30bde, then 66fb96e with the lane
-stages through global route kept); the machine's memory limit ended its
-lane's detailed route both times while the tops' stages ran beside it. A
+in a separate build folder on commit bb30bde, then on 66fb96e and be9c143
+with the lane's stages through global route kept (their inputs unchanged);
+the machine's memory limit ended its lane's detailed route twice while top
+stages and sign-off runs ran beside it, and the third start was in that
+route when this stop ended. A
 full build takes longer than one working session on this machine (the
 lane's detailed route alone took 2 h 40 min in R11, the swapped lane's over
 four hours in E2). The ECO top is therefore built on R12 (E11), not on R15,
-until that run. The hand-off views build by `make handoff-frozen` (manifest
-on commit 0bf8dce, R12) and `make handoff-eco` (manifest on commit a2b5609,
-E5); they were not built for R15 and E11.
+until that run. The hand-off views build by `make handoff-frozen` (R11
+and R15: built this stop, manifest on commit 1152766) and `make
+handoff-eco` (manifest on commit a2b5609, E5; not built for E11, whose
+build folder's stamps are E10's, so its manifest would name the wrong run).
 
 Weaknesses: the lane's fast view understates its inputs' hold by 9 to
 11 ps (above), so sign-off's top check alone can pass a hold miss at the
