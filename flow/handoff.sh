@@ -53,9 +53,10 @@ fi
   echo "lane run: stage stamp $lane_run; top run: stage stamp $top_run"
   echo "The kit has one set of extraction rules, so each level's SPEF serves the slow, typical and fast corners."
   echo "The lane's Liberty views rest on the SRAMs' typical-only model and are estimates."
-  echo "The lane's fast view states its inputs' hold requirement 9 to 11 ps below the lane's own paths"
-  echo "(write_timing_model; integration notes, lane abstract): time the lanes' inputs with about 10 ps"
-  echo "more hold margin through it, or time the block flat with the lanes' netlists and SPEF."
+  echo "The lane's Liberty views carry no on-chip variation: write_timing_model leaves out the constraints'"
+  echo "5% timing derates, so the fast view states its inputs' hold requirement 9 to 11 ps below the lane's"
+  echo "own derated paths (integration notes, lane abstract). Time the lanes' inputs with about 10 ps more"
+  echo "hold margin through it, derate its check arcs, or time the block flat with the netlists and SPEF."
   echo
   printf '%-28s %-44s %s\n' file view sha256
   while read -r file view; do

@@ -98,9 +98,11 @@ handoff-eco` (manifest on commit a2b5609, E5; not built for E11, whose
 build folder's stamps are E10's, so its manifest would name the wrong run).
 
 Weaknesses: the lane's fast view understates its inputs' hold by 9 to
-11 ps (above), so sign-off's top check alone can pass a hold miss at the
-lanes' inputs: flat timing is the check that counts there, and chip
-integration must know it (doc/integration.rst). The router's full check of
+11 ps (above), since `write_timing_model` leaves the constraints' 5% timing
+derates out of the views' arcs (shown this stop: runs/release.rst), so
+sign-off's top check alone can pass a hold miss at the lanes' inputs: flat
+timing is the check that counts there, and chip integration must know it
+(doc/integration.rst). The router's full check of
 the top takes 22 GB, so two top stages and a lane's route cannot run side by
 side on this machine. The lane's route did not repeat R9's convergence in
 its ordinary iterations; the lanes' scan chains are stitched by location
