@@ -1,0 +1,63 @@
+Release run, the lane views' derates, and the ECO top on R15
+=============================================================
+
+The lane views' derates
+-----------------------
+
+The fast view's hold arcs at the lane's inputs lie 9 to 11 ps below what the
+lane's own paths need (runs/eco-4.rst, flat timing on E10). The cause was
+read in a scratch session on the ECO lane E3, the session that found the
+gap: its final database and extraction, the updated kit's fast Liberty and
+the SRAM's Liberty, the lane's constraints as the views' session reads them
+(``VXE_ABSTRACT`` set, so no driving cell), clock uncertainty 0. In it,
+``write_timing_model`` was run once with the constraints' timing derates
+(5% early and late on cells and wires, 10% on the SRAM) and once after
+``unset_timing_derate``; the two files are the same byte for byte apart from
+the library's name. ``report_checks -path_delay min -from`` each input, in
+the same two states, gives the lane's own hold requirement at the pin (the
+check's required time less the data's delay from the pin):
+
+=================  ============  ===================  ===================
+input              view's arc    own paths, derated   own paths, plain
+=================  ============  ===================  ===================
+``rc_credit``      95.2 ps       104.3 ps             95.2 ps
+``rst_n``          98.9 ps       108.2 ps             98.8 ps
+``pt_tile_end``    88.0 ps       97.5 ps              88.0 ps
+``pt_valid[1]``    79.0 ps       89.6 ps              78.9 ps
+=================  ============  ===================  ===================
+
+With the derates unset the lane's paths need what the view states, to
+0.1 ps. So ``write_timing_model`` characterizes the arcs without the
+constraints' on-chip variation. On ``rc_credit`` the capture clock reaches
+``u_segmax/credit_return`` 143.6 ps after the clock pin derated and the data
+take 43.7 ps from the pin: 5% of each is the 9.1 ps. A tool that times the
+top through the views applies its derates to the views' delay arcs (the
+lanes' clock-to-output), but not to a constraint arc, so the hold it reads
+at the lanes' inputs is optimistic by that amount, and setup by the same
+5% of the clock and data paths (the top's setup slack is over 60 ps).
+
+The top's flow already covers the hold part: the fix-up stage reads hold at
+the lanes' clock pins with 18 ps of uncertainty (the constraints' 8 ps and
+10 ps for the views), and flat timing is met on R15 (+3.8 ps) and E11
+(+1.8 ps). No view or constraint was changed: the integration notes and the
+hand-off manifest now state the cause.
+
+The clean-checkout run
+----------------------
+
+``make -k -j2 signoff SIGNOFF_ARGS=--record`` was started for the fourth time
+at 18:25 on a fresh clone of commit bf212ef, in a build folder of its own. Its
+lane stages through global route (synthesis to ``5_1_grt``) were kept from
+the third start on be9c143: their stamps' hashes, which cover every input's
+content, are the same on bf212ef, since no lane input changed between the
+two commits. The third start's detailed route was lost at the last stop.
+Its progress at this stop is below.
+
+The ECO top on R15
+------------------
+
+``make top-eco`` in the working build folder, started at 18:26 on commit
+bf212ef, builds the ECO top through its stamps from the swap on R15, the
+frozen top now signed off (S23), with the ECO lane E3's views. This is the
+chain that the clean-checkout run takes last; E11 had been built on R12 from
+a scratch makefile. Its progress at this stop is below.
