@@ -51,7 +51,38 @@ lane stages through global route (synthesis to ``5_1_grt``) were kept from
 the third start on be9c143: their stamps' hashes, which cover every input's
 content, are the same on bf212ef, since no lane input changed between the
 two commits. The third start's detailed route was lost at the last stop.
-Its progress at this stop is below.
+
+RL1, the run's lane:
+
+* detailed route 3 h 10 min on six threads (peak 16.5 GB), 0 markers after
+  the stubborn-tile iteration; its routed repair found nothing to change
+  (flow's mode: setup +28.0 ps, hold +3.4 ps); then fill, GDS and the views
+  of the three corners, each in a session of its own.
+* the lane's whole sign-off in that run, ``signoff run signoff/vxe_lane.toml
+  -j 8 --record``::
+
+      SIGNOFF PASS vxe_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  with setup +149.8 ps at SS, hold +3.4 ps, power 37.84 mW, static drop
+  0.339% VDD and 0.347% VSS, worst slew 207.4 ps, clock slew 47.3 ps, port
+  skew 12.6 ps at SS; ``--record`` wrote these to that clone's runs/signoff.csv.
+
+RL1 is close to R11 (S9: +151.2 ps, +3.2 ps, 37.84 mW) but not the same
+layout. Placement, the tree and global route gave the same figures in both
+(HPWL 158,988.1 um after detailed placement, 180,368.4 um after global
+route, 3,739 and 66 hold buffers), but the detailed router did not repeat
+itself at the same thread count: its 0th iteration ended with 15,166
+markers against R11's 15,029, and the wire came to 217,788 um against
+217,816 um. So a rebuild gives a layout of the same quality, not the same
+bits, and the clean-checkout run's figures are its own.
+
+The run then swapped the lane's banned cells for its ECO and started the
+swapped lane's route (E2 took over four hours), and the top's stages from
+its floorplan on, side by side. A stop ends every run, and a stage cut off
+is done again from its start; the stages done are not, since each stamp's
+hash covers its inputs' content. The run goes on at the next stop on the
+same commit, and its last invocation makes every sign-off run and check
+again on the finished databases.
 
 The ECO top on R15
 ------------------
@@ -60,4 +91,17 @@ The ECO top on R15
 bf212ef, builds the ECO top through its stamps from the swap on R15, the
 frozen top now signed off (S23), with the ECO lane E3's views. This is the
 chain that the clean-checkout run takes last; E11 had been built on R12 from
-a scratch makefile. Its progress at this stop is below.
+a scratch makefile.
+
+* swap: 5,832 banned cells replaced (4 flops, 5,511 inverters, 317
+  four-input AOI and OAI cells), 0 left;
+* route of the swapped top: 0 markers;
+* routed repair, three sessions: setup +57.9 -> +60.7 ps, hold +2.5 ->
+  +10.0 ps, 5 -> 8 slew pins over the repair's 30% margin (left to the mend,
+  as in E4 to E9), 0 markers after each session's route.
+
+Its mend was ended twice by the machine's memory limit (the router's full
+check of the top, 21.7 GB, beside the clean-checkout run's lane routes; the
+mend ran at the lowest priority with an OOM score of 1000 so that the
+clean-checkout run would keep its memory). The mend, fix-up, patch and
+finish of E12, and its sign-off, are still to run.

@@ -97,6 +97,8 @@ R14    top    R12's repair, then the mend, the hold stage     routed    +45.5   
 X14    top    R14's mend through the fix-up stage (scratch)   fix-up    +45.5   +5.5   2             0 [11]
 E11    top    E9's mend through the fix-up stage              routed    +44.9   +5.8   19            0 [11]
 R15    top    R14's mend through the fix-up stage             routed    +45.5   +5.1   8             0 [11]
+RL1    lane   the clean-checkout run's lane (commit bf212ef)  routed    +149.8  +3.4   3,805         0 [12]
+E12    top    make top-eco on R15: swap, route, repair        repair    +60.7   +10.0  ..            0 [12]
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -155,6 +157,14 @@ the lanes' clock pins), E11 from a scratch makefile in the ECO build
 folder; S23 (R15) and S24 (E11) are their whole sign-off runs with
 ``--record`` on commit 66fb96e: SIGNOFF PASS; S20 to S22 were stopped
 (record: kit-update ECO, fourth round).
+
+[12] this stop (record: release run, runs/release.rst). RL1 is the lane
+of the clean-checkout run's fourth start, from its own stamps through global
+route and its own detailed route (3 h 10 min, 0 markers; its routed repair
+changed nothing), signed off in that run (SIGNOFF PASS, ``--record`` in its
+own clone); its figures are sign-off's. E12's are the flow's after the
+routed repair's third session (8 slew pins over the repair's margin left to
+the mend); its mend was ended twice by the machine's memory limit.
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the
@@ -227,3 +237,5 @@ Records
 * Kit-update ECO, fourth round (E10, S19, R14, X14, E11, R15): a hold stage
   after the mend, the ECO top signed off, flat timing and the lane's fast
   view, the fix-up stage, and the frozen top through the same stages.
+* Release run (RL1, E12): the lane views' derates, the clean-checkout
+  run's fourth start, and the ECO top built through its stamps on R15.

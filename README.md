@@ -60,40 +60,41 @@ design is not yet released: `make signoff` from a clean checkout has not
 run to its end (below), and R15 and E11 were built in a build folder that
 earlier stops had carried over, with hand steps recorded in runs/eco-4.rst.
 
-This stop (records: runs/eco-4.rst, before it runs/eco-3.rst):
+This stop (record: runs/release.rst; before it runs/eco-4.rst):
 
-* E9's hold miss (the mend routes every net again, the clock nets too) was
-  closed by a new stage after the mend, which repaired hold to 5 ps and
-  routed the six new buffers' nets with every other net held (E10, S19:
-  SIGNOFF PASS). Flat timing then read -3.0 ps on three station 2 to lane 2
-  paths that the top read at +5.8 ps. Cause: the lane's fast view, as
-  `write_timing_model` writes it, states its inputs' hold 9 to 11 ps below
-  what the lane's own paths need (read in the lane alone); sign-off times the
-  top by the views as given.
-* The stage became the fix-up stage (flow/fixup_routed.tcl, commit
-  bdeef16): hold read with 18 ps of uncertainty at the lanes' clock pins,
-  and drivers of pins over 230 ps at SS stepped up. The frozen top now takes
-  the mend, fix-up and patch stages (Makefile) after its routed repair: its
-  26 slew pins and its 60.3 ps clock pin (S11 on R12) are gone in R15, and
-  the pending rows for them were removed as sign-off asked.
-* E11 is E10's mend through the fix-up stage (19 hold buffers, all on lane
-  inputs), run by the ECO chain's commands from a scratch makefile, since
-  the frozen top's new stages make every ECO stamp stale: `make top-eco`
-  now builds the ECO top again from the swap on R15.
-* CI runs in three lines side by side and leaves the mutant check to the
-  whole sign-off runs (994 s on a clean clone, 43 min at the last stop).
+* The cause of the lane view's hold gap: `write_timing_model` writes the
+  views without the constraints' 5% timing derates. A view written with the
+  derates unset is the same file, and with them unset the lane's own paths
+  need what the view states, to 0.1 ps. The integration notes and the
+  hand-off manifest say so; the top's fix-up stage already reads hold at the
+  lanes' clock pins with 10 ps for it.
+* The clean-checkout run's fourth start (commit bf212ef, 18:25) rebuilt the
+  lane (RL1: detailed route 3 h 10 min, 0 markers) and signed it off:
+  SIGNOFF PASS, setup +149.8 ps, hold +3.4 ps, 37.84 mW. The detailed
+  router did not repeat R11's layout at the same thread count (its 0th
+  iteration's markers and the wire differ slightly), so that run's figures
+  are its own. At this landing it was routing the swapped lane and building
+  the frozen top.
+* `make top-eco` on R15 (E12) built the ECO top's swap, route and routed
+  repair through their stamps (setup +60.7 ps, hold +10.0 ps in the flow);
+  its mend was ended twice by the machine's memory limit beside the
+  clean-checkout run, which has the priority, so E12 is not finished.
 
-Not done: the release. `make signoff` from a clean checkout was started
-in a separate build folder on commit bb30bde, then on 66fb96e and be9c143
-with the lane's stages through global route kept (their inputs unchanged);
-the machine's memory limit ended its lane's detailed route twice while top
-stages and sign-off runs ran beside it, and the third start was in that
-route when this stop ended. A
-full build takes longer than one working session on this machine (the
-lane's detailed route alone took 2 h 40 min in R11, the swapped lane's over
-four hours in E2). The ECO top is therefore built on R12 (E11), not on R15,
-until that run. The hand-off views build by `make handoff-frozen` (R11
-and R15: built this stop, manifest on commit 1152766) and `make
+The stop before (runs/eco-4.rst) added the fix-up stage after the mend
+(flow/fixup_routed.tcl), gave the frozen top the mend, fix-up and patch
+stages (R15), built E11 from E9's mend by the ECO chain's commands from a
+scratch makefile, and split CI into three lines.
+
+Not done: the release. `make signoff` from a clean checkout is running in
+a build folder of its own on commit bf212ef, its fourth start (the first
+three, on bb30bde, 66fb96e and be9c143, were ended by stops and by the
+memory limit). A full build takes longer than one working session here
+(the lane's route 3 h 10 min, the swapped lane's over four hours in E2, the
+top's routed repair about four hours in R12), and a stop ends every run: the
+run goes on from its own stamps at the next stops, on the same commit, and
+its last invocation makes every sign-off run and check again. Until then the
+ECO top is E11, built on R12, not on R15. The hand-off views build by `make
+handoff-frozen` (R11 and R15, manifest on commit 1152766) and `make
 handoff-eco` (manifest on commit a2b5609, E5; not built for E11, whose
 build folder's stamps are E10's, so its manifest would name the wrong run).
 
