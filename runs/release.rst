@@ -68,13 +68,15 @@ RL1, the run's lane:
   skew 12.6 ps at SS; ``--record`` wrote these to that clone's runs/signoff.csv.
 
 RL1 is close to R11 (S9: +151.2 ps, +3.2 ps, 37.84 mW) but not the same
-layout. Placement, the tree and global route gave the same figures in both
-(HPWL 158,988.1 um after detailed placement, 180,368.4 um after global
-route, 3,739 and 66 hold buffers), but the detailed router did not repeat
-itself at the same thread count: its 0th iteration ended with 15,166
-markers against R11's 15,029, and the wire came to 217,788 um against
-217,816 um. So a rebuild gives a layout of the same quality, not the same
-bits, and the clean-checkout run's figures are its own.
+layout. The logs of global route agree line for line with R11's but for
+run times (HPWL 158,988.1 um after detailed placement, 180,368.4 um after
+global route, 3,739 and 66 hold buffers), and so do the detailed router's
+up to its track assignment, which then laid 23,448 vertical and 38,743
+horizontal wires against R11's 23,603 and 38,661, on the same six threads.
+From there the runs part: the 0th iteration ended with 15,166 markers
+against 15,029, and the wire came to 217,788 um against 217,816 um. So a
+rebuild gives a layout of the same quality, not the same bits, and the
+clean-checkout run's figures are its own.
 
 The run then swapped the lane's banned cells for its ECO and started the
 swapped lane's route (E2 took over four hours), and the top's stages from

@@ -71,9 +71,9 @@ This stop (record: runs/release.rst; before it runs/eco-4.rst):
 * The clean-checkout run's fourth start (commit bf212ef, 18:25) rebuilt the
   lane (RL1: detailed route 3 h 10 min, 0 markers) and signed it off:
   SIGNOFF PASS, setup +149.8 ps, hold +3.4 ps, 37.84 mW. The detailed
-  router did not repeat R11's layout at the same thread count (its 0th
-  iteration's markers and the wire differ slightly), so that run's figures
-  are its own. At this landing it was routing the swapped lane and building
+  router did not repeat R11's layout on the same six threads (its logs part
+  at the track assignment; the wire differs by 28 um), so that run's
+  figures are its own. At this landing it was routing the swapped lane and building
   the frozen top.
 * `make top-eco` on R15 (E12) built the ECO top's swap, route and routed
   repair through their stamps (setup +60.7 ps, hold +10.0 ps in the flow);
