@@ -67,6 +67,13 @@ export GPL_TIMING_DRIVEN = 0
 # inflated cells by 0.6%; the top's global route has no overflow and uses a
 # sixth of its tracks without it.
 export GPL_ROUTABILITY_DRIVEN = 0
+# Plain placement stalls near an overflow of 0.21 here and then diverges:
+# R12's reverted to its snapshot at 0.224 (GPL-0999), and the clean-checkout
+# run's, on its own lane views, climbed from 0.217 back to 0.99 and stopped
+# on an invalid step (GPL-0305). It ends at 0.25 instead, before that
+# region; detailed placement legalizes the rest (runs/release.rst). The
+# argument reaches the placement before pin placement as well.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.25
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 export PRE_RESIZE_TCL = $(TOP_DIR)/pre_resize.tcl
 export VXE_MAX_WIRE_LENGTH = 100
