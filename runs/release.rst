@@ -80,7 +80,33 @@ clean-checkout run's figures are its own.
 
 The run then swapped the lane's banned cells for its ECO and started the
 swapped lane's route (E2 took over four hours), and the top's stages from
-its floorplan on, side by side. A stop ends every run, and a stage cut off
+its floorplan on, side by side.
+
+The top's global placement failed in that run::
+
+      2810 |   0.9973 |  9.902820e+06 |   +0.00% |  9.56e+32 |
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN). ...
+    make: *** [Makefile:177: .../vxe_top/stamps/gpl-0dc98b20f0860a5b] Error 2
+
+Its overflow fell to 0.217 by iteration 300, rose to 0.53 by 310 and to
+0.99, and the step grew until it was no number. R12's placement, on the
+same stage hash but R11's lane views, had done the same near 0.21 and been
+saved by the placer's own check (``GPL-0999 Revert to iter: 287 overflow:
+0.224``). Run again on a copy of the failed run's floorplan, the placement
+repeated its numbers and diverged again, so it is not chance but where this
+placement ends: near 0.21 the density penalty grows without the overflow
+falling. The top's placement now ends at an overflow of 0.25
+(``GLOBAL_PLACEMENT_ARGS = -overflow 0.25``, commit 217d743), before that
+region; detailed placement legalizes the rest, as it did R12's 0.224. On a
+copy of the same floorplan, from the placement before pin placement on,
+it ended at 278 iterations and 0.250 with no divergence, in 64 s.
+
+The change is in the top's configuration, so every stage of the top is
+built again, in the clean-checkout run and in the working build, and R15
+stays the figure of the flow before it. The run's invocation on bf212ef
+went on with the lane's ECO; a second invocation, ``make top-final`` in
+the same clone pulled to 217d743, started the top again at 22:53 beside it.
+The lane's stages are the same on both commits (same hashes). A stop ends every run, and a stage cut off
 is done again from its start; the stages done are not, since each stamp's
 hash covers its inputs' content. The run goes on at the next stop on the
 same commit, and its last invocation makes every sign-off run and check
@@ -105,5 +131,7 @@ a scratch makefile.
 Its mend was ended twice by the machine's memory limit (the router's full
 check of the top, 21.7 GB, beside the clean-checkout run's lane routes; the
 mend ran at the lowest priority with an OOM score of 1000 so that the
-clean-checkout run would keep its memory). The mend, fix-up, patch and
-finish of E12, and its sign-off, are still to run.
+clean-checkout run would keep its memory). The top's placement change
+(above) then made every ECO top stamp stale again, since the ECO top starts
+from the frozen top's final database: E12 is left at its routed repair, and
+the ECO top on the new frozen top comes with the clean-checkout run.

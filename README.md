@@ -59,6 +59,9 @@ in both modes for both designs. The signoff/pending list is empty. The
 design is not yet released: `make signoff` from a clean checkout has not
 run to its end (below), and R15 and E11 were built in a build folder that
 earlier stops had carried over, with hand steps recorded in runs/eco-4.rst.
+They were placed by the top's flow before commit 217d743, which makes the
+top's placement end at an overflow of 0.25 (this stop): no top on the
+current flow has been routed or signed off yet.
 
 This stop (record: runs/release.rst; before it runs/eco-4.rst):
 
@@ -73,12 +76,20 @@ This stop (record: runs/release.rst; before it runs/eco-4.rst):
   SIGNOFF PASS, setup +149.8 ps, hold +3.4 ps, 37.84 mW. The detailed
   router did not repeat R11's layout on the same six threads (its logs part
   at the track assignment; the wire differs by 28 um), so that run's
-  figures are its own. At this landing it was routing the swapped lane and building
-  the frozen top.
+  figures are its own.
+* The same run's top placement diverged (GPL-0305): near an overflow of
+  0.21 this top's placement diverges, which R12's had survived by the
+  placer's revert to a snapshot at 0.224. It now ends at 0.25 (commit
+  217d743; 278 iterations, no divergence, on the failed run's floorplan).
+  This changes the top's configuration, so the top and the ECO top are
+  built again: R15 and E11 are the figures of the flow before it. The run
+  went on with the lane's ECO (route of the swapped lane running at this
+  landing), and its top started again on 217d743 at 22:53.
 * `make top-eco` on R15 (E12) built the ECO top's swap, route and routed
   repair through their stamps (setup +60.7 ps, hold +10.0 ps in the flow);
   its mend was ended twice by the machine's memory limit beside the
-  clean-checkout run, which has the priority, so E12 is not finished.
+  clean-checkout run, which has the priority, and the placement change
+  then made its stamps stale: it stops there.
 
 The stop before (runs/eco-4.rst) added the fix-up stage after the mend
 (flow/fixup_routed.tcl), gave the frozen top the mend, fix-up and patch
@@ -86,9 +97,10 @@ stages (R15), built E11 from E9's mend by the ECO chain's commands from a
 scratch makefile, and split CI into three lines.
 
 Not done: the release. `make signoff` from a clean checkout is running in
-a build folder of its own on commit bf212ef, its fourth start (the first
-three, on bb30bde, 66fb96e and be9c143, were ended by stops and by the
-memory limit). A full build takes longer than one working session here
+a build folder of its own, its fourth start (the first three, on bb30bde,
+66fb96e and be9c143, were ended by stops and by the memory limit): started
+on bf212ef, its top again on 217d743 after the placement fix; the lane's
+stages are the same on both. A full build takes longer than one working session here
 (the lane's route 3 h 10 min, the swapped lane's over four hours in E2, the
 top's routed repair about four hours in R12), and a stop ends every run: the
 run goes on from its own stamps at the next stops, on the same commit, and
