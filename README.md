@@ -115,7 +115,10 @@ Weaknesses: the lane's fast view understates its inputs' hold by 9 to
 derates out of the views' arcs (shown this stop: runs/release.rst), so
 sign-off's top check alone can pass a hold miss at the lanes' inputs: flat
 timing is the check that counts there, and chip integration must know it
-(doc/integration.rst). The router's full check of
+(doc/integration.rst). The detailed router does not repeat a layout exactly on the same inputs
+and threads (RL1 against R11), so a rebuilt lane's views differ slightly
+and the top's placement must hold on them (it failed once; commit 217d743).
+The router's full check of
 the top takes 22 GB, so two top stages and a lane's route cannot run side by
 side on this machine. The lane's route did not repeat R9's convergence in
 its ordinary iterations; the lanes' scan chains are stitched by location
