@@ -101,6 +101,21 @@ region; detailed placement legalizes the rest, as it did R12's 0.224. On a
 copy of the same floorplan, from the placement before pin placement on,
 it ended at 278 iterations and 0.250 with no divergence, in 64 s.
 
+In the run's second invocation the top's placement ended as on the copy,
+and detailed placement gave HPWL 343,600 um against R12's 340,797 um
+(2,267 buffers and 827 resizes at placement, against 2,233 and 790). Its clock tree came out
+less even than R12's, from the same tree scripts. The port-skew stage
+(flow/vxe_top/post_cts.tcl) read the port registers' spread before its
+delay cells at 51.1 ps early and 49.7 ps late (R12: 22.5 and 15.6) and left
+131 registers 36.3 ps late, which it cannot move (R12: none), with 32 delay
+cells (R12: 3). The tree step's hold repair inserted 4,019 buffers against
+R12's 2,032. flow/hold_classes.tcl on both 4_cts.odb counts the
+difference by class: lane 5 to station 1, 350 buffers on 259 endpoints
+(R12: none), station-to-station data 2,615 against 2,164, top flop to lane
+116 against 18, clk_core to clk_cfg 96 against 42. The cause is not read
+yet; the run goes on, and sign-off's port skew (at most 50 ps) and hold
+will judge the result.
+
 The change is in the top's configuration, so every stage of the top is
 built again, in the clean-checkout run and in the working build, and R15
 stays the figure of the flow before it. The run's invocation on bf212ef
