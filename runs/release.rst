@@ -109,7 +109,8 @@ less even than R12's, from the same tree scripts. The port-skew stage
 delay cells at 51.1 ps early and 49.7 ps late (R12: 22.5 and 15.6) and left
 131 registers 36.3 ps late, which it cannot move (R12: none), with 32 delay
 cells (R12: 3). The tree step's hold repair inserted 4,019 buffers against
-R12's 2,032. flow/hold_classes.tcl on both 4_cts.odb counts the
+R12's 2,032. flow/hold_classes.tcl on both 4_cts.odb, which counts every
+hold buffer there (3,375 in R12's, 4,019 in the run's), gives the
 difference by class: lane 5 to station 1, 350 buffers on 259 endpoints
 (R12: none), station-to-station data 2,615 against 2,164, top flop to lane
 116 against 18, clk_core to clk_cfg 96 against 42. The cause is not read
