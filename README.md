@@ -84,7 +84,10 @@ This stop (record: runs/release.rst; before it runs/eco-4.rst):
   This changes the top's configuration, so the top and the ECO top are
   built again: R15 and E11 are the figures of the flow before it. The run
   went on with the lane's ECO (route of the swapped lane running at this
-  landing), and its top started again on 217d743 at 22:53.
+  landing), and its top started again on 217d743 at 22:53. Its clock tree
+  came out less even than R12's (131 port registers 36 ps late, 4,019 hold
+  buffers at the tree against 2,032, a new class from lane 5 to station 1);
+  the cause is not read yet, and sign-off will judge the routed result.
 * `make top-eco` on R15 (E12) built the ECO top's swap, route and routed
   repair through their stamps (setup +60.7 ps, hold +10.0 ps in the flow);
   its mend was ended twice by the machine's memory limit beside the
