@@ -113,9 +113,29 @@ R12's 2,032. flow/hold_classes.tcl on both 4_cts.odb, which counts every
 hold buffer there (3,375 in R12's, 4,019 in the run's), gives the
 difference by class: lane 5 to station 1, 350 buffers on 259 endpoints
 (R12: none), station-to-station data 2,615 against 2,164, top flop to lane
-116 against 18, clk_core to clk_cfg 96 against 42. The cause is not read
-yet; the run goes on, and sign-off's port skew (at most 50 ps) and hold
-will judge the result.
+116 against 18, clk_core to clk_cfg 96 against 42. The mean clock arrival of each unit's registers at SS, read on both
+4_cts.odb with placement parasitics (a scratch script, ``arrival_max_rise``
+at every register clock pin), shows where the tree moved:
+
+=================  ============  ============
+registers          R12           this run
+=================  ============  ============
+``u_station0``     651.6 ps      725.6 ps
+``u_station1``     640.5 ps      725.6 ps
+``u_station2``     654.1 ps      681.7 ps
+``u_station3``     640.8 ps      656.2 ps
+``u_distributor``  685.6 ps      718.2 ps
+``u_collector``    651.4 ps      666.2 ps
+``u_cfg_slave``    609.6 ps      661.6 ps
+lanes' clock pins  420 to 451    425 to 476
+=================  ============  ============
+
+Stations 0 and 1 are clocked 74 to 85 ps later than in R12, and stations 2
+and 3 by 15 to 28 ps, while the lanes' pins moved 0 to 43 ps. That is
+station 1's late port registers and the new hold class from lane 5. The
+cause inside the tree builder's result (its buffering of the stations'
+gated branches on this placement) is not read yet. The run goes on, and
+sign-off's port skew (at most 50 ps) and hold will judge the routed result.
 
 The change is in the top's configuration, so every stage of the top is
 built again, in the clean-checkout run and in the working build, and R15
