@@ -133,6 +133,9 @@ lanes' clock pins  420 to 451    425 to 476
 Stations 0 and 1 are clocked 74 to 85 ps later than in R12, and stations 2
 and 3 by 15 to 28 ps, while the lanes' pins moved by -16 to +43 ps (lane 5 +43 ps). That is
 station 1's late port registers and the new hold class from lane 5. The
+lane views are not the cause: RL1's and R11's give the same clock
+latency (sign-off's lane clock arrival 253.2 ps at SS in both; the slow
+view's clock tree path 211.8 against 211.6 ps). The
 cause inside the tree builder's result (its buffering of the stations'
 gated branches on this placement) is not read yet. The run goes on, and
 sign-off's port skew (at most 50 ps) and hold will judge the routed result.
