@@ -106,8 +106,9 @@ on bf212ef, its top again on 217d743 after the placement fix; the lane's
 stages are the same on both. A full build takes longer than one working session here
 (the lane's route 3 h 10 min, the swapped lane's over four hours in E2, the
 top's routed repair about four hours in R12), and a stop ends every run: the
-run goes on from its own stamps at the next stops, on the same commit, and
-its last invocation makes every sign-off run and check again. Until then the
+run goes on from its own stamps at the next stops, on commit 217d743 or a
+later flow fix, and its last invocation makes every sign-off run and check
+again. Until then the
 ECO top is E11, built on R12, not on R15. The hand-off views build by `make
 handoff-frozen` (R11 and R15, manifest on commit 1152766) and `make
 handoff-eco` (manifest on commit a2b5609, E5; not built for E11, whose
