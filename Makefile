@@ -29,7 +29,7 @@ lane_orfs = $(call orfs,$(LANE),$(1))
 LANE_REPAIR_ARGS := REPAIR_SOURCE=5_route_base REPAIR_SLEW_MARGIN=0 REPAIR_HOLD_MARGIN=0 REPAIR_SETUP_MARGIN=0 REPAIR_ROUNDS=2
 TOP_REPAIR_ARGS := REPAIR_SOURCE=5_route_base REPAIR_SLEW_MARGIN=30 REPAIR_HOLD_MARGIN=10 REPAIR_SETUP_MARGIN=40 REPAIR_ROUNDS=2
 
-LANE_SYNTH_HASH := $(call hash,$(DONT_USE),designs/$(LANE).json $(call design_files,$(LANE)) \
+LANE_SYNTH_HASH := $(call hash,$(DONT_USE) $(CORES_vxe_lane),designs/$(LANE).json $(call design_files,$(LANE)) \
 	flow/vxe_lane/config.mk flow/vxe_lane/canonicalize.tcl constraints/vxe_lane.sdc)
 LANE_FLOORPLAN_HASH := $(call hash,$(LANE_SYNTH_HASH),flow/vxe_lane/outline.tcl flow/scan_swap.tcl \
 	flow/vxe_lane/macros.tcl flow/vxe_lane/tapcell.tcl flow/vxe_lane/pdn.tcl)

@@ -3,11 +3,16 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build
 PYTHON_EXE ?= python3
 
-# Six threads, pinned so that runs repeat exactly, and twelve for the top,
-# whose stages run after the lane's and whose detailed routes set the length
-# of a full build. A level's thread count is part of its stage hashes.
+# Thread counts, pinned so that runs repeat exactly; a level's count is part
+# of its stage hashes. The frozen lane takes twelve: nothing else can run
+# until its views exist, and its detailed route is the longest stage before
+# them. The top takes twelve. The lane's ECO keeps six, since it runs beside
+# the top's stages (15 cores; the lane's route and the top's router check
+# together take about 40 of the machine's 47 GB).
 NUM_CORES := 6
+CORES_vxe_lane := 12
 CORES_vxe_top := 12
+CORES_vxe_lane_eco := 6
 
 # The platform bars SDF* and ICG*, which the scan swap and the RTL's clock
 # gates need, and DFFHQx4 has no scan twin. The platform overwrites this list,

@@ -13,7 +13,7 @@ eco_libs = $(addprefix $(ECO_KIT)/lib/,$(notdir $(call kit_platform,$(1)_NLDM_LI
 eco_orfs = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1)_eco \
-	NUM_CORES=$(or $(CORES_$(1)),$(NUM_CORES)) \
+	NUM_CORES=$(or $(CORES_$(1)_eco),$(CORES_$(1)),$(NUM_CORES)) \
 	DONT_USE_CELLS='$(DONT_USE) $(shell cat $(ECO_KIT)/banned_cells.txt)' \
 	WC_NLDM_LIB_FILES='$(call eco_libs,WC)' \
 	TC_NLDM_LIB_FILES='$(call eco_libs,TC)' \
@@ -50,7 +50,7 @@ LANE_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(LANE_REPAIR_ARGS)) REPAIR
 LANE_ECO_ROUTE_ARGS := ECO_SOURCE=5_eco_swapped ECO_TARGET=5_eco_routed ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3
 lane_eco_orfs = $(call eco_orfs,$(LANE),$(1))
 
-LANE_ECO_SWAP_HASH := $(call hash,$(LANE_FINAL_HASH) $(LANE_ECO_START) $(KIT_HASH) $(DONT_USE) $(ECO_SWAP_ARGS), \
+LANE_ECO_SWAP_HASH := $(call hash,$(LANE_FINAL_HASH) $(CORES_vxe_lane_eco) $(LANE_ECO_START) $(KIT_HASH) $(DONT_USE) $(ECO_SWAP_ARGS), \
 	flow/eco/swap_banned.tcl)
 LANE_ECO_ROUTE_HASH := $(call hash,$(LANE_ECO_SWAP_HASH) $(LANE_ECO_ROUTE_ARGS),flow/eco/route_swapped.tcl)
 LANE_ECO_REPAIR_HASH := $(call hash,$(LANE_ECO_ROUTE_HASH) $(LANE_ECO_REPAIR_ARGS),flow/repair_routed.tcl flow/route_held.tcl)
