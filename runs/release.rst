@@ -174,3 +174,94 @@ clean-checkout run would keep its memory). The top's placement change
 (above) then made every ECO top stamp stale again, since the ECO top starts
 from the frozen top's final database: E12 is left at its routed repair, and
 the ECO top on the new frozen top comes with the clean-checkout run.
+
+The clean-checkout run, fifth start (a new machine)
+---------------------------------------------------
+
+The next stop came on a new machine: the build folders of the fourth start
+and of the working build were gone, so the run began again from an empty
+build folder, in a fresh clone of commit 50cde9b at 00:09 (``make -k -j2
+signoff SIGNOFF_ARGS=--record``). That commit gives the frozen lane twelve
+threads (its stages run alone until its views exist) and pins the lane's ECO
+at six, beside the top; both counts are in the stage hashes.
+
+RL2, the run's lane:
+
+* synthesis to global route in 25 minutes; detailed placement's HPWL
+  158,988.1 um, the same as R11's and RL1's to the tenth.
+* detailed route 3 h 16 min on twelve threads, against RL1's 3 h 10 min on
+  six: more threads gained nothing. The router's first three iterations
+  used the threads (iteration 3: 2 h 31 min of CPU in 28 min); from the
+  fourth on the machine's load stayed at 1.0, one worker on a few tiles.
+  Markers by iteration: 15,196, 2,396, 1,662, 169, 55, 25 (guides tiles),
+  25, then 0 in the stubborn-tile iteration (31 min). The router's report
+  after the fifth iteration puts 24 of its 25 markers in one spot, x 42 to
+  46 um and y 78 to 80 um, between the nets of ``u_linear``'s word clocks
+  (``g_weight[30]``, ``g_weight[15]``, ``g_bias[0]``) and their neighbours:
+  the weight-bank clock-gate spot of the closure issue is still there, and
+  the iterations on it take about two of the route's three hours.
+* the routed repair changed nothing (flow's mode: setup +29.2 ps, hold
+  +3.1 ps); then fill, GDS and the views of the three corners.
+* the lane's whole sign-off in that run (``--record`` in its own clone)::
+
+      SIGNOFF PASS vxe_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  setup +150.1 ps at SS, hold +3.1 ps at FF, power 37.84 mW, static drop
+  0.347%, clock slew 47.4 ps, port skew 35.9 ps (RL1: 12.6 ps), wire
+  217,802.8 um, 0 router markers.
+
+At 04:00, when the lane's views were stamped, the invocation was ended
+between stages and a second one started in the same clone, ``make -k -j3
+lane-eco top-final signoff SIGNOFF_ARGS=--record``, so that the lane's ECO
+(swapped at 03:59, its route started at 04:01) and the top run side by side
+with the lane's sign-off, instead of the ECO waiting for that sign-off.
+
+The rebuilt top's clock tree
+----------------------------
+
+The top's placement ended without divergence (detailed placement's HPWL
+343,680 um; 343,600 in the fourth start). Its clock tree came out uneven
+again, and this time the cause was read, on a copy of the run's
+``4_cts.odb`` with placement parasitics at SS (scratch scripts, nothing
+changed in the run):
+
+* The port-skew stage left 134 port registers of ``clk_core`` late, the
+  latest 75.8 ps after the mean (fourth start: 131, 36.3 ps)::
+
+      Port skew: clk_core, 558 port registers, mean 633.3 ps, early 18.7 ps, late 75.8 ps, 0 nets early, 134 registers late
+
+  After the stage's hold repair (4,359 buffers) and legalization, the port
+  registers' mean arrival is 682.0 ps and three of them, behind
+  ``clkbuf_leaf_0_clk_core_regs`` (``u_distributor/u_skid/in_ready``,
+  ``spare_valid``, ``out_valid``), are at 810.6 ps: 128.6 ps after the
+  mean, where sign-off allows 50 ps (5% of the period). The top would fail
+  sign-off's port skew.
+* The register tree (``clk_core_regs``, 539 sinks) has leaves from 556 to
+  810 ps. Its branch buffers all stand in the channel between lanes 1 and 2
+  (x = 248 um): ``clkbuf_3_3_0_clk_core_regs`` at (248.2, 231.1) um, in the
+  channel's upper part, drives two repeaters that the tree builder's long-wire
+  repair added (``wire10101``, ``wire10100``) on the way to the spine's west
+  end at x = 50 to 110 um, whose leaves are at 770 to 810 ps; the east
+  half's leaves are at 556 to 680 ps.
+* The cause: two registers of the tree lie far from the spine, the reset
+  synchronizer's ``u_reset_sync_core/stage1`` and ``stage2`` at
+  (252, 5) um, by ``rst_core_n`` on the die's bottom edge. They stretch the
+  tree's sink region from y = 5 um to the spine (y = 121 to 147 um), so the
+  H-tree's second level splits it vertically and its branch points fall on
+  the lower row of lanes; the tree builder, which avoids the lanes, moves them
+  into the central channel, and the spine's ends are reached by detours. All
+  other sinks lie in the spine or within 20 um of it (``u_cfg_core`` at y =
+  105 um).
+
+The run's top was in detailed routing at this landing. A first trial in a
+scratch folder, on the run's ``3_place.odb``, gave those far registers their
+clock from a buffer inserted before the tree at the spine's edge nearest
+them, so that the tree's sink region would be the spine. It does not serve:
+the tree builder then skips the whole clock net::
+
+    [WARNING CTS-0105] Net "clk_core" already has clock buffer u_reset_sync_core/clk_core_spine_010099. Skipping...
+
+The next trial takes the far registers' clock pins off the net before the
+tree, as the lane does with its SRAMs, and hangs them on the register tree's
+nearest leaf afterwards. No flow change is made until a trial shows the
+tree's spread and the port registers within the bar.

@@ -99,6 +99,8 @@ E11    top    E9's mend through the fix-up stage              routed    +44.9   
 R15    top    R14's mend through the fix-up stage             routed    +45.5   +5.1   8             0 [11]
 RL1    lane   the clean-checkout run's lane (commit bf212ef)  routed    +149.8  +3.4   3,805         0 [12]
 E12    top    make top-eco on R15: swap, route, repair        repair    +60.7   +10.0  ..            0 [12]
+RL2    lane   the clean-checkout run's lane, fifth start      routed    +150.1  +3.1   3,805         0 [13]
+              (commit 50cde9b, twelve threads, new machine)
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -165,6 +167,14 @@ changed nothing), signed off in that run (SIGNOFF PASS, ``--record`` in its
 own clone); its figures are sign-off's. E12's are the flow's after the
 routed repair's third session (8 slew pins over the repair's margin left to
 the mend); its mend was ended twice by the machine's memory limit.
+
+[13] the next stop (record: release run, fifth start). RL2 is the lane of
+the clean-checkout run started again on a new machine from an empty build
+folder (detailed route 3 h 16 min on twelve threads, 0 markers after the
+stubborn-tile iteration; its routed repair changed nothing), signed off in
+that run (SIGNOFF PASS, ``--record`` in its own clone); its figures are
+sign-off's. The same run's top was not finished: its clock tree would fail
+the port-skew bar (record).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the

@@ -60,59 +60,53 @@ design is not yet released: `make signoff` from a clean checkout has not
 run to its end (below), and R15 and E11 were built in a build folder that
 earlier stops had carried over, with hand steps recorded in runs/eco-4.rst.
 They were placed by the top's flow before commit 217d743, which makes the
-top's placement end at an overflow of 0.25 (this stop): no top on the
-current flow has been routed or signed off yet.
+top's placement end at an overflow of 0.25: no top on the current flow
+has been routed or signed off yet, and the rebuilt top's clock tree would
+fail the port-skew bar (below).
 
-This stop (record: runs/release.rst; before it runs/eco-4.rst):
+This stop (record: runs/release.rst, fifth start):
 
-* The cause of the lane view's hold gap: `write_timing_model` writes the
-  views without the constraints' 5% timing derates. A view written with the
-  derates unset is the same file, and with them unset the lane's own paths
-  need what the view states, to 0.1 ps. The integration notes and the
-  hand-off manifest say so; the top's fix-up stage already reads hold at the
-  lanes' clock pins with 10 ps for it.
-* The clean-checkout run's fourth start (commit bf212ef, 18:25) rebuilt the
-  lane (RL1: detailed route 3 h 10 min, 0 markers) and signed it off:
-  SIGNOFF PASS, setup +149.8 ps, hold +3.4 ps, 37.84 mW. The detailed
-  router did not repeat R11's layout on the same six threads (its logs part
-  at the track assignment; the wire differs by 28 um), so that run's
-  figures are its own.
-* The same run's top placement diverged (GPL-0305): near an overflow of
-  0.21 this top's placement diverges, which R12's had survived by the
-  placer's revert to a snapshot at 0.224. It now ends at 0.25 (commit
-  217d743; 278 iterations, no divergence, on the failed run's floorplan).
-  This changes the top's configuration, so the top and the ECO top are
-  built again: R15 and E11 are the figures of the flow before it. The run
-  went on with the lane's ECO (route of the swapped lane running at this
-  landing), and its top started again on 217d743 at 22:53. Its clock tree
-  came out less even than R12's (131 port registers 36 ps late, 4,019 hold
-  buffers at the tree against 2,032, a new class from lane 5 to station 1);
-  the cause is not read yet, and sign-off will judge the routed result.
-* `make top-eco` on R15 (E12) built the ECO top's swap, route and routed
-  repair through their stamps (setup +60.7 ps, hold +10.0 ps in the flow);
-  its mend was ended twice by the machine's memory limit beside the
-  clean-checkout run, which has the priority, and the placement change
-  then made its stamps stale: it stops there.
+* The stop came on a new machine, and every build folder was gone. The
+  clean-checkout run started again from an empty build folder on commit
+  50cde9b, which gives the frozen lane twelve threads and pins the lane's
+  ECO at six. Its lane (RL2) signed off in the run: SIGNOFF PASS, setup
+  +150.1 ps, hold +3.1 ps, 37.84 mW, port skew 35.9 ps. Twelve threads
+  did not shorten the lane's detailed route (3 h 16 min, against 3 h 10 min
+  on six): after the third iteration one worker clears a single spot among
+  `u_linear`'s word-clock nets, 24 of the 25 markers left after the fifth
+  iteration.
+* The same run's top would fail sign-off's port skew: on its clock-tree
+  database three port registers are clocked 128.6 ps after the port
+  registers' mean, against 50 ps allowed, and the register tree's leaves
+  spread from 556 to 810 ps. The cause was read: the two flops of the core
+  reset synchronizer sit by `rst_core_n` on the die's bottom edge, 115 um
+  from the spine, so the tree builder's H-tree spans the lower row of lanes,
+  its branch points are pushed into the central channel, and the spine's
+  west end is reached by a detour with two long-wire repeaters. A buffer
+  for them at the spine's edge, put in before the tree, does not serve (the
+  tree builder then skips the whole clock net, CTS-0105); the next trial
+  takes their clock pins off the net before the tree and hangs them on the
+  nearest leaf after it. The flow is not changed yet.
+* The lane's ECO route was running at this landing, in the same run.
 
-The stop before (runs/eco-4.rst) added the fix-up stage after the mend
-(flow/fixup_routed.tcl), gave the frozen top the mend, fix-up and patch
-stages (R15), built E11 from E9's mend by the ECO chain's commands from a
-scratch makefile, and split CI into three lines.
+The stops before (runs/release.rst, runs/eco-4.rst) found the cause of the
+lane view's hold gap (`write_timing_model` leaves the constraints' 5%
+timing derates out of the views' arcs; the integration notes say so), made
+the top's placement end at an overflow of 0.25 (commit 217d743, after a
+rebuild's placement diverged), added the fix-up stage after the mend, gave
+the frozen top the mend, fix-up and patch stages (R15), built E11 from E9's
+mend by the ECO chain's commands from a scratch makefile, and split CI into
+three lines.
 
-Not done: the release. `make signoff` from a clean checkout is running in
-a build folder of its own, its fourth start (the first three, on bb30bde,
-66fb96e and be9c143, were ended by stops and by the memory limit): started
-on bf212ef, its top again on 217d743 after the placement fix; the lane's
-stages are the same on both. A full build takes longer than one working session here
-(the lane's route 3 h 10 min, the swapped lane's over four hours in E2, the
-top's routed repair about four hours in R12), and a stop ends every run: the
-run goes on from its own stamps at the next stops, on commit 217d743 or a
-later flow fix, and its last invocation makes every sign-off run and check
-again. Until then the
-ECO top is E11, built on R12, not on R15. The hand-off views build by `make
+Not done: the release. `make signoff` from a clean checkout has not run to
+its end: a full build takes longer than one working session here (the
+lane's route over three hours, the swapped lane's over four in E2, the
+top's routed repair about four in R12), a stop ends every run, and this
+stop's machine had none of the earlier stops' stamps. No top on the current
+flow (after 217d743) has been routed or signed off; R15 and E11 are the
+figures of the flow before it. The hand-off views build by `make
 handoff-frozen` (R11 and R15, manifest on commit 1152766) and `make
-handoff-eco` (manifest on commit a2b5609, E5; not built for E11, whose
-build folder's stamps are E10's, so its manifest would name the wrong run).
+handoff-eco` (manifest on commit a2b5609, E5; not built for E11).
 
 Weaknesses: the lane's fast view understates its inputs' hold by 9 to
 11 ps (above), since `write_timing_model` leaves the constraints' 5% timing
@@ -125,7 +119,8 @@ and the top's placement must hold on them (it failed once; commit 217d743).
 The router's full check of
 the top takes 22 GB, so two top stages and a lane's route cannot run side by
 side on this machine. The lane's route did not repeat R9's convergence in
-its ordinary iterations; the lanes' scan chains are stitched by location
+its ordinary iterations (RL2: one spot among `u_linear`'s word-clock nets
+holds the route for about two hours); the lanes' scan chains are stitched by location
 alone; the lane-to-station hold class came back on R9's views without a
 traced cause. The specification's SRAM power limit adds 3 mW to each
 macro's Liberty power (about 5.8 mW a macro), more severe than the
