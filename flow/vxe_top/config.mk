@@ -77,6 +77,11 @@ export GLOBAL_PLACEMENT_ARGS = -overflow 0.25
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 export PRE_RESIZE_TCL = $(TOP_DIR)/pre_resize.tcl
 export VXE_MAX_WIRE_LENGTH = 100
+# Registers of the core clock more than 20 um outside the spine move to its
+# edge before sizing, so that the clock tree covers the spine alone
+# (pre_resize.tcl; runs/release.rst).
+export VXE_SPINE_CLOCK = clk_core
+export VXE_SPINE_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_place.tcl
 
 # Repair aims at the slew limit itself, and legalization then left some 200
