@@ -261,7 +261,35 @@ the tree builder then skips the whole clock net::
 
     [WARNING CTS-0105] Net "clk_core" already has clock buffer u_reset_sync_core/clk_core_spine_010099. Skipping...
 
-The next trial takes the far registers' clock pins off the net before the
-tree, as the lane does with its SRAMs, and hangs them on the register tree's
-nearest leaf afterwards. No flow change is made until a trial shows the
-tree's spread and the port registers within the bar.
+The second trial (X16) moves the far registers instead: after global
+placement, before sizing, a register of ``clk_core`` that lies more than
+20 um outside the spine moves to the spine's nearest edge at the same x, and
+legalization places it. On the run's ``3_3_place_gp.odb`` this moved the two
+synchronizer flops alone, from y = 5.5 um to 121.2 um (a first version that
+took every register moved the configuration slave's 112 registers of
+``clk_cfg`` away from their ports as well, and was stopped). Then the run's
+own place and tree steps, in the scratch folder:
+
+=========================================  =================  ==================
+figure (4_cts.odb, SS, placement wires)    the run's top      X16
+=========================================  =================  ==================
+detailed placement HPWL                    343,680 um         344,560 um
+register tree's sink region (normalized)   271 x 98           260 x 23
+register tree's long-wire repeaters        3 on 2 nets        none
+register tree's leaves                     556 to 810 ps      598 to 710 ps
+port registers after the port-skew stage   -18.7 / +75.8 ps   -16.3 / +35.7 ps
+port registers after repair and            mean 682.0,        mean 685.5,
+legalization                               +128.6 ps          -21.7 / +34.3 ps
+hold buffers inserted at the tree          4,359              3,759
+=========================================  =================  ==================
+
+The latest port registers are now those of the distributor's gated skid
+branch (``u_distributor/u_skid/main_clk``, 134 registers at 712 to 720 ps),
+as in the fourth start; sign-off on the routed top will judge them against
+the 50 ps bar. The synchronizers' reset input now runs from
+``rst_core_n`` on the bottom edge up the central channel, an asynchronous
+path that the placement's long-wire repair buffers. The change is to
+placement only (the clock plan and its tree scripts are as they were), so
+it had no design review. It is in the flow as of commit 7b43c8f
+(flow/vxe_top/pre_resize.tcl, settings in the top's configuration), and the
+run's top was started again on it at 05:08, beside the lane's ECO route.

@@ -101,6 +101,10 @@ RL1    lane   the clean-checkout run's lane (commit bf212ef)  routed    +149.8  
 E12    top    make top-eco on R15: swap, route, repair        repair    +60.7   +10.0  ..            0 [12]
 RL2    lane   the clean-checkout run's lane, fifth start      routed    +150.1  +3.1   3,805         0 [13]
               (commit 50cde9b, twelve threads, new machine)
+X15    top    RL2's top: far registers behind a buffer at     tree      ..      ..     ..            [13]
+              the spine's edge (scratch), stopped
+X16    top    RL2's top: core-clock registers into the spine  tree      ..      ..     3,759 tree    [13]
+              before sizing (scratch)
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -174,7 +178,11 @@ folder (detailed route 3 h 16 min on twelve threads, 0 markers after the
 stubborn-tile iteration; its routed repair changed nothing), signed off in
 that run (SIGNOFF PASS, ``--record`` in its own clone); its figures are
 sign-off's. The same run's top was not finished: its clock tree would fail
-the port-skew bar (record).
+the port-skew bar (record). X15 stopped at the tree step, which skipped the
+whole clock net (CTS-0105); X16 ran the place and tree steps of the flow of
+commit 7b43c8f in a scratch folder on the run's global placement (port
+registers within -21.7 / +34.3 ps of their mean at the tree, SS, placement
+wires).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the

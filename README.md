@@ -84,9 +84,12 @@ This stop (record: runs/release.rst, fifth start):
   its branch points are pushed into the central channel, and the spine's
   west end is reached by a detour with two long-wire repeaters. A buffer
   for them at the spine's edge, put in before the tree, does not serve (the
-  tree builder then skips the whole clock net, CTS-0105); the next trial
-  takes their clock pins off the net before the tree and hangs them on the
-  nearest leaf after it. The flow is not changed yet.
+  tree builder then skips the whole clock net, CTS-0105). Since commit
+  7b43c8f a core-clock register more than 20 um outside the spine moves to
+  its edge before sizing: in a scratch trial on the run's placement (X16)
+  the tree's leaves spread 598 to 710 ps instead of 556 to 810, and the
+  port registers lie within -21.7 / +34.3 ps of their mean. The run's top
+  started again on that commit.
 * The lane's ECO route was running at this landing, in the same run.
 
 The stops before (runs/release.rst, runs/eco-4.rst) found the cause of the
