@@ -292,4 +292,5 @@ path that the placement's long-wire repair buffers. The change is to
 placement only (the clock plan and its tree scripts are as they were), so
 it had no design review. It is in the flow as of commit 7b43c8f
 (flow/vxe_top/pre_resize.tcl, settings in the top's configuration), and the
-run's top was started again on it at 05:08, beside the lane's ECO route.
+run's top was started again on it at 05:06 (``make -k top-final`` in the
+same clone, pulled to that commit), beside the lane's ECO route.
