@@ -294,3 +294,36 @@ it had no design review. It is in the flow as of commit 7b43c8f
 (flow/vxe_top/pre_resize.tcl, settings in the top's configuration), and the
 run's top was started again on it at 05:06 (``make -k top-final`` in the
 same clone, pulled to that commit), beside the lane's ECO route.
+
+In the run itself the top's synthesis and placement were done again on the
+new commit (the top's configuration is in every top stage hash); detailed
+placement gave HPWL 344,257 um, and the step moved the synchronizer's two
+flops from y = 5.1 um into the spine. The run's tree step then gave::
+
+    Spine: y 121.0 to 146.9 um, 2 registers moved into it
+    Port skew: clk_core, 558 port registers, mean 649.1 ps, early 24.4 ps, late 28.5 ps, 20 nets early, 172 registers late
+    Port skew: clk_core, 558 port registers, mean 665.2 ps, early 12.4 ps, late 12.4 ps, 0 nets early, 0 registers late
+    Port skew: 31 delay cells of BUFx4_ASAP7_75t_L
+    [INFO RSZ-0032] Inserted 1709 hold buffers.
+
+That is no port register late, and 1,709 hold buffers at the tree against
+4,359 in the same run before the change and 2,032 in R12. On its
+``4_cts.odb`` (same scratch scripts, SS, placement wires) the port
+registers lie within -20.9 / +11.2 ps of their mean, and the units' mean
+register arrivals are:
+
+=================  ============  ==================  ==================
+registers          R12           fifth start, before  fifth start, after
+=================  ============  ==================  ==================
+``u_station0``     651.6 ps      725.3 ps            703.3 ps
+``u_station1``     640.5 ps      726.1 ps            714.7 ps
+``u_station2``     654.1 ps      683.4 ps            670.2 ps
+``u_station3``     640.8 ps      656.2 ps            661.5 ps
+``u_distributor``  685.6 ps      718.7 ps            700.4 ps
+``u_collector``    651.4 ps      664.2 ps            687.7 ps
+``u_cfg_slave``    609.6 ps      662.1 ps            661.7 ps
+=================  ============  ==================  ==================
+
+The stations 0 and 1 are still clocked some 60 ps later than in R12, behind
+their clock gates' subtrees; with the tree's spread now small that no longer
+shows in the port registers or the hold buffers, so it is left as it is.

@@ -89,7 +89,9 @@ This stop (record: runs/release.rst, fifth start):
   its edge before sizing: in a scratch trial on the run's placement (X16)
   the tree's leaves spread 598 to 710 ps instead of 556 to 810, and the
   port registers lie within -21.7 / +34.3 ps of their mean. The run's top
-  started again on that commit.
+  started again on that commit, and its own tree step left no port
+  register late (within 12.4 ps of the mean, 31 delay cells) with 1,709
+  hold buffers at the tree, against 4,359 before the change (R12: 2,032).
 * The lane's ECO route was running at this landing, in the same run.
 
 The stops before (runs/release.rst, runs/eco-4.rst) found the cause of the
