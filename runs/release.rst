@@ -312,17 +312,17 @@ That is no port register late, and 1,709 hold buffers at the tree against
 registers lie within -20.9 / +11.2 ps of their mean, and the units' mean
 register arrivals are:
 
-=================  ============  ==================  ==================
-registers          R12           fifth start, before  fifth start, after
-=================  ============  ==================  ==================
-``u_station0``     651.6 ps      725.3 ps            703.3 ps
-``u_station1``     640.5 ps      726.1 ps            714.7 ps
-``u_station2``     654.1 ps      683.4 ps            670.2 ps
-``u_station3``     640.8 ps      656.2 ps            661.5 ps
-``u_distributor``  685.6 ps      718.7 ps            700.4 ps
-``u_collector``    651.4 ps      664.2 ps            687.7 ps
-``u_cfg_slave``    609.6 ps      662.1 ps            661.7 ps
-=================  ============  ==================  ==================
+=================  ============  ====================  ====================
+registers          R12           fifth start, before   fifth start, after
+=================  ============  ====================  ====================
+``u_station0``     651.6 ps      725.3 ps              703.3 ps
+``u_station1``     640.5 ps      726.1 ps              714.7 ps
+``u_station2``     654.1 ps      683.4 ps              670.2 ps
+``u_station3``     640.8 ps      656.2 ps              661.5 ps
+``u_distributor``  685.6 ps      718.7 ps              700.4 ps
+``u_collector``    651.4 ps      664.2 ps              687.7 ps
+``u_cfg_slave``    609.6 ps      662.1 ps              661.7 ps
+=================  ============  ====================  ====================
 
 The stations 0 and 1 are still clocked some 60 ps later than in R12, behind
 their clock gates' subtrees; with the tree's spread now small that no longer
