@@ -327,3 +327,10 @@ registers          R12           fifth start, before   fifth start, after
 The stations 0 and 1 are still clocked some 60 ps later than in R12, behind
 their clock gates' subtrees; with the tree's spread now small that no longer
 shows in the port registers or the hold buffers, so it is left as it is.
+
+The run's top on 7b43c8f then went through global route (568 hold buffers,
+137 repeaters) and detailed route: 1 h 20 min on twelve threads beside the
+lane's ECO route, markers 11,132, 1,378, 964, 22, 6, 2, 2 and 0 after the
+stubborn-tile iteration (peak 14.0 GB). Its routed repair had started, and
+the lane's ECO route was in its third iteration, when this session ended;
+both are done again from their starts at the next one.
