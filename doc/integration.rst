@@ -58,7 +58,10 @@ least 32 ``clk_core`` cycles and ``rst_cfg_n`` for at least 16 ``clk_cfg``
 cycles, with both clocks running. No order is needed between them, and either
 reset may be applied alone. A core reset alone keeps the weights, biases,
 grids and shifts, so software only has to restart the point stream; a lane
-access outstanding at that moment ends with SLVERR. The configuration reset's
+access whose response has not reached the configuration side when that side
+sees the reset ends with SLVERR, and a request to 0x9000 to 0xEFFF or a
+broadcast read is answered SLVERR at once during the reset, while top
+register accesses go on. The configuration reset's
 minimum covers the longest lane read round trip (14 ``clk_core`` cycles), so
 no later read returns old data. During scan shift both resets are held high.
 
@@ -84,7 +87,9 @@ Lanes send their records independently, so records of different lanes and even
 of different frames interleave. The NPU separates frames by the 5-bit frame
 number in ``rec_tuser`` and knows that a frame is complete once it has seen one
 frame-end record from each of the eight lanes for that number. ``rec_tlast``
-closes one lane's tile. FRAME_COUNT and the frame-done interrupt give the same
+marks the last record of a tile of the record's own lane; the transfers
+between two ``rec_tlast`` can belong to several lanes, so the NPU groups
+records by the lane field. FRAME_COUNT and the frame-done interrupt give the same
 event to software.
 
 Throughput

@@ -130,8 +130,10 @@ bits       ``rec_tuser`` field
 [31:27]    frame number, modulo 32
 =========  ===================================================================
 
-``rec_tlast`` equals the tile-end bit, so an AXI4-Stream packet is one lane's
-tile. The frame-end bit is set only together with the tile-end bit. An empty
+``rec_tlast`` equals the tile-end bit of the record's lane. Records of
+different lanes interleave, so the transfers between two ``rec_tlast`` can
+belong to several lanes, and a consumer groups records by the lane field.
+The frame-end bit is set only together with the tile-end bit. An empty
 record has key 0, count 0, all features 0, and both tile end and frame end
 set.
 
@@ -223,7 +225,8 @@ A read is taken with ``cfg_arready`` for one cycle. A write is waiting once
 both its address and its data are present; when a write and a read are both
 waiting in the same cycle, the write is taken first. The response is
 held until the master takes it. A write with ``cfg_wstrb`` other than 4'hF
-changes nothing and is answered SLVERR.
+changes nothing and is answered SLVERR. A write to a read-only register
+changes nothing and is answered OKAY. An SLVERR read returns 0.
 
 Address map (byte addresses; every register is a 32-bit word):
 
@@ -254,6 +257,11 @@ address  name             access  fields
 0x014    CORE_STATUS      RO      [0] core domain in reset
 =======  ===============  ======  ===========================================
 
+Unused bits read 0. CORE_STATUS reads 0 from the third ``clk_core`` edge
+after ``rst_core_n`` rises (the two synchronizer stages and one register); a
+read returns the register values at the first ``clk_cfg`` edge after its
+handshake.
+
 A frame is done when every lane has sent a frame-end record for it. FRAME_COUNT
 and IRQ_STATUS change within 16 clk_core cycles after that record leaves the
 record stream. The top
@@ -261,7 +269,10 @@ counts frame-end records per lane and, whenever every lane has at least one
 counted, takes one from each, adds one to FRAME_COUNT and sets IRQ_STATUS[0].
 ``cfg_irq`` is ``IRQ_STATUS & IRQ_ENABLE`` from a flop. IRQ_STATUS and
 IRQ_ENABLE are cleared by the configuration reset; FRAME_COUNT and the
-per-lane counts by the core reset.
+per-lane counts by the core reset. A frame-done event during a configuration
+reset is counted in FRAME_COUNT but does not set IRQ_STATUS. An event whose
+16-cycle window meets a core reset may be lost, together with the counts that
+the reset restarts. No event is made up by either reset.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -286,14 +297,18 @@ word    name                access  fields
 0x031   OUTPUT_SHIFT        RW      [3:0] os
 0x032   STATUS              RO      [0] busy
 0x033   DROP_COUNT          RO      [15:0] points dropped, saturating
-0x034   TILE_COUNT          RO      [15:0] tile-end records sent, wrapping
+0x034   TILE_COUNT          RO      [15:0] tile-end records sent to the top,
+                                    wrapping
 ======  ==================  ======  =============================================
 
-Unused bits read 0. The weights, biases, grid (staged and active), feature
-shifts and output shift have no reset and must be written after power-up.
+Unused bits read 0. TILE_COUNT counts a tile-end record when the lane sends
+it to the top, before it leaves the record stream. The weights, biases, grid
+(staged and active), feature shifts and output shift have no reset and must be
+written after power-up.
 STATUS, DROP_COUNT and TILE_COUNT are cleared by the core reset. A lane is busy
 from the first point or marker it receives until it has no entry in its FIFO,
-no tile in any unit and no record waiting.
+no tile in any unit and no record waiting in the lane; a record held in the
+top does not count. A lane whose open tile holds only dropped points is busy.
 
 Timing of configuration writes
 ------------------------------
@@ -354,22 +369,29 @@ core alone        Clears the distributor, the collector and every lane,
                   and discards every point, tile and record in flight.
                   Weights, biases, grids and shifts are kept. FRAME_COUNT
                   and the per-lane frame-end counts restart. The frame
-                  number restarts at 0 in every lane. A lane access that is
-                  outstanding when the reset arrives completes with SLVERR
-                  (read data 0). A new lane access is not taken
-                  (``cfg_awready``/``cfg_arready`` stay 0) until the core
-                  domain has left reset; top register accesses go on.
-                  The configuration side sees the core reset within 4
-                  clk_core cycles after ``rst_core_n`` falls, so a lane
-                  access taken in that window also completes with SLVERR.
+                  number restarts at 0 in every lane. The configuration
+                  side sees the core reset within 4 clk_core cycles after
+                  ``rst_core_n`` falls. A lane access whose response
+                  reaches the configuration side before that side sees
+                  the reset completes normally; one that is still
+                  outstanding then completes with SLVERR (read data 0),
+                  and so does a lane access taken in that window. A new
+                  lane access is not taken (``cfg_awready``/``cfg_arready``
+                  stay 0) until the core domain has left reset, and a lane
+                  access held so does not hold back a top register
+                  access, which goes on. A request to 0x9000 to 0xEFFF
+                  and a broadcast read are answered SLVERR at once during
+                  the reset.
                   Whether a lane write answered SLVERR took effect in the
                   lane is not specified.
 configuration     Clears the AXI4-Lite slave, IRQ_STATUS and IRQ_ENABLE.
 alone             A transaction in progress is abandoned without a
                   response. The core domain goes on streaming. A lane
-                  access that had already been sent to the lane completes
-                  there (a write takes effect), but its response is
-                  discarded. No request is made up or replayed after the
+                  access is sent to the lane at the first clk_cfg edge
+                  after its handshake: a write is lost when ``rst_cfg_n``
+                  falls before that edge, and one sent already completes
+                  in the lane (the write takes effect), but its response
+                  is discarded. No request is made up or replayed after the
                   reset.
 both              Each of the above.
 ================  =========================================================

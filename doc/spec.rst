@@ -149,9 +149,22 @@ columns  P      scatter   lead      linear       total
 
 Scatter is three passes of 512 points and about 18 cycles of prefix sum and
 pipeline each. The lead is 512 cycles of sum pass and at most 40 cycles of
-divider latency, taken for the worst case where the first voxel holds every
-point. The requirement's budgets are 11,000 cycles at one column, 7,000 at two
-and 4,800 at four.
+divider latency, for a tile whose first voxel holds every point. The
+requirement's budgets are 11,000 cycles at one column, 7,000 at two and 4,800
+at four.
+
+At four columns that tile is not the worst. The mean FIFO holds four means, so
+the sum pass runs at most four voxels ahead of the re-read pass, and where
+every fourth voxel needs the divider the re-read waits for its mean once in
+every group. A probe of the RTL, not one of the bench's workloads, at
+``LINEAR_COLUMNS`` = 4 with 512-point tiles that repeat, in key order, three
+one-point voxels and one four-point voxel (about 293 voxels a tile,
+``rec_tready`` high) measured 4,755 cycles between two tile ends of one lane,
+against the table's 4,190 and within the 4,800 budget; a tile of 256 points
+in one voxel and 256 one-point voxels gave 4,582. The table's figure is
+therefore no bound at four columns, and no bound over every tile shape is
+derived here. At one column the re-read's 16 cycles a point hide the divider:
+the same shape gave 9,792 cycles, under the table's 10,334.
 
 The record stream carries one record a cycle. At two columns eight lanes offer
 at most one record a cycle, so even a tile of 512 single-point voxels stays
