@@ -6,7 +6,7 @@ include flow/kit/kit.mk
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-mend top-fixup top-patch
 .PHONY: top-finish top-final top-report
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci ci-function ci-lane ci-top bumps signoff measure scan-shift scan-shift-fault
-.PHONY: signoff-lane signoff-top flat-timing scan-ports scan-ports-fault
+.PHONY: signoff-lane signoff-top flat-timing flat-timing-fault slvt-share slvt-share-fault slvt-share-eco scan-ports scan-ports-fault
 .PHONY: pictures-eco measure-eco measure-lane-eco measure-top-eco signoff-frozen signoff-eco signoff-lane-eco signoff-top-eco eco-targets flat-timing-eco scan-shift-eco scan-ports-eco
 
 # lane partition
@@ -317,12 +317,14 @@ ci-function:
 	tests/kit_update.sh
 	tests/kit_update.sh --break
 
-# the lane through global placement, with its gates
+# the lane through global placement, with its gates and its SLVT share
 ci-lane:
 	$(MAKE) -j1 lane-gpl
 	signoff run signoff/vxe_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out build/signoff/ci-lane-early
 	SCAN_PORTS_ODB=$(LANE_RESULTS)/3_3_place_gp.odb tests/scan_ports.sh lane
 	SCAN_PORTS_ODB=$(LANE_RESULTS)/3_3_place_gp.odb tests/scan_ports.sh lane --break
+	SLVT_ODB=$(LANE_RESULTS)/3_3_place_gp.odb SLVT_WORK=$(BUILD)/slvt_share/ci-lane tests/slvt_share.sh lane
+	SLVT_ODB=$(LANE_RESULTS)/3_3_place_gp.odb SLVT_WORK=$(BUILD)/slvt_share/ci-lane tests/slvt_share.sh lane --break
 	$(MAKE) -j1 check-floorplan check-floorplan-fault LANE_STAGE=gpl
 
 # the top's synthesis and its early sign-off
@@ -381,7 +383,8 @@ bumps: top-finish
 signoff: signoff-frozen signoff-eco
 	tests/four_state.sh
 
-signoff-frozen: signoff-lane signoff-top scan-shift scan-shift-fault scan-ports scan-ports-fault flat-timing
+signoff-frozen: signoff-lane signoff-top scan-shift scan-shift-fault scan-ports scan-ports-fault flat-timing \
+	flat-timing-fault slvt-share slvt-share-fault
 
 signoff-lane: lane-abstract
 	signoff run signoff/vxe_lane.toml -j 8 $(SIGNOFF_ARGS)
@@ -389,16 +392,28 @@ signoff-lane: lane-abstract
 signoff-top: top-final bumps
 	signoff run signoff/vxe_top.toml -j 8 $(SIGNOFF_ARGS)
 
-# Flat timing reads both sign-off runs' netlists and extraction.
+# Flat timing reads both sign-off runs' netlists and extraction: setup and
+# hold at both corners in both modes, and its fault case.
 flat-timing: signoff-lane signoff-top
 	tests/flat_timing.sh
+
+flat-timing-fault: signoff-lane signoff-top
+	tests/flat_timing.sh --break
+
+# SLVT share of each level's final database (at most 25%), and its fault case
+slvt-share: lane-final top-final
+	tests/slvt_share.sh lane
+	tests/slvt_share.sh top
+
+slvt-share-fault: lane-final
+	tests/slvt_share.sh lane --break
 
 # The ECO design: its sign-off at both levels, its own targets (no banned
 # cell, the change counts and the lane's 5% limit, each with its fault case),
 # flat timing on the updated kit, and scan on the ECO netlists. The chains'
 # order files are the frozen ones, since the ECO keeps every flop's name and
 # place in its chain. Four-state reads the RTL, which the ECO leaves as it is.
-signoff-eco: signoff-lane-eco signoff-top-eco eco-targets scan-shift-eco scan-ports-eco flat-timing-eco
+signoff-eco: signoff-lane-eco signoff-top-eco eco-targets scan-shift-eco scan-ports-eco flat-timing-eco slvt-share-eco
 
 signoff-lane-eco: lane-eco
 	signoff run signoff/vxe_lane_eco.toml -j 8 $(SIGNOFF_ARGS)
@@ -415,6 +430,10 @@ eco-targets: lane-final lane-eco top-final top-eco
 flat-timing-eco: signoff-lane-eco signoff-top-eco
 	FLAT_TOP_OUT=$(BUILD)/signoff/vxe_top_eco FLAT_LANE_OUT=$(BUILD)/signoff/vxe_lane_eco \
 		FLAT_LIB_DIR=$(BUILD)/kit/lib FLAT_WORK=$(BUILD)/flat_timing_eco tests/flat_timing.sh
+
+slvt-share-eco: lane-eco top-eco
+	SLVT_ODB=$(LANE_ECO_RESULTS)/6_final.odb SLVT_WORK=$(BUILD)/slvt_share_eco/lane tests/slvt_share.sh lane
+	SLVT_ODB=$(TOP_ECO_RESULTS)/6_final.odb SLVT_WORK=$(BUILD)/slvt_share_eco/top tests/slvt_share.sh top
 
 scan-shift-eco: lane-final lane-eco top-final top-eco
 	LANE_NETLIST=$(LANE_ECO_RESULTS)/6_final.v LANE_SCAN=$(LANE_RESULTS)/scan \

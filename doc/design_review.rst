@@ -195,15 +195,15 @@ and those sections. The findings and what became of them:
      - The margin is taken from sign-off's hold check with OCV and from flat
        timing, not from the nominal figure. The lane-to-station hold buffers
        are counted before and after by class.
-     - sign-off hold at SS and FF, ``tests/flat_timing.sh``,
-       ``flow/hold_classes.tcl``
+     - sign-off hold at SS and FF, ``tests/flat_timing.sh`` (hold at SS and
+       FF), ``flow/hold_classes.tcl``
    * - CR-2
      - Paths from the top into a lane lose the delay as hold margin, 71 ps at
        SS, and the lane is signed off against an undelayed clock at its pin.
      - moderate
      - The lane's own sign-off cannot see the top's clock, so only flat timing
        judges these paths, at SS and FF in both modes.
-     - ``tests/flat_timing.sh``
+     - ``tests/flat_timing.sh`` (setup and hold at SS and FF, both modes)
    * - CR-3
      - The delay also acts in shift, on scan_in, scan_en and test_mode into
        the lanes.
@@ -215,7 +215,8 @@ and those sections. The findings and what became of them:
        Those ports belong to clk_scan and are sampled only in shift, so the
        functional mode now has a false path to them, with their drivers
        proved by tests/scan_ports.sh.
-     - sign-off shift mode, ``tests/flat_timing.sh`` (shift)
+     - sign-off shift mode, ``tests/flat_timing.sh`` (shift, setup and hold
+       at SS and FF)
    * - CR-4
      - Delay cells present when the tree is built would be balanced away, and
        repair could resize or remove them.

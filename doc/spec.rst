@@ -196,8 +196,9 @@ toggle that the core side compares with its delayed copy, so each request is
 seen exactly once. The response returns the same way and is held until clk_cfg
 has taken it.
 
-Timing is signed off at SS, 0.63 V, 100 C for setup and at FF for hold, with
-5% OCV on cells and nets, 30 ps of setup and 8 ps of hold uncertainty. The
+Setup and hold are signed off at SS, 0.63 V, 100 C, and hold also at FF, with
+5% OCV on cells and nets, 30 ps of setup and 8 ps of hold uncertainty. Flat
+timing across the lanes reads setup and hold at both corners in both modes. The
 clk_core tree is rooted at the spine's centre, entered from the south pin
 through the central channel, and runs along the spine to the stations and the
 eight lane clock pins. The top's tree is balanced against the lanes' own

@@ -19,13 +19,22 @@ foreach instance $::env(FLAT_LANES) {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 
-set check [expr {$corner eq "slow" ? "max" : "min"}]
-report_checks -path_delay $check -group_path_count 10 -fields {slew cap} -digits 1 > $out/paths_${mode}_${corner}.txt
-# sta returns slack in seconds
-set worst [expr {[sta::worst_slack_cmd $check] * 1e12}]
-set total [expr {[sta::total_negative_slack_cmd $check] * 1e12}]
-set failing 0
-foreach path [find_timing_paths -path_delay $check -group_path_count 100000 -slack_max 0] {
-    incr failing
+# Setup and hold at each corner: the requirements time hold at SS as well as
+# at FF, and setup is read at FF too. FLAT_BREAK adds a clock uncertainty of
+# a whole period for setup and for hold, the fault case, which must fail.
+if {[info exists ::env(FLAT_BREAK)] && $::env(FLAT_BREAK) ne ""} {
+    set_clock_uncertainty -setup 1.0 [all_clocks]
+    set_clock_uncertainty -hold 1.0 [all_clocks]
+    puts "FLAT fault case: setup and hold uncertainty 1.0 ns on every clock"
 }
-puts [format "FLAT %s %s %s worst %.1f ps total %.1f ps failing %d" $mode $corner $check $worst $total $failing]
+foreach check {max min} {
+    report_checks -path_delay $check -group_path_count 10 -fields {slew cap} -digits 1 > $out/paths_${mode}_${corner}_${check}.txt
+    # sta returns slack in seconds
+    set worst [expr {[sta::worst_slack_cmd $check] * 1e12}]
+    set total [expr {[sta::total_negative_slack_cmd $check] * 1e12}]
+    set failing 0
+    foreach path [find_timing_paths -path_delay $check -group_path_count 100000 -slack_max 0] {
+        incr failing
+    }
+    puts [format "FLAT %s %s %s worst %.1f ps total %.1f ps failing %d" $mode $corner $check $worst $total $failing]
+}
