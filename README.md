@@ -30,7 +30,7 @@ patch stages of bdeef16), sign-off S24. S23 and S24 are whole runs with
 |---|---|---|---|
 | verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (S9); top PASS (S23) | lane PASS (S13); top PASS (S24) |
 | setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +151.2 ps; top +63.1 ps; flat +41.6 ps | lane +141.9 ps; top +63.5 ps; flat +38.1 ps |
-| hold at FF and SS | no negative slack | lane +3.2 ps; top +5.5 ps at FF (func), +7.4 ps (shift); flat +3.8 ps at FF in both modes | lane +1.85 ps at FF in both modes; top +5.8 ps at FF in both modes; flat +1.8 ps at FF in both modes |
+| hold at FF and SS | no negative slack | lane +3.2 ps; top +5.5 ps at FF (func), +7.4 ps (shift); flat +3.8 ps at FF in both modes, flat hold at SS not read | lane +1.85 ps at FF in both modes; top +5.8 ps at FF in both modes; flat +1.8 ps at FF in both modes, flat hold at SS not read |
 | slew, capacitance, fanout | within the limits at SS | lane met; top met, worst slew 238 ps (S23) | lane met (worst slew 207.8 ps); top met, worst slew 223 ps (S24) |
 | clock slew | at most 60 ps | lane met; top 28.8 ps at TT (S23) | lane 47.9 ps; top 30.2 ps at TT (S24) |
 | clock skew at port registers | at most 50 ps | lane 36.8 ps; top 19.1 ps at SS (19.8 ps at FF) | lane 14.2 ps at SS; top 20.3 ps at SS (22.0 ps at FF) |
@@ -41,21 +41,25 @@ patch stages of bdeef16), sign-off S24. S23 and S24 are whole runs with
 | cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413, top 21,136; placed: lane 42,944, top 30,595 (make measure on R15) | synthesis on the updated kit: lane 38,357, top 21,438 (S24); placed: lane 43,653, top 31,211 (make measure-top-eco on E11) |
 | banned cells (ECO) | none instantiated | lane 5,011, top 5,833 (the ECO's start) | 0 at both levels (tests/eco_targets.sh on E3 and E11) |
 | cells changed beyond the replacements (ECO) | at most 5% of a lane's standard cells | - | lane 5 (0.01%); top 394 (1.29%, reported) (tests/eco_targets.sh on E3 and on E11 against its start, R12) |
-| SLVT share | at most 25% at each level | lane 18.2% (make measure on R11), top 17.2% (make measure on R15) | lane 18.2% (make measure-lane-eco on E3); top 17.6% (make measure-top-eco on E11) |
+| SLVT share | at most 25% at each level | not checked on a final database; printed by make measure: lane 18.2% (R11), top 17.2% (R15); lane 20.7% at global placement (tests/slvt_share.sh on RL3, commit b0bb62b) | not checked; printed by make measure-eco: lane 18.2% (E3), top 17.6% (E11) |
 | tile time | at most 11,000 cycles | 9,810 cycles at one column (S9, S23) | 9,810 (S13, S24) |
 | power | (recorded) | lane 37.8 mW (23.3 mW in its SRAMs); top 307.7 mW with its lanes (S23) | lane 37.97 mW; top 308.9 mW (S24) |
 | bench, mutants, coverage | self-checking against the model | pass on RTL and netlists (S9, S23); mutants 93.3% and 100% of control; 100% of lines, 99.6% of branches | pass on the ECO netlists (S13, S24) |
 | scan shift | every chain flushes | lane 4 chains on R11; top 36 chains on R15 (tests/scan_shift.sh) | lane 4 chains on E3; top 36 chains on E11 |
 | scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels (R11, R15), fault cases found | pass on E3 and E11 |
 | four-state | no control output unknown after reset | pass (tests/four_state.sh, RTL; its fault case in S23) | RTL unchanged by the ECO; the fault case passes in S24 |
-| flat timing | met at SS and FF in both modes | met on R11 and R15 (tests/flat_timing.sh on S9 and S23) | met on E3 and E11 (tests/flat_timing.sh on S13 and S24) |
+| flat timing | met at SS and FF in both modes | setup at SS and hold at FF met on R11 and R15 (tests/flat_timing.sh on S9 and S23); hold at SS and setup at FF not read | setup at SS and hold at FF met on E3 and E11 (S13 and S24); hold at SS and setup at FF not read |
 
 ## Status
 
 Both levels sign off in both configurations: the lane frozen (S9) and after
 the kit-update ECO (S13), the top frozen (R15, S23) and after the ECO (E11,
-S24), each SIGNOFF PASS in a whole run, and flat timing is met at SS and FF
-in both modes for both designs. The signoff/pending list is empty. The
+S24), each SIGNOFF PASS in a whole run. Flat timing met setup at SS and
+hold at FF in both modes for both designs, but until commit b0bb62b it
+read neither hold at SS nor setup at FF, and the SLVT share was printed
+but checked by nothing, so both targets are open until the new checks
+(tests/flat_timing.sh, tests/slvt_share.sh, both in `make signoff`) run on
+final databases. The signoff/pending list is empty. The
 design is not yet released: `make signoff` from a clean checkout has not
 run to its end (below), and R15 and E11 were built in a build folder that
 earlier stops had carried over, with hand steps recorded in runs/eco-4.rst.
@@ -145,8 +149,8 @@ RTL freeze: the RTL is frozen at commit 12eed96, the last commit that changed
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in three lines side by side: sign-off's lock, design, bench and coverage checks, the column script, the four-state simulation and the kit-update script's test; the lane flow through global placement with its early sign-off run, the scan input reach and the floorplan and scan check; the top's synthesis with its early sign-off run (each script with its fault case). The mutant check runs in the whole sign-off runs (`make signoff`), not here. 994 s from an empty build on a clean clone (.ci/run with an empty HOME, at the lowest priority beside two runs of the top) |
-| `make -k -j2 signoff` | both levels from a clean checkout to GDS, frozen and after the kit-update ECO, the whole sign-off of each of the four configurations, the scan shift and scan port scripts (each with its fault case), the ECO's own targets (with their fault cases), four-state and flat timing of both designs; -k runs every check whatever an earlier one finds, except that flat timing needs both sign-off runs of its design to finish, since it reads their netlists and extraction. `make signoff-frozen` and `make signoff-eco` run one design's part; `SIGNOFF_ARGS=--record` or `--release` is passed to every sign-off run |
+| `make ci` | the test command, in three lines side by side: sign-off's lock, design, bench and coverage checks, the column script, the four-state simulation and the kit-update script's test; the lane flow through global placement with its early sign-off run, the scan input reach, the SLVT share and the floorplan and scan check; the top's synthesis with its early sign-off run (each script with its fault case). The mutant check runs in the whole sign-off runs (`make signoff`), not here. 994 s from an empty build on a clean clone (.ci/run with an empty HOME, at the lowest priority beside two runs of the top) |
+| `make -k -j2 signoff` | both levels from a clean checkout to GDS, frozen and after the kit-update ECO, the whole sign-off of each of the four configurations, the scan shift and scan port scripts (each with its fault case), the ECO's own targets (with their fault cases), four-state, the SLVT share of each level and flat timing (setup and hold at SS and FF) of both designs, each with its fault case on the frozen design; -k runs every check whatever an earlier one finds, except that flat timing needs both sign-off runs of its design to finish, since it reads their netlists and extraction. `make signoff-frozen` and `make signoff-eco` run one design's part; `SIGNOFF_ARGS=--record` or `--release` is passed to every sign-off run |
 | `make lane-repair`, `make top-repair` | repair of slew, setup and hold on the routed database with its extraction, then routing again (part of the chain) |
 | `make lane-final`, `make lane-abstract` | the lane to GDS; its hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS), on which the top is built |
 | `make top-finish`, `make top-final` | the top to its final database (after the routed repair, the mend, fix-up and patch stages of the ECO top); its GDS with the lanes' |
@@ -156,7 +160,7 @@ RTL freeze: the RTL is frozen at commit 12eed96, the last commit that changed
 | `make lane-eco`, `make top-eco` | the kit-update ECO on the frozen databases: banned-cell swap, the level placed and routed again, routed repair of the changed nets, at the top the mend (clock leaf split, repeaters, every net routed again, the router's full rule check), the fix-up (drivers stepped up for slew, hold repaired, changed nets routed with the rest held) and the via-stack patch, final views, and the frozen RTL synthesized again on the updated kit |
 | `make measure-eco` (`measure-lane-eco`, `measure-top-eco`) | the own figures of `make measure` on the ECO databases |
 | `make handoff` (`handoff-frozen`, `handoff-eco`) | hand-off views of the frozen and ECO designs with a manifest, in `build/handoff` |
-| `tests/columns.sh`, `tests/four_state.sh`, `tests/scan_shift.sh`, `tests/scan_ports.sh`, `tests/flat_timing.sh`, `tests/kit_update.sh`, `tests/eco_targets.sh` | the project's own checks |
+| `tests/columns.sh`, `tests/four_state.sh`, `tests/scan_shift.sh`, `tests/scan_ports.sh`, `tests/flat_timing.sh`, `tests/slvt_share.sh`, `tests/kit_update.sh`, `tests/eco_targets.sh` | the project's own checks |
 | `HOLD_ODB=... openroad -exit -no_init flow/hold_classes.tcl` | the top's hold buffers counted by path class |
 
 Builds go to `build/`, which can be a link to a cache folder. A stage is rerun
