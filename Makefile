@@ -3,6 +3,7 @@ include flow/common.mk
 include flow/kit/kit.mk
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-repair lane-final lane-report lane-abstract
+.PHONY: lane-view-gap
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-mend top-fixup top-patch
 .PHONY: top-finish top-final top-report
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci ci-function ci-lane ci-top bumps signoff measure scan-shift scan-shift-fault
@@ -110,6 +111,14 @@ $(call stamp,$(LANE),abstract,$(LANE_ABSTRACT_HASH)): | $(call stamp,$(LANE),fin
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_ABSTRACT)/vxe_lane.gds
 	$(call restamp,$@)
 
+# The lane views' hold gap at each input, slow and fast, each corner in a
+# session of its own as the views are written (GAP_SOURCE=4_cts reads an
+# earlier database with placement parasitics)
+GAP_SOURCE ?= 6_final
+lane-view-gap: lane-final
+	$(foreach corner,slow fast,$(call lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/view_gap.tcl \
+		RUN_LOG_NAME_STEM=view_gap_$(corner) CORNERS=$(corner) GAP_SOURCE=$(GAP_SOURCE) VXE_ABSTRACT=1) &&) true
+
 # placed figures in the functional mode
 lane-report: lane-place
 	SIGNOFF_MODE=func $(call lane_orfs,run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
@@ -137,11 +146,13 @@ TOP_REPAIR_HASH := $(call hash,$(TOP_ROUTE_HASH) $(TOP_REPAIR_ARGS),flow/repair_
 # classes that the ECO top's mend, fix-up and patch stages closed (E9, E10;
 # runs/eco-3.rst, runs/eco-4.rst): the frozen top takes the same three
 # stages. The fix-up steps up drivers whose pins the mend's route left over
-# 230 ps at SS, and repairs hold to 5 ps.
+# 230 ps at SS, and repairs hold to 5 ps, with 29 ps of hold uncertainty at
+# the lanes' clock pins: the constraints' 8 ps and the lane views' largest
+# hold gap, 20.2 ps at SS (make lane-view-gap).
 TOP_MEND_ARGS := MEND_SOURCE=5_4_repair MEND_CLOCK_SLEW=60 MEND_SLEW_LIMIT=250 MEND_SLEW_MARGIN=70 \
 	MEND_BUFFER=BUFx6f MEND_PROMOTE_SLEW=180 MEND_LONG_NET=100 MEND_STRIP_LAYERS=M4 MEND_ROUTE=all MEND_PASSES=5
 TOP_FIXUP_ARGS := FIXUP_SOURCE=5_5_mend FIXUP_SLEW_LIMIT=250 FIXUP_SLEW_MARGIN=20 FIXUP_HOLD_MARGIN=5 \
-	FIXUP_PASSES=4 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=18
+	FIXUP_PASSES=4 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=29
 TOP_PATCH_ARGS := PATCH_SOURCE=5_5_fixup
 TOP_MEND_HASH := $(call hash,$(TOP_REPAIR_HASH) $(TOP_MEND_ARGS),flow/mend_routed.tcl flow/route_held.tcl)
 TOP_FIXUP_HASH := $(call hash,$(TOP_MEND_HASH) $(TOP_FIXUP_ARGS),flow/fixup_routed.tcl flow/routed_eco.tcl \

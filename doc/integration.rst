@@ -178,26 +178,27 @@ on the lane's routed extraction and the SRAMs' typical-only model, so timing
 taken through them is an estimate; flat timing of the whole block reads the
 lanes' netlists and SPEF instead (``tests/flat_timing.sh``).
 
-The fast view understates the hold requirement of the lane's inputs. Read
-in the lane alone on the ECO lane E3 (its final database and extraction, the
-updated kit's fast Liberty), the view's hold arcs lie 9 to 11 ps below what
-the lane's own paths need at its pins: ``rc_credit`` 95.2 ps in the view
-against 104.3 ps, ``rst_n`` 98.9 against 108.2, ``pt_tile_end`` 88.0
-against 97.5, ``pt_valid[1]`` 79.0 against 89.6 (runs/eco-4.rst). The cause
-is the constraints' on-chip variation: ``write_timing_model`` writes its arcs
-without the timing derates (5% early and late on cells and wires). A view
-written in the same session with the derates unset is the same file byte for
-byte, and with the derates unset the lane's own paths need 95.2, 98.8, 88.0
-and 78.9 ps at those pins, the view's arcs to 0.1 ps (runs/release.rst).
+The views understate the hold requirement of the lane's inputs, by 9 to
+11 ps in the fast view and 16 to 20 ps in the slow one. Read in the lane
+alone on RL3 (its final database and extraction, each corner in a session of
+its own, ``make lane-view-gap``), the widest gaps are on ``pt_data`` (20.2 ps
+at SS, 11.2 ps at FF) and the narrowest on ``rc_credit`` (15.6 and 8.9 ps);
+on the ECO lane E3 the fast view's gaps were 9 to 11 ps as well
+(runs/eco-4.rst). The cause is the constraints' on-chip variation:
+``write_timing_model`` writes its arcs without the timing derates (5% early
+and late on cells and wires). A view written in the same session with the
+derates unset is the same file byte for byte, and with the derates unset
+the lane's own paths need what the view's arcs state (runs/release.rst).
 The gap is therefore the derates on the lane's clock path to the capturing
-register (about 145 ps) and on the data's path from the pin (about 45 ps),
-which a tool that times the top through the view does not apply to a
-constraint arc. A tool that times the top through the view should add about
-10 ps of hold margin at the lane's inputs, as the top's own flow does (18 ps
-of hold uncertainty at the lanes' clock pins in its fix-up stage, against the
-constraints' 8 ps), derate the view's check arcs by its own variation, or
-time the block flat. Setup arcs are optimistic by the same 5% of the
-clock and data paths; the top's setup slack (over 60 ps) covers that.
+register (about 145 ps at FF and 255 ps at SS) and on the data's path from
+the pin, which a tool that times the top through the view does not apply to
+a constraint arc. A tool that times the top through the views should add
+the slow corner's gap, about 20 ps, to its hold margin at the lane's inputs
+(the top's own fix-up stage reads hold at the lanes' clock pins with 29 ps
+of uncertainty, the constraints' 8 ps and that gap, at both corners), derate
+the views' check arcs by its own variation, or time the block flat. Setup
+arcs are optimistic by the same 5% of the clock and data paths; the top's
+setup slack (over 60 ps) covers that.
 
 Hand-off views
 --------------

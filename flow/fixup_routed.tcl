@@ -121,14 +121,15 @@ proc vxe_fixup_slew {target} {
     return $stepped
 }
 
-# The lane's fast view states its inputs' hold requirement 9 to 11 ps below
-# what the lane's own paths need (E3's lane at FF, write_timing_model's view
-# against report_checks in the lane: rc_credit 95.2 ps against 104.3 ps,
-# rst_n 98.9 against 108.2, pt_valid[1] 79.0 against 89.6), and flat timing
-# read E10's station 2 to lane 2 paths at -3.0 ps where the top read +5.8 ps
-# (runs/eco-4.rst). So this stage reads the hold checks at the blocks' clock
+# The lane's views state their inputs' hold requirement below what the
+# lane's own paths need, since write_timing_model leaves the constraints'
+# derates out: 9 to 11 ps at FF and 16 to 20 ps at SS (make lane-view-gap).
+# Flat timing read E10's station 2 to lane 2 paths at -3.0 ps at FF where the
+# top read +5.8 ps. So this stage reads the hold checks at the blocks' clock
 # pins (FIXUP_BLOCK_CLOCK_PINS) with FIXUP_BLOCK_HOLD_UNCERTAINTY ps of hold
-# uncertainty, the constraints' 8 ps and that gap, in this session only.
+# uncertainty, the constraints' 8 ps and the larger corner's gap, in this
+# session only. A clock uncertainty holds for every corner, so the fast one
+# gets the slow one's margin.
 if {[info exists ::env(FIXUP_BLOCK_CLOCK_PINS)]} {
     set block_clocks [get_pins $::env(FIXUP_BLOCK_CLOCK_PINS)]
     if {[llength $block_clocks] == 0} {

@@ -4,7 +4,7 @@
 # under each of its eight instances. Setup and hold at the slow and at the fast
 # corner, in both modes, beside the hierarchical figures; any negative slack
 # fails. tests/flat_timing.sh --break is the fault case: functional mode at
-# both corners with a clock uncertainty of a whole period, which must fail at
+# both corners with a clock uncertainty of the longest period, which must fail at
 # every check and corner.
 set -u
 mode_arg=${1:-}

@@ -21,11 +21,15 @@ read_sdc $::env(FLAT_SDC)
 
 # Setup and hold at each corner: the requirements time hold at SS as well as
 # at FF, and setup is read at FF too. FLAT_BREAK adds a clock uncertainty of
-# a whole period for setup and for hold, the fault case, which must fail.
+# the longest period for setup and for hold, the fault case, which must fail.
 if {[info exists ::env(FLAT_BREAK)] && $::env(FLAT_BREAK) ne ""} {
-    set_clock_uncertainty -setup 1.0 [all_clocks]
-    set_clock_uncertainty -hold 1.0 [all_clocks]
-    puts "FLAT fault case: setup and hold uncertainty 1.0 ns on every clock"
+    set longest 0.0
+    foreach clock [all_clocks] {
+        set longest [expr {max($longest, [get_property $clock period])}]
+    }
+    set_clock_uncertainty -setup $longest [all_clocks]
+    set_clock_uncertainty -hold $longest [all_clocks]
+    puts "FLAT fault case: setup and hold uncertainty $longest, the longest period, on every clock"
 }
 foreach check {max min} {
     report_checks -path_delay $check -group_path_count 10 -fields {slew cap} -digits 1 > $out/paths_${mode}_${corner}_${check}.txt

@@ -149,7 +149,7 @@ TOP_ECO_MEND_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH) $(TOP_ECO_MEND_ARGS),flo
 # and repairs hold to 5 ps on the extracted mend, and routes the changed nets
 # with every other net held.
 TOP_ECO_FIXUP_ARGS := FIXUP_SOURCE=5_5_mend FIXUP_SLEW_LIMIT=250 FIXUP_SLEW_MARGIN=20 \
-	FIXUP_HOLD_MARGIN=5 FIXUP_PASSES=4 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=18
+	FIXUP_HOLD_MARGIN=5 FIXUP_PASSES=4 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=29
 TOP_ECO_FIXUP_HASH := $(call hash,$(TOP_ECO_MEND_HASH) $(TOP_ECO_FIXUP_ARGS),flow/fixup_routed.tcl \
 	flow/routed_eco.tcl flow/route_held.tcl)
 # A marker that the mend's passes repeat on one net's via stack is patched
