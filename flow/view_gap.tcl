@@ -13,7 +13,7 @@ if {[file exists $spef]} {
     read_spef $spef
     set parasitics "extracted ($spef)"
 } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(SET_RC_TCL)
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     set parasitics "placement estimate"
