@@ -105,6 +105,8 @@ X15    top    RL2's top: far registers behind a buffer at     tree      ..      
               the spine's edge (scratch), stopped
 X16    top    RL2's top: core-clock registers into the spine  tree      ..      ..     3,759 tree    [13]
               before sizing (scratch)
+RL3    lane   the clean-checkout run's lane, sixth start      routed    +152.9  +3.7   3,805         0 [14]
+              (commit 1f48a4b, new machine)
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -183,6 +185,18 @@ whole clock net (CTS-0105); X16 ran the place and tree steps of the flow of
 commit 7b43c8f in a scratch folder on the run's global placement (port
 registers within -21.7 / +34.3 ps of their mean at the tree, SS, placement
 wires).
+
+[14] the next stop (record: flat hold at SS, the lane views' gap at each
+corner, and the SLVT check). RL3 is the lane of the clean-checkout run
+started again on a new machine from an empty build folder (``make -k -j3
+lane-eco top-final`` on commit 1f48a4b): detailed placement HPWL
+158,988.1 um as in RL2, detailed route 1 h 42 min on twelve threads
+(markers 15,019, 2,292, 1,826, 190, 123, 58, 12 and 0, against RL2's
+3 h 16 min with 25 markers held over two iterations), signed off by
+``signoff run signoff/vxe_lane.toml --record`` in the run's clone: SIGNOFF
+PASS, setup +152.9 ps, hold +3.7 ps, 37.84 mW, IR 0.347%, clock slew
+47.5 ps, port skew 12.1 ps at SS; SLVT 18.2% (tests/slvt_share.sh). Its
+views' hold gaps were measured on it (make lane-view-gap).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the

@@ -41,7 +41,7 @@ patch stages of bdeef16), sign-off S24. S23 and S24 are whole runs with
 | cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413, top 21,136; placed: lane 42,944, top 30,595 (make measure on R15) | synthesis on the updated kit: lane 38,357, top 21,438 (S24); placed: lane 43,653, top 31,211 (make measure-top-eco on E11) |
 | banned cells (ECO) | none instantiated | lane 5,011, top 5,833 (the ECO's start) | 0 at both levels (tests/eco_targets.sh on E3 and E11) |
 | cells changed beyond the replacements (ECO) | at most 5% of a lane's standard cells | - | lane 5 (0.01%); top 394 (1.29%, reported) (tests/eco_targets.sh on E3 and on E11 against its start, R12) |
-| SLVT share | at most 25% at each level | not checked on a final database; printed by make measure: lane 18.2% (R11), top 17.2% (R15); lane 20.7% at global placement (tests/slvt_share.sh on RL3, commit b0bb62b) | not checked; printed by make measure-eco: lane 18.2% (E3), top 17.6% (E11) |
+| SLVT share | at most 25% at each level | lane 18.2% on RL3's final database, 20.7% at its global placement (tests/slvt_share.sh, commit b0bb62b); top not checked on the current flow (17.2% printed by make measure on R15) | not checked (printed by make measure-eco: lane 18.2% on E3, top 17.6% on E11) |
 | tile time | at most 11,000 cycles | 9,810 cycles at one column (S9, S23) | 9,810 (S13, S24) |
 | power | (recorded) | lane 37.8 mW (23.3 mW in its SRAMs); top 307.7 mW with its lanes (S23) | lane 37.97 mW; top 308.9 mW (S24) |
 | bench, mutants, coverage | self-checking against the model | pass on RTL and netlists (S9, S23); mutants 93.3% and 100% of control; 100% of lines, 99.6% of branches | pass on the ECO netlists (S13, S24) |
@@ -52,95 +52,57 @@ patch stages of bdeef16), sign-off S24. S23 and S24 are whole runs with
 
 ## Status
 
-Both levels sign off in both configurations: the lane frozen (S9) and after
-the kit-update ECO (S13), the top frozen (R15, S23) and after the ECO (E11,
-S24), each SIGNOFF PASS in a whole run. Flat timing met setup at SS and
-hold at FF in both modes for both designs, but until commit b0bb62b it
-read neither hold at SS nor setup at FF, and the SLVT share was printed
-but checked by nothing, so both targets are open until the new checks
-(tests/flat_timing.sh, tests/slvt_share.sh, both in `make signoff`) run on
-final databases. The signoff/pending list is empty. The
-design is not yet released: `make signoff` from a clean checkout has not
-run to its end (below), and R15 and E11 were built in a build folder that
-earlier stops had carried over, with hand steps recorded in runs/eco-4.rst.
-They were placed by the top's flow before commit 217d743, which makes the
-top's placement end at an overflow of 0.25: no top on the current flow
-has been routed or signed off yet, and the rebuilt top's clock tree would
-fail the port-skew bar (below).
+Closed: both levels sign off in both configurations in whole sign-off
+runs, the lane frozen (R11, S9) and after the kit-update ECO (E3, S13), the
+top frozen (R15, S23) and after the ECO (E11, S24), each SIGNOFF PASS, with
+the signoff/pending list empty. R15 and E11 were built on the top's flow
+before commit 217d743, in build folders that earlier stops had carried
+over, with hand steps recorded in runs/eco-4.rst; those databases are gone
+from this machine.
 
-This stop (record: runs/release.rst, fifth start):
+Open, so the design is not signed off in full:
 
-* The stop came on a new machine, and every build folder was gone. The
-  clean-checkout run started again from an empty build folder on commit
-  50cde9b, which gives the frozen lane twelve threads and pins the lane's
-  ECO at six. Its lane (RL2) signed off in the run: SIGNOFF PASS, setup
-  +150.1 ps, hold +3.1 ps, 37.84 mW, port skew 35.9 ps. Twelve threads
-  did not shorten the lane's detailed route (3 h 16 min, against 3 h 10 min
-  on six): after the third iteration one worker clears a single spot among
-  `u_linear`'s word-clock nets, 24 of the 25 markers left after the fifth
-  iteration.
-* The same run's top would fail sign-off's port skew: on its clock-tree
-  database three port registers are clocked 128.6 ps after the port
-  registers' mean, against 50 ps allowed, and the register tree's leaves
-  spread from 556 to 810 ps. The cause was read: the two flops of the core
-  reset synchronizer sit by `rst_core_n` on the die's bottom edge, 115 um
-  from the spine, so the tree builder's H-tree spans the lower row of lanes,
-  its branch points are pushed into the central channel, and the spine's
-  west end is reached by a detour with two long-wire repeaters. A buffer
-  for them at the spine's edge, put in before the tree, does not serve (the
-  tree builder then skips the whole clock net, CTS-0105). Since commit
-  7b43c8f a core-clock register more than 20 um outside the spine moves to
-  its edge before sizing: in a scratch trial on the run's placement (X16)
-  the tree's leaves spread 598 to 710 ps instead of 556 to 810, and the
-  port registers lie within -21.7 / +34.3 ps of their mean. The run's top
-  started again on that commit, and its own tree step left no port
-  register late (within 12.4 ps of the mean, 31 delay cells) with 1,709
-  hold buffers at the tree, against 4,359 before the change (R12: 2,032).
-* The lane's ECO route was running at this landing, in the same run.
+* Flat hold at SS and flat setup at FF. Until commit b0bb62b flat timing
+  read only setup at SS and hold at FF (met on R15 and E11), so flat hold
+  at SS was never read. The lane views understate their inputs' hold by
+  16 to 20 ps at SS and 9 to 11 ps at FF (RL3, `make lane-view-gap`;
+  runs/slow-hold.rst), and the top's fix-up stage had allowed 10 ps. Since
+  commit 90e2078 it reads hold at the lanes' clock pins with 29 ps of
+  uncertainty, the constraints' 8 ps and the slow corner's gap, at both
+  corners. No top has been built with it, so the SS figure is not known.
+* The SLVT share. tests/slvt_share.sh checks it since b0bb62b, with a fault
+  case: the lane's final database in RL3 reads 18.2% (PASS, 7,818 of
+  42,943 cells). The top's and the ECO databases have not been checked on
+  the current flow.
+* The release. `make signoff` from a clean checkout has never run to its
+  end. A full build takes longer than a working session here (the lane's
+  route 1 h 42 min in RL3 and over 3 h in RL2, the swapped lane's over 4 h,
+  the top's routed repair about 4 h, then the ECO top), a stop ends every
+  run, and the last three stops' machines came without the earlier build
+  folders. No top on the current flow (after 217d743 and 7b43c8f) has been
+  routed through its repair or signed off.
+* `make handoff-eco` has not been built for E11.
 
-The stops before (runs/release.rst, runs/eco-4.rst) found the cause of the
-lane view's hold gap (`write_timing_model` leaves the constraints' 5%
-timing derates out of the views' arcs; the integration notes say so), made
-the top's placement end at an overflow of 0.25 (commit 217d743, after a
-rebuild's placement diverged), added the fix-up stage after the mend, gave
-the frozen top the mend, fix-up and patch stages (R15), built E11 from E9's
-mend by the ECO chain's commands from a scratch makefile, and split CI into
-three lines.
-
-Not done: the release. `make signoff` from a clean checkout has not run to
-its end: a full build takes longer than one working session here (the
-lane's route over three hours, the swapped lane's over four in E2, the
-top's routed repair about four in R12), a stop ends every run, and this
-stop's machine had none of the earlier stops' stamps. No top on the current
-flow (after 217d743) has been routed or signed off; R15 and E11 are the
-figures of the flow before it. The hand-off views build by `make
-handoff-frozen` (R11 and R15, manifest on commit 1152766) and `make
-handoff-eco` (manifest on commit a2b5609, E5; not built for E11).
-
-Weaknesses: the lane's fast view understates its inputs' hold by 9 to
-11 ps (above), since `write_timing_model` leaves the constraints' 5% timing
-derates out of the views' arcs (shown this stop: runs/release.rst), so
-sign-off's top check alone can pass a hold miss at the lanes' inputs: flat
-timing is the check that counts there, and chip integration must know it
-(doc/integration.rst). The detailed router does not repeat a layout exactly on the same inputs
-and threads (RL1 against R11), so a rebuilt lane's views differ slightly
-and the top's placement must hold on them (it failed once; commit 217d743).
-The router's full check of
-the top takes 22 GB, so two top stages and a lane's route cannot run side by
-side on this machine. The lane's route did not repeat R9's convergence in
-its ordinary iterations (RL2: one spot among `u_linear`'s word-clock nets
-holds the route for about two hours); the lanes' scan chains are stitched by location
-alone; the lane-to-station hold class came back on R9's views without a
-traced cause. The specification's SRAM power limit adds 3 mW to each
-macro's Liberty power (about 5.8 mW a macro), more severe than the
-requirement's 3 mW, so meeting it meets the requirement. Mutant survivors
-are listed in runs/bench.rst. Several stamps in the build folder were
-carried over or stages run by hand (runs/eco.rst, eco-2.rst, eco-3.rst,
-eco-4.rst). The mend's repeaters stand beside their drivers, not half way;
-the mend's, the routed repair's and the fix-up's legalizing and routing
-code repeat one another (flow/routed_eco.tcl holds what the fix-up and
-patch stages share; the mend and repair keep their own copies until they
-next change).
+Weaknesses: the lane views leave the constraints' derates out of their
+arcs (above), so sign-off's top check alone can pass a hold miss at the
+lanes' inputs, and flat timing is the check that counts there
+(doc/integration.rst). The fix-up's margin is one figure for both corners,
+since a clock uncertainty takes no corner, so the fast corner gets about
+9 ps more than it needs. The detailed router does not repeat a layout
+exactly on the same inputs and threads (RL1 against R11, RL3 against RL2),
+so a rebuilt lane's views differ slightly. The router's full check of the
+top takes 22 GB, so two top stages and a lane's route cannot run side by
+side on this machine. The lane's route holds for up to two hours on one
+spot among `u_linear`'s word-clock nets (RL2); the lanes' scan chains are
+stitched by location alone; the lane-to-station hold class came back on
+R9's views without a traced cause. The specification's SRAM power limit
+adds 3 mW to each macro's Liberty power, more severe than the requirement's
+3 mW. Mutant survivors are listed in runs/bench.rst. The mend's repeaters
+stand beside their drivers, not half way, and the mend's, the routed
+repair's and the fix-up's legalizing and routing code repeat one another
+(flow/routed_eco.tcl holds what the fix-up and patch stages share). The
+ECO's flat setup was +38.1 ps (E11), under the 40 ps kept at closure for
+the frozen design (+41.6 ps).
 
 RTL freeze: the RTL is frozen at commit 12eed96, the last commit that changed
 `rtl/`; the ECO changed no RTL.
