@@ -107,6 +107,8 @@ X16    top    RL2's top: core-clock registers into the spine  tree      ..      
               before sizing (scratch)
 RL3    lane   the clean-checkout run's lane, sixth start      routed    +152.9  +3.7   3,805         0 [14]
               (commit 1f48a4b, new machine)
+X17    top    the run's top on RL3, routed, before its        routed    +53.8   -3.5   ..            0 [14]
+              repair: flat timing trial (scratch extraction)
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -196,7 +198,12 @@ lane-eco top-final`` on commit 1f48a4b): detailed placement HPWL
 ``signoff run signoff/vxe_lane.toml --record`` in the run's clone: SIGNOFF
 PASS, setup +152.9 ps, hold +3.7 ps, 37.84 mW, IR 0.347%, clock slew
 47.5 ps, port skew 12.1 ps at SS; SLVT 18.2% (tests/slvt_share.sh). Its
-views' hold gaps were measured on it (make lane-view-gap).
+views' hold gaps were measured on it (make lane-view-gap). X17 is the same
+run's top on RL3's views, routed in 43 min to 0 markers; its figures are
+tests/flat_timing.sh's on its routed database before the routed repair,
+extracted in a scratch session with one SPEF for both corners, the lanes
+from RL3's sign-off (flat setup at SS, flat hold at FF; flat hold at SS
++15.2 ps).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the

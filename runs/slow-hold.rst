@@ -106,11 +106,58 @@ the slow corner's margin (about 9 ps more than it needs). Both the frozen
 and the ECO top take it (``FIXUP_BLOCK_HOLD_UNCERTAINTY``). No top has been
 built with it yet.
 
+Trial on the run's routed top (X17)
+-----------------------------------
+
+The run's top on the current flow (commit 1f48a4b's, with RL3's views)
+routed in 43 min to 0 markers. Its routed database before the routed
+repair (``5_route_base.odb``) was extracted in a scratch session with the
+flow's extraction rules, one SPEF for both corners (sign-off extracts the
+slow corner at maximum and the fast one at minimum RC, so these figures are
+estimates), and timed flat by tests/flat_timing.sh with RL3's sign-off
+netlist and SPEF of each corner for the lanes (15 min 30 s for the eight
+sessions)::
+
+    FLAT func slow max worst 53.8 ps total 0.0 ps failing 0
+    FLAT func slow min worst 15.2 ps total 0.0 ps failing 0
+    FLAT func fast max worst 226.4 ps total 0.0 ps failing 0
+    FLAT func fast min worst -3.5 ps total -4.7 ps failing 2
+    FLAT shift slow max worst 4195.1 ps total 0.0 ps failing 0
+    FLAT shift slow min worst 15.3 ps total 0.0 ps failing 0
+    FLAT shift fast max worst 4691.3 ps total 0.0 ps failing 0
+    FLAT shift fast min worst -3.5 ps total -4.7 ps failing 2
+    flat_timing: FAIL: 2 of 8 checks with negative slack
+
+The two misses are at FF, ``u_station1/pt_valid[0]`` to lane 1's
+``u_fifo/port_valid[0]`` (-3.5 ps) and ``cf_valid[0]`` to its
+``u_cfg/request_valid`` (-1.2 ps), the class that the routed repair and
+the fix-up stage mend; the check fails on them as it must, on a database
+that has not been through those stages. The fault case on the same inputs::
+
+    FLAT func slow max worst -1916.2 ps total -152939770.5 ps failing 100263
+    FLAT func slow min worst -1976.7 ps total -223827941.2 ps failing 100263
+    FLAT func fast max worst -1743.6 ps total -136208283.9 ps failing 100263
+    FLAT func fast min worst -1995.5 ps total -229140976.4 ps failing 100263
+    flat_timing: PASS, the fault case failed at setup and hold at both corners
+
+A scratch query of the worst hold paths through the lanes' data inputs
+(``pt_*``, ``rc_credit``, ``rst_n``, ``cf_*``, ``scan_en``) on the same
+database gave at SS 69.2 ps at the least (``u_station1/rc_credit[0]`` to
+lane 1), and at FF -3.5, -1.2, +0.1, +1.2 and +6.5 ps on the five worst. So
+on this layout the fast corner binds at the lanes' inputs, and flat hold at
+SS lies some 70 ps above zero there, well beyond the slow view's 20 ps gap.
+The fix-up's 29 ps therefore buy nothing at SS on this layout and cost the
+fast corner's few near-critical input paths about 10 ps more hold margin
+than they need. They stay, since the fast gap alone (11.2 ps on
+``pt_data``) already exceeds the 10 ps that the 18 ps had allowed, and
+since the mend routes the clock nets again after this point (E9 moved a
+station register 23 ps against its lane's clock pin).
+
 Not run
 -------
 
-Flat timing with the new checks has not run, nor the SLVT check on a final
-top or ECO database: this stop's machine came without the earlier build
+Flat timing with the new checks has not run on a final database, nor the
+SLVT check on a final top or ECO database: this stop's machine came without the earlier build
 folders, and the clean-checkout run had signed off only its lane (RL3,
 SIGNOFF PASS; SLVT 18.2%, 7,818 of 42,943 cells, on its final database) at
 this record. R15 and E11, the databases whose flat figures the README
