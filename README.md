@@ -48,7 +48,7 @@ patch stages of bdeef16), sign-off S24. S23 and S24 are whole runs with
 | scan shift | every chain flushes | lane 4 chains on R11; top 36 chains on R15 (tests/scan_shift.sh) | lane 4 chains on E3; top 36 chains on E11 |
 | scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels (R11, R15), fault cases found | pass on E3 and E11 |
 | four-state | no control output unknown after reset | pass (tests/four_state.sh, RTL; its fault case in S23) | RTL unchanged by the ECO; the fault case passes in S24 |
-| flat timing | met at SS and FF in both modes | setup at SS and hold at FF met on R11 and R15 (tests/flat_timing.sh on S9 and S23); hold at SS and setup at FF not read | setup at SS and hold at FF met on E3 and E11 (S13 and S24); hold at SS and setup at FF not read |
+| flat timing | met at SS and FF in both modes | setup at SS and hold at FF met on R11 and R15 (tests/flat_timing.sh on S9 and S23); hold at SS and setup at FF not read on a final database (X17, the current flow's routed top before its repair, commit 1f48a4b: hold +15.2 ps at SS, setup +226.4 ps at FF) | setup at SS and hold at FF met on E3 and E11 (S13 and S24); hold at SS and setup at FF not read |
 
 ## Status
 
@@ -69,7 +69,11 @@ Open, so the design is not signed off in full:
   runs/slow-hold.rst), and the top's fix-up stage had allowed 10 ps. Since
   commit 90e2078 it reads hold at the lanes' clock pins with 29 ps of
   uncertainty, the constraints' 8 ps and the slow corner's gap, at both
-  corners. No top has been built with it, so the SS figure is not known.
+  corners. On the clean-checkout run's routed top before its repair
+  (X17, a scratch extraction, an estimate) flat hold at SS was +15.2 ps,
+  and at least +69.2 ps at the lanes' inputs, where the fast corner binds.
+  No top has been built through the fix-up with it, so the final SS figure
+  is not known.
 * The SLVT share. tests/slvt_share.sh checks it since b0bb62b, with a fault
   case: the lane's final database in RL3 reads 18.2% (PASS, 7,818 of
   42,943 cells). The top's and the ECO databases have not been checked on
