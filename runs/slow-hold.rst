@@ -40,7 +40,10 @@ lane (RL3, commit 1f48a4b's flow, which b0bb62b leaves as it is)::
                     slvt_share: FAIL
 
 The synthesized netlist is over the limit; the floorplan stage's buffer
-removal and timing repair bring it under by global placement. The check
+removal and timing repair bring it under by global placement. RL3's final
+database read 18.2% (7,818 of 42,943 cells, PASS), and the run's routed
+top before its repair (X17, below) 15.3% (5,151 of 33,589, PASS; its fault
+case, 8,398 against 8,397 allowed, failed as it must). The check
 runs in CI on the lane's global placement and in ``make signoff`` on the
 final databases of both levels, frozen and ECO.
 

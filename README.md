@@ -41,7 +41,7 @@ patch stages of bdeef16), sign-off S24. S23 and S24 are whole runs with
 | cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413, top 21,136; placed: lane 42,944, top 30,595 (make measure on R15) | synthesis on the updated kit: lane 38,357, top 21,438 (S24); placed: lane 43,653, top 31,211 (make measure-top-eco on E11) |
 | banned cells (ECO) | none instantiated | lane 5,011, top 5,833 (the ECO's start) | 0 at both levels (tests/eco_targets.sh on E3 and E11) |
 | cells changed beyond the replacements (ECO) | at most 5% of a lane's standard cells | - | lane 5 (0.01%); top 394 (1.29%, reported) (tests/eco_targets.sh on E3 and on E11 against its start, R12) |
-| SLVT share | at most 25% at each level | lane 18.2% on RL3's final database, 20.7% at its global placement (tests/slvt_share.sh, commit b0bb62b); top not checked on the current flow (17.2% printed by make measure on R15) | not checked (printed by make measure-eco: lane 18.2% on E3, top 17.6% on E11) |
+| SLVT share | at most 25% at each level | lane 18.2% on RL3's final database, 20.7% at its global placement (tests/slvt_share.sh, commit b0bb62b); top 15.3% on X17, the current flow's routed top before its repair, not yet on a final top | not checked (printed by make measure-eco: lane 18.2% on E3, top 17.6% on E11) |
 | tile time | at most 11,000 cycles | 9,810 cycles at one column (S9, S23) | 9,810 (S13, S24) |
 | power | (recorded) | lane 37.8 mW (23.3 mW in its SRAMs); top 307.7 mW with its lanes (S23) | lane 37.97 mW; top 308.9 mW (S24) |
 | bench, mutants, coverage | self-checking against the model | pass on RTL and netlists (S9, S23); mutants 93.3% and 100% of control; 100% of lines, 99.6% of branches | pass on the ECO netlists (S13, S24) |
@@ -76,8 +76,8 @@ Open, so the design is not signed off in full:
   is not known.
 * The SLVT share. tests/slvt_share.sh checks it since b0bb62b, with a fault
   case: the lane's final database in RL3 reads 18.2% (PASS, 7,818 of
-  42,943 cells). The top's and the ECO databases have not been checked on
-  the current flow.
+  42,943 cells), and the run's routed top before its repair (X17) 15.3%
+  (5,151 of 33,589). No final top and no ECO database has been checked.
 * The release. `make signoff` from a clean checkout has never run to its
   end. A full build takes longer than a working session here (the lane's
   route 1 h 42 min in RL3 and over 3 h in RL2, the swapped lane's over 4 h,
