@@ -377,9 +377,10 @@ core alone        Clears the distributor, the collector and every lane,
                   outstanding then completes with SLVERR (read data 0),
                   and so does a lane access taken in that window. A new
                   lane access is not taken (``cfg_awready``/``cfg_arready``
-                  stay 0) until the core domain has left reset, and a lane
-                  access held so does not hold back a top register
-                  access, which goes on. A request to 0x9000 to 0xEFFF
+                  stay 0) until the core domain has left reset. A lane
+                  access held by the core reset does not hold back a top
+                  register access, which is taken and answered as
+                  usual. A request to 0x9000 to 0xEFFF
                   and a broadcast read are answered SLVERR at once during
                   the reset.
                   Whether a lane write answered SLVERR took effect in the
