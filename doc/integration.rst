@@ -197,8 +197,8 @@ the slow corner's gap, about 20 ps, to its hold margin at the lane's inputs
 (the top's own fix-up stage reads hold at the lanes' clock pins with 29 ps
 of uncertainty, the constraints' 8 ps and that gap, at both corners), derate
 the views' check arcs by its own variation, or time the block flat. Setup
-arcs are optimistic by the same 5% of the clock and data paths; the top's
-setup slack (over 60 ps) covers that.
+arcs are optimistic by the same 5% of the clock and data paths, so setup
+across the lanes' pins is judged by flat timing as well.
 
 Hand-off views
 --------------

@@ -109,6 +109,12 @@ RL3    lane   the clean-checkout run's lane, sixth start      routed    +152.9  
               (commit 1f48a4b, new machine)
 X17    top    the run's top on RL3, routed, before its        routed    +53.8   -3.5   ..            0 [14]
               repair: flat timing trial (scratch extraction)
+R16    top    the run's top on RL3 through its mend, fix-up   routed    +3.7    +3.9   125 fix-up    1 [15]
+              (29 ps at the lanes' clock pins) and patch
+X18    top    R16's three slew nets routed again, typed as    routed    ..      ..     ..            (scratch)
+              clock nets, incremental global route
+X19    top    the same from a global route of the whole       routed    ..      ..     ..            (scratch)
+              level, M2 to M4 closed in the die-edge strips
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -205,6 +211,16 @@ extracted in a scratch session with one SPEF for both corners, the lanes
 from RL3's sign-off (flat setup at SS, flat hold at FF; flat hold at SS
 +15.2 ps).
 
+[15] this stop (record: flat hold at SS, the lane views' gap at each
+corner, and the SLVT check). R16 is the clean-checkout run's top: stamps
+through its routed repair on commit 1f48a4b, then ``make top-final`` on
+commit edd5006 (the mend, the fix-up with 29 ps at the lanes' clock pins,
+the patch stage and the final views). Its figures are sign-off's, from S25,
+its whole sign-off run without ``--record``: SIGNOFF FAIL on 3 slew pins
+(402 ps at most) and one router marker; flat timing met in both modes at
+both corners (setup +6.8 ps and hold +12.8 ps at SS, hold +3.9 ps at FF);
+SLVT 15.0%. X18 and X19 ran in scratch sessions on R16's fix-up database.
+
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the
 checkout; R3 was routed in a copy with the committed flow and its results were
@@ -278,3 +294,7 @@ Records
   view, the fix-up stage, and the frozen top through the same stages.
 * Release run (RL1, E12): the lane views' derates, the clean-checkout
   run's fourth start, and the ECO top built through its stamps on R15.
+* Flat hold at SS, the lane views' gap at each corner, and the SLVT check
+  (RL3, X17, R16, S25, X18, X19): both checks restored with their fault
+  cases, the views' gap measured at both corners, the fix-up's margin, and
+  the clean-checkout run's frozen top and its sign-off misses.

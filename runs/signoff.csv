@@ -8,13 +8,13 @@ vxe_lane,core_area_um2,12957.3
 vxe_lane,die_area_um2,13959.5
 vxe_lane,excepted_endpoints,0
 vxe_lane,exceptions,1
-vxe_lane,hold_slack_ns,0.003217
+vxe_lane,hold_slack_ns,0.003749
 vxe_lane,period_ns,1
-vxe_lane,power_mw,37.8386
-vxe_lane,setup_slack_ns,0.151177
+vxe_lane,power_mw,37.8379
+vxe_lane,setup_slack_ns,0.152877
 vxe_lane,synth_cells,38413
 vxe_lane,timed_endpoints,32621
-vxe_lane,wire_length_um,217816
+vxe_lane,wire_length_um,217794
 vxe_lane_eco,bench_dense_lead_cycles,526
 vxe_lane_eco,bench_dense_tile_cycles,10318
 vxe_lane_eco,bench_sparse_tile_cycles,9792

@@ -1,5 +1,5 @@
 Flat hold at SS, the lane views' gap at each corner, and the SLVT check
-======================================================================
+=======================================================================
 
 Two of the specification's targets were checked by nothing that could fail.
 Flat timing (tests/flat_timing.sh) read setup at SS and hold at FF only, so
@@ -156,12 +156,91 @@ than they need. They stay, since the fast gap alone (11.2 ps on
 since the mend routes the clock nets again after this point (E9 moved a
 station register 23 ps against its lane's clock pin).
 
+The run's frozen top through its final stages (R16)
+----------------------------------------------------
+
+The clean-checkout run's top (stamps through its routed repair on commit
+1f48a4b's flow, the mend and everything after it on commit edd5006's) is
+R16. Its mend was ended once by the machine's memory limit, when the
+router's full check (21 GB) ran beside the ECO lane's detailed route
+(15 GB); run alone it took about an hour. The fix-up read hold with 29 ps
+at the eight lanes' clock pins, went from -30.0 ps to +3.2 ps in its own
+reading with 125 hold buffers, stepped up six drivers for slew and routed
+the changed nets in four passes (markers 27, 8, 2 and 1). The patch stage
+found the last marker between two nets, which it does not patch.
+
+S25 is the whole sign-off run of R16 (``signoff run signoff/vxe_top.toml``
+in the run's clone, commit edd5006, without ``--record``)::
+
+    FAIL  electrical   13 of 19 items passed
+          fail slew/func/SS: 3 pins over; worst wire9334/A 0.402 ns (at most 0.25), wire18966/A 0.3859 ns (at most 0.25)
+    PASS  slack        33 of 33 items passed
+    FAIL  routing      5 of 6 items passed
+          fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: request_wdata[28] and request_word[6] at 245.799 122.280 um
+    FAIL  drc          3 of 4 items passed
+          fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (245.80, 122.28) in vxe_top; stock blocks have none
+
+Every other group passed, except that the rebuilt bump file was missing
+at the run (``make bumps`` had not run); that item passed in a run of its
+own once the file was made. Sign-off's own worst slacks are setup +3.7 ps
+at SS and hold +3.9 ps at FF (+12.8 ps at SS). Flat timing with RL3's sign-off
+for the lanes (tests/flat_timing.sh on S25's netlist and extraction)::
+
+    FLAT func slow max worst 6.8 ps total 0.0 ps failing 0
+    FLAT func slow min worst 12.8 ps total 0.0 ps failing 0
+    FLAT func fast max worst 201.2 ps total 0.0 ps failing 0
+    FLAT func fast min worst 3.9 ps total 0.0 ps failing 0
+    FLAT shift slow max worst 4149.3 ps total 0.0 ps failing 0
+    FLAT shift slow min worst 12.8 ps total 0.0 ps failing 0
+    FLAT shift fast max worst 4660.9 ps total 0.0 ps failing 0
+    FLAT shift fast min worst 3.9 ps total 0.0 ps failing 0
+    flat_timing: PASS, 8 checks
+
+Its fault case failed all four functional checks (PASS). So flat hold at
+SS is met on R16 by 12.8 ps, at ``u_station0``'s skid register inside the
+top; the worst lane paths at SS read +15.3 ps, inside each lane. The SLVT
+share of R16's final database is 15.0% (5,200 of 34,566 cells, PASS), and
+its fault case (8,642 against 8,641 allowed) failed as it must.
+
+R16 is not signed off, for three causes:
+
+* Slew. The three pins are the far ends of three repeated scan-input nets
+  (``scan_in[17]`` to lane 4, and two like it) that run from the channel
+  east of lane 1 to the one west of it. Each crosses under lane 1 on M2 at
+  y = 3.9 to 4.2 um, 113 um long, inside the lane's 2.16 um edge ring,
+  which its abstract leaves open on M2 and M3. The mend had typed them as
+  clock nets for its global route, with M4 closed in the die-edge strips,
+  and two nets of the same kind took M6 there, but these three came out
+  of the detailed route on M2 with parts on M5 (313, 336 and 284 ps at
+  SS). The fix-up then stepped their drivers up to BUFx24 and routed them
+  again with the rest held: the incremental global route gave them M1 to
+  M3 guides whatever their type and the strips' adjustments (X18, scratch,
+  the same route again), so they lost their M5 runs and read 402, 386 and
+  258 ps. No driver helps on 113 um of M2 and 90 um of M3.
+* Routing. The fix-up's fourth pass left one corner-spacing marker on M3
+  between ``request_wdata[28]`` and ``request_word[6]``.
+* Setup margin. Setup is met, but sign-off reads +3.7 ps at SS where the
+  flow read +47.2 ps, and flat timing +6.8 ps, on the paths from the
+  record stream's ``rec_tready`` and the point stream's ``pts_tvalid``
+  into the enables of the skid buffers' clock gates. The gates are
+  clocked 150 to 228 ps earlier than the port registers whose mean
+  arrival the inputs' delays follow, and ``pts_tvalid`` carries four hold
+  buffers, one of them the fix-up's. The 40 ps that the specification keeps at closure
+  for the ECO are not there.
+
+X19 (scratch) routes the three nets again from a global route of the whole
+level, typed as clock nets, with M2 to M4 closed in the strips.
+
+The run's pictures, runs/vxe_lane_routed.png and runs/vxe_top_routed.png,
+are RL3's and R16's final databases (``make pictures``).
+
 Not run
 -------
 
-Flat timing with the new checks has not run on a final database, nor the
-SLVT check on a final top or ECO database: this stop's machine came without the earlier build
-folders, and the clean-checkout run had signed off only its lane (RL3,
-SIGNOFF PASS; SLVT 18.2%, 7,818 of 42,943 cells, on its final database) at
-this record. R15 and E11, the databases whose flat figures the README
-gives, are gone, so their flat hold at SS was never read.
+The ECO design has not been built on this run: the ECO lane's detailed
+route was ended twice, once by the machine's memory limit (5 markers left
+in its stubborn-tile iterations, 2 h 15 min in) so that the frozen top's
+mend could finish, and its third start was running at this record. So
+flat timing and the SLVT check have not run on an ECO database. R15 and
+E11, the databases whose flat figures the README gave before, are gone,
+so their flat hold at SS was never read.
