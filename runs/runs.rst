@@ -113,8 +113,8 @@ R16    top    the run's top on RL3 through its mend, fix-up   routed    +3.7    
               (29 ps at the lanes' clock pins) and patch
 X18    top    R16's three slew nets routed again, typed as    routed    ..      ..     ..            (scratch)
               clock nets, incremental global route
-X19    top    the same from a global route of the whole       routed    ..      ..     ..            (scratch)
-              level, M2 to M4 closed in the die-edge strips
+X19    top    the same from a global route of the whole       route     ..      ..     ..            375, stopped
+              level, M2 to M4 closed in the die-edge strips             (scratch)
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.

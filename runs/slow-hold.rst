@@ -200,7 +200,9 @@ Its fault case failed all four functional checks (PASS). So flat hold at
 SS is met on R16 by 12.8 ps, at ``u_station0``'s skid register inside the
 top; the worst lane paths at SS read +15.3 ps, inside each lane. The SLVT
 share of R16's final database is 15.0% (5,200 of 34,566 cells, PASS), and
-its fault case (8,642 against 8,641 allowed) failed as it must.
+its fault case (8,642 against 8,641 allowed) failed as it must. The scan
+shift and scan port checks pass on RL3 and R16 with their fault cases
+(``make scan-shift scan-shift-fault scan-ports scan-ports-fault``).
 
 R16 is not signed off, for three causes:
 
@@ -228,8 +230,14 @@ R16 is not signed off, for three causes:
   buffers, one of them the fix-up's. The 40 ps that the specification keeps at closure
   for the ECO are not there.
 
-X19 (scratch) routes the three nets again from a global route of the whole
-level, typed as clock nets, with M2 to M4 closed in the strips.
+X19 (scratch) routed the three nets and a fourth of the same kind again
+from a global route of the whole level, typed as clock nets, with M2 to
+M4 closed in the strips. Their guides then lay on M4 and M5 (13 and 4 of
+mend_net_1819186's 32), but the detailed route with every other net held
+had 759 and then 375 violations after its first two iterations, and
+stopped in the third on DRT-1231 (no access point on an untouched pin,
+``u_station0/cf_addr[7]``'s SE). So no slew figure came of it, and the
+approach is not settled.
 
 The run's pictures, runs/vxe_lane_routed.png and runs/vxe_top_routed.png,
 are RL3's and R16's final databases (``make pictures``).

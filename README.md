@@ -47,8 +47,8 @@ as recorded (S23, S13, S24).
 | tile time | at most 11,000 cycles | 9,810 cycles at one column (RL3) | 9,810 (S13, S24) |
 | power | (recorded) | lane 37.84 mW (RL3); top 307.7 mW with its lanes (R15, S23) | lane 37.97 mW; top 308.9 mW (S24) |
 | bench, mutants, coverage | self-checking against the model | pass on RTL and netlists, mutants and coverage pass (RL3, S25); mutants 93.3% and 100% of control, 100% of lines, 99.6% of branches in S23 | pass on the ECO netlists (S13, S24) |
-| scan shift | every chain flushes | lane 4 chains on R11; top 36 chains on R15 (tests/scan_shift.sh), not run on RL3 and R16 | lane 4 chains on E3; top 36 chains on E11 |
-| scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels (R11, R15), fault cases found; not run on RL3 and R16 | pass on E3 and E11 |
+| scan shift | every chain flushes | lane 4 chains on RL3; top 36 chains on R16 (tests/scan_shift.sh, its fault case failing as it must) | lane 4 chains on E3; top 36 chains on E11 |
+| scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels on RL3 and R16, fault cases found (tests/scan_ports.sh) | pass on E3 and E11 |
 | four-state | no control output unknown after reset | pass (tests/four_state.sh, RTL; its fault case in S25) | RTL unchanged by the ECO; the fault case passes in S24 |
 | flat timing | met at SS and FF in both modes | met on R16 in both modes: setup +6.8 ps at SS and +201.2 ps at FF, hold +12.8 ps at SS and +3.9 ps at FF (tests/flat_timing.sh on RL3's and S25's netlists and extraction, commit edd5006; its fault case failed all four functional checks) | setup at SS and hold at FF met on E3 and E11 (S13 and S24); hold at SS and setup at FF not read |
 
@@ -83,7 +83,7 @@ Open, so the design is not signed off:
   end. A full build takes longer than a working session here (the lane's
   route 1 h 42 min in RL3 and over 3 h in RL2, the swapped lane's over 2 h,
   the top's routed repair 1 h 30 min and its mend an hour, then the ECO
-  top). Scan shift and the scan port check have not run on RL3 and R16.
+  top).
 * `make handoff-eco` has not been built for E11.
 
 Weaknesses: the lane views leave the constraints' derates out of their
