@@ -148,11 +148,13 @@ TOP_REPAIR_HASH := $(call hash,$(TOP_ROUTE_HASH) $(TOP_REPAIR_ARGS),flow/repair_
 # stages. The fix-up steps up drivers whose pins the mend's route left over
 # 230 ps at SS, and repairs hold to 5 ps, with 29 ps of hold uncertainty at
 # the lanes' clock pins: the constraints' 8 ps and the lane views' largest
-# hold gap, 20.2 ps at SS (make lane-view-gap).
+# hold gap, 20.2 ps at SS (make lane-view-gap). Its route checks and routes
+# the marked nets again up to six times, as R16's four passes left one
+# marker (27, 8, 2, 1).
 TOP_MEND_ARGS := MEND_SOURCE=5_4_repair MEND_CLOCK_SLEW=60 MEND_SLEW_LIMIT=250 MEND_SLEW_MARGIN=70 \
 	MEND_BUFFER=BUFx6f MEND_PROMOTE_SLEW=180 MEND_LONG_NET=100 MEND_STRIP_LAYERS=M4 MEND_ROUTE=all MEND_PASSES=5
 TOP_FIXUP_ARGS := FIXUP_SOURCE=5_5_mend FIXUP_SLEW_LIMIT=250 FIXUP_SLEW_MARGIN=20 FIXUP_HOLD_MARGIN=5 \
-	FIXUP_PASSES=4 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=29
+	FIXUP_PASSES=6 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=29
 TOP_PATCH_ARGS := PATCH_SOURCE=5_5_fixup
 TOP_MEND_HASH := $(call hash,$(TOP_REPAIR_HASH) $(TOP_MEND_ARGS),flow/mend_routed.tcl flow/route_held.tcl)
 TOP_FIXUP_HASH := $(call hash,$(TOP_MEND_HASH) $(TOP_FIXUP_ARGS),flow/fixup_routed.tcl flow/routed_eco.tcl \

@@ -131,8 +131,11 @@ Pins
 ----
 
 Points enter on the west edge and records leave on the east edge, both at the
-spine's height; AXI4-Lite, clocks, resets and test are on the south edge at
-the central channel.
+spine's height. The scan ports of lanes 0 and 4 (chains 0 to 3 and 16 to 19)
+are on the west edge with the points, those of lanes 3 and 7 (chains 12 to
+15 and 28 to 31) on the east edge with the records. AXI4-Lite, clocks,
+resets and the other test ports are on the south edge at the central
+channel.
 
 Power and bumps
 ---------------

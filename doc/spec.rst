@@ -253,7 +253,10 @@ and lane k of the lower row sits under lane k+4. Channels between neighbouring
 lanes are plain (routing only) and 10 um wide, within the 12 um limit. Points
 enter on the west edge at the spine's height, records leave on the east edge
 at the spine's height, and AXI4-Lite, clocks, resets and test ports come in on
-the south edge at the central channel.
+the south edge at the central channel. The scan ports of the outer lanes
+(0, 3, 4 and 7) are the exception: they stand at the spine's ends with the
+points and the records, since a chain from the central channel to an outer
+lane has to cross the next lane along its edge.
 
 Inside a lane, pair A stands on the west side (two macros stacked, MY, pins
 facing east) and pair B on the east side (stacked, R0, pins facing west). Logic

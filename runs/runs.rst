@@ -115,6 +115,8 @@ X18    top    R16's three slew nets routed again, typed as    routed    ..      
               clock nets, incremental global route
 X19    top    the same from a global route of the whole       route     ..      ..     ..            375, stopped
               level, M2 to M4 closed in the die-edge strips             (scratch)
+X20    top    R16's flow with the outer lanes' scan ports at  global    +51.9   +1.4   185           (overflow 0)
+              the spine's ends (scratch)                      route
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -220,6 +222,9 @@ its whole sign-off run without ``--record``: SIGNOFF FAIL on 3 slew pins
 (402 ps at most) and one router marker; flat timing met in both modes at
 both corners (setup +6.8 ps and hold +12.8 ps at SS, hold +3.9 ps at FF);
 SLVT 15.0%. X18 and X19 ran in scratch sessions on R16's fix-up database.
+X20 ran the top's flow from its floorplan to global route in a scratch copy
+of the build, on RL3's views and R16's synthesis, with eight threads; its
+figures are the flow's after its global-route repair.
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the

@@ -239,6 +239,29 @@ stopped in the third on DRT-1231 (no access point on an untouched pin,
 ``u_station0/cf_addr[7]``'s SE). So no slew figure came of it, and the
 approach is not settled.
 
+The three nets exist because every scan port stood on the south edge at
+the central channel, so the chains of lanes 0 and 4, and of lanes 3 and 7,
+had to cross lane 1 or lane 2. X20 (scratch) ran the top's flow from its
+floorplan to global route with those lanes' scan ports moved to the
+spine's ends, the outer lanes' on the west edge with the points and on
+the east edge with the records. Read on each global route with its
+estimated wires:
+
+=======================================  ============  ============
+global route                             R16           X20
+=======================================  ============  ============
+slew pins over 250 ps                    13            2
+of them on repair repeaters (``wire*``)  11            0
+worst setup, worst hold                  +52.8, +1.6   +51.9, +1.4
+the flow's timing repair at that stage   813 s         193 s
+=======================================  ============  ============
+
+(The two pins left in X20 are of the classes that R16's routed repair and
+mend closed: a ``u_cfg_core`` input and a ``u_station1`` output.) The
+pins move, and the fix-up's routing passes go from four to six for the
+marker, in the commit that adds this paragraph. The new top has not been
+built at this record.
+
 The run's pictures, runs/vxe_lane_routed.png and runs/vxe_top_routed.png,
 are RL3's and R16's final databases (``make pictures``).
 

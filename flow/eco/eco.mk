@@ -147,9 +147,10 @@ TOP_ECO_MEND_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH) $(TOP_ECO_MEND_ARGS),flo
 # hold at -4.8 ps at the fast corner on three of lane 2's inputs; the fix-up
 # stage (flow/fixup_routed.tcl) steps up the drivers of pins over 230 ps at SS
 # and repairs hold to 5 ps on the extracted mend, and routes the changed nets
-# with every other net held.
+# with every other net held, checking and routing marked nets up to six times
+# as in the frozen top.
 TOP_ECO_FIXUP_ARGS := FIXUP_SOURCE=5_5_mend FIXUP_SLEW_LIMIT=250 FIXUP_SLEW_MARGIN=20 \
-	FIXUP_HOLD_MARGIN=5 FIXUP_PASSES=4 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=29
+	FIXUP_HOLD_MARGIN=5 FIXUP_PASSES=6 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=29
 TOP_ECO_FIXUP_HASH := $(call hash,$(TOP_ECO_MEND_HASH) $(TOP_ECO_FIXUP_ARGS),flow/fixup_routed.tcl \
 	flow/routed_eco.tcl flow/route_held.tcl)
 # A marker that the mend's passes repeat on one net's via stack is patched

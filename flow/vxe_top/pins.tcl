@@ -1,4 +1,4 @@
-# Top pins: points west and records east at the spine, the rest south at the central channel
+# Top pins: points west and records east at the spine with the outer lanes' chains, the rest south
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set lane [[ord::get_db] findMaster vxe_lane]
@@ -19,10 +19,28 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
-    switch -glob [$bterm getName] {
-        pts_* { lappend points [$bterm getName] }
-        rec_* { lappend records [$bterm getName] }
-        default { lappend south [$bterm getName] }
+    set name [$bterm getName]
+    set lanes {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        lappend lanes [[$iterm getInst] getName]
+    }
+    # The outer lanes' chains come in at the spine's ends. From the central
+    # channel their nets crossed the next lane in its edge ring on M2, over
+    # the slew limit at any drive.
+    switch -glob $name {
+        pts_* { lappend points $name }
+        rec_* { lappend records $name }
+        scan_in* -
+        scan_out* {
+            if {[lsearch -regexp $lanes {^u_lane[04]$}] >= 0} {
+                lappend points $name
+            } elseif {[lsearch -regexp $lanes {^u_lane[37]$}] >= 0} {
+                lappend records $name
+            } else {
+                lappend south $name
+            }
+        }
+        default { lappend south $name }
     }
 }
 

@@ -70,7 +70,10 @@ Open, so the design is not signed off:
   route that ignores their clock type, which took away the M5 and left up
   to 402 ps. The fix-up's last routing pass left the marker, a corner
   spacing on M3 between `request_wdata[28]` and `request_word[6]`
-  (runs/slow-hold.rst).
+  (runs/slow-hold.rst). Since this commit the outer lanes' scan ports
+  stand at the spine's ends, which took the slew pins on those nets at
+  global route from 11 to 0 (X20, scratch), and the fix-up routes the
+  marked nets up to six times. No top has been built with them yet.
 * The 40 ps setup margin at closure. S25 reads +3.7 ps at SS on the
   paths from `rec_tready` and `pts_tvalid` into the skid buffers' clock
   gate enables, whose gates are clocked 150 to 228 ps ahead of the port
@@ -100,9 +103,8 @@ stage with it and a lane's route cannot run side by side on this machine.
 The lane's route holds for up to two hours on one spot among `u_linear`'s
 word-clock nets (RL2); the lanes' scan chains are stitched by location
 alone; the lane-to-station hold class came back on R9's views without a
-traced cause. The top's scan ports stand at the south edge's central
-channel, so the chains of the outer lanes are long nets across the lanes'
-edges. The specification's SRAM power limit adds 3 mW to each macro's
+traced cause. The move of the outer lanes' scan ports to the spine's
+ends has had no design review. The specification's SRAM power limit adds 3 mW to each macro's
 Liberty power, more severe than the requirement's 3 mW. Mutant survivors
 are listed in runs/bench.rst. The mend's repeaters stand beside their
 drivers, not half way, and the mend's, the routed repair's and the
