@@ -259,7 +259,7 @@ the flow's timing repair at that stage   813 s         193 s
 (The two pins left in X20 are of the classes that R16's routed repair and
 mend closed: a ``u_cfg_core`` input and a ``u_station1`` output.) The
 pins move, and the fix-up's routing passes go from four to six for the
-marker, in the commit that adds this paragraph. The new top has not been
+marker, in commit 6094d35. The new top has not been
 built at this record.
 
 The run's pictures, runs/vxe_lane_routed.png and runs/vxe_top_routed.png,

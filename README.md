@@ -70,7 +70,7 @@ Open, so the design is not signed off:
   route that ignores their clock type, which took away the M5 and left up
   to 402 ps. The fix-up's last routing pass left the marker, a corner
   spacing on M3 between `request_wdata[28]` and `request_word[6]`
-  (runs/slow-hold.rst). Since this commit the outer lanes' scan ports
+  (runs/slow-hold.rst). Since commit 6094d35 the outer lanes' scan ports
   stand at the spine's ends, which took the slew pins on those nets at
   global route from 11 to 0 (X20, scratch), and the fix-up routes the
   marked nets up to six times. No top has been built with them yet.
