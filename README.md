@@ -79,9 +79,10 @@ Open, so the design is not signed off:
   gate enables, whose gates are clocked 150 to 228 ps ahead of the port
   registers; the flow had read +47.2 ps.
 * The ECO design on the current flow. The ECO lane's route was ended
-  twice this stop by the memory limit and by us, to let the frozen top's
-  mend finish, so no ECO database exists, and flat timing and the SLVT
-  check have not run on one.
+  twice in the last build, once by the machine's memory limit and once
+  so that the frozen top's mend could run, so no ECO database of the
+  current flow exists, and flat timing and the SLVT check have not run
+  on one.
 * The release. `make signoff` from a clean checkout has never run to its
   end. A full build takes longer than a working session here (the lane's
   route 1 h 42 min in RL3 and over 3 h in RL2, the swapped lane's over 2 h,
@@ -104,8 +105,9 @@ The lane's route holds for up to two hours on one spot among `u_linear`'s
 word-clock nets (RL2); the lanes' scan chains are stitched by location
 alone; the lane-to-station hold class came back on R9's views without a
 traced cause. The move of the outer lanes' scan ports to the spine's
-ends has had no design review. The specification's SRAM power limit adds 3 mW to each macro's
-Liberty power, more severe than the requirement's 3 mW. Mutant survivors
+ends has had no design review. The specification's SRAM power limit adds
+3 mW to each macro's Liberty power, more severe than the requirement's
+3 mW. Mutant survivors
 are listed in runs/bench.rst. The mend's repeaters stand beside their
 drivers, not half way, and the mend's, the routed repair's and the
 fix-up's legalizing and routing code repeat one another
