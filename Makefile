@@ -40,7 +40,7 @@ LANE_PLACE_HASH := $(call hash,$(LANE_GPL_HASH),flow/post_place.tcl flow/check_p
 LANE_CTS_HASH := $(call hash,$(LANE_PLACE_HASH),flow/vxe_lane/late.mk flow/pre_cts.tcl flow/vxe_lane/pre_cts.tcl flow/post_cts.tcl)
 LANE_GRT_HASH := $(call hash,$(LANE_CTS_HASH),)
 LANE_ROUTE_HASH := $(call hash,$(LANE_GRT_HASH),)
-LANE_REPAIR_HASH := $(call hash,$(LANE_ROUTE_HASH) $(LANE_REPAIR_ARGS),flow/repair_routed.tcl)
+LANE_REPAIR_HASH := $(call hash,$(LANE_ROUTE_HASH) $(LANE_REPAIR_ARGS),flow/repair_routed.tcl flow/routed_eco.tcl)
 LANE_FINAL_HASH := $(call hash,$(LANE_REPAIR_HASH),flow/pre_final.tcl)
 LANE_ABSTRACT_HASH := $(call hash,$(LANE_FINAL_HASH),flow/write_abstract.tcl)
 
@@ -139,7 +139,7 @@ TOP_PLACE_HASH := $(call hash,$(TOP_GPL_HASH),flow/vxe_top/pre_resize.tcl flow/p
 TOP_CTS_HASH := $(call hash,$(TOP_PLACE_HASH),flow/vxe_top/late.mk flow/pre_cts.tcl flow/vxe_top/post_cts.tcl)
 TOP_GRT_HASH := $(call hash,$(TOP_CTS_HASH),)
 TOP_ROUTE_HASH := $(call hash,$(TOP_GRT_HASH),)
-TOP_REPAIR_HASH := $(call hash,$(TOP_ROUTE_HASH) $(TOP_REPAIR_ARGS),flow/repair_routed.tcl)
+TOP_REPAIR_HASH := $(call hash,$(TOP_ROUTE_HASH) $(TOP_REPAIR_ARGS),flow/repair_routed.tcl flow/routed_eco.tcl)
 # The routed repair sizes its repeaters before their wires exist, and R12
 # came out of it with 26 pins over the slew limit (546 ps on the long station
 # and scan wires along the die's edges) and a clock leaf at 60.3 ps (S11), the
@@ -156,7 +156,8 @@ TOP_MEND_ARGS := MEND_SOURCE=5_4_repair MEND_CLOCK_SLEW=60 MEND_SLEW_LIMIT=250 M
 TOP_FIXUP_ARGS := FIXUP_SOURCE=5_5_mend FIXUP_SLEW_LIMIT=250 FIXUP_SLEW_MARGIN=20 FIXUP_HOLD_MARGIN=5 \
 	FIXUP_PASSES=6 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=29
 TOP_PATCH_ARGS := PATCH_SOURCE=5_5_fixup
-TOP_MEND_HASH := $(call hash,$(TOP_REPAIR_HASH) $(TOP_MEND_ARGS),flow/mend_routed.tcl flow/route_held.tcl)
+TOP_MEND_HASH := $(call hash,$(TOP_REPAIR_HASH) $(TOP_MEND_ARGS),flow/mend_routed.tcl flow/route_held.tcl \
+	flow/routed_eco.tcl)
 TOP_FIXUP_HASH := $(call hash,$(TOP_MEND_HASH) $(TOP_FIXUP_ARGS),flow/fixup_routed.tcl flow/routed_eco.tcl \
 	flow/route_held.tcl)
 TOP_PATCH_HASH := $(call hash,$(TOP_FIXUP_HASH) $(TOP_PATCH_ARGS),flow/patch_notches.tcl flow/routed_eco.tcl)

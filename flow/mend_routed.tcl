@@ -65,6 +65,7 @@
 # The stage reads MEND_SOURCE.odb and writes 5_route.odb.
 set ::vxe_flow [file dirname [file normalize [info script]]]
 source $::vxe_flow/route_held.tcl
+source $::vxe_flow/routed_eco.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(MEND_SOURCE).odb 5_route.sdc
 set block [ord::get_db_block]
@@ -93,6 +94,7 @@ proc vxe_mend_extract {name odb} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
     }
+    vxe_port_budgets
 }
 
 proc vxe_mend_report {label} {

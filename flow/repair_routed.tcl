@@ -1,6 +1,7 @@
 # Repair on the routed database, timed with the routed wires' parasitics
 set ::vxe_flow [file dirname [file normalize [info script]]]
 source $::vxe_flow/route_held.tcl
+source $::vxe_flow/routed_eco.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPAIR_SOURCE).odb 5_route.sdc
 set block [ord::get_db_block]
@@ -38,6 +39,7 @@ proc vxe_extract {name odb} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
     }
+    vxe_port_budgets
 }
 
 proc vxe_report {label} {

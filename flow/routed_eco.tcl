@@ -26,6 +26,18 @@ proc vxe_eco_extract {name odb} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
     }
+    vxe_port_budgets
+}
+
+# The constraints set the port budgets against the mean clock arrival of the
+# port registers when they are read. Read before the extraction, they took a
+# register 40 ps early in R16's extracted tree, and the fix-up read +47.2 ps
+# at SS where sign-off read +3.7 ps on the same input paths. So they are
+# read again once the extraction is in.
+proc vxe_port_budgets {} {
+    unset_input_delay [all_inputs]
+    unset_output_delay [all_outputs]
+    read_sdc $::env(VXE_SDC)
 }
 
 proc vxe_eco_report {stage label} {

@@ -262,6 +262,20 @@ pins move, and the fix-up's routing passes go from four to six for the
 marker, in commit 6094d35. The new top has not been
 built at this record.
 
+The setup margin's cause is the flow's reading. The constraints set each
+port budget against the port registers' mean clock arrival when they are
+read, and the routed stages read them before their extraction. In the
+fix-up's session that put the inputs' reference on
+``u_station2/gen_slot[1].held[104]`` (602.4 ps at SS with the extracted
+wires), where sign-off, reading after its extraction, took
+``u_collector/u_skid/out_data[280]`` at about 642.8 ps. Read again after
+the extraction in a scratch session on R16, the worst setup fell from
++47.2 ps to +4.2 ps, next to sign-off's +3.7 ps, and hold at the lanes'
+clock pins kept the fix-up's 29 ps. The routed repair, the mend and the
+fix-up therefore read the constraints again once their extraction is in
+(commit COMMIT_BUDGETS), so that their repairs see these paths. No stage has
+run with it at this record.
+
 The run's pictures, runs/vxe_lane_routed.png and runs/vxe_top_routed.png,
 are RL3's and R16's final databases (``make pictures``).
 

@@ -53,7 +53,8 @@ lane_eco_orfs = $(call eco_orfs,$(LANE),$(1))
 LANE_ECO_SWAP_HASH := $(call hash,$(LANE_FINAL_HASH) $(CORES_vxe_lane_eco) $(LANE_ECO_START) $(KIT_HASH) $(DONT_USE) $(ECO_SWAP_ARGS), \
 	flow/eco/swap_banned.tcl)
 LANE_ECO_ROUTE_HASH := $(call hash,$(LANE_ECO_SWAP_HASH) $(LANE_ECO_ROUTE_ARGS),flow/eco/route_swapped.tcl)
-LANE_ECO_REPAIR_HASH := $(call hash,$(LANE_ECO_ROUTE_HASH) $(LANE_ECO_REPAIR_ARGS),flow/repair_routed.tcl flow/route_held.tcl)
+LANE_ECO_REPAIR_HASH := $(call hash,$(LANE_ECO_ROUTE_HASH) $(LANE_ECO_REPAIR_ARGS),flow/repair_routed.tcl flow/route_held.tcl \
+	flow/routed_eco.tcl)
 LANE_ECO_FINAL_HASH := $(call hash,$(LANE_ECO_REPAIR_HASH),flow/pre_final.tcl)
 LANE_ECO_ABSTRACT_HASH := $(call hash,$(LANE_ECO_FINAL_HASH),flow/write_abstract.tcl)
 
@@ -125,7 +126,7 @@ TOP_ECO_SWAP_HASH := $(call hash,$(TOP_FINISH_HASH) $(TOP_ECO_START) $(TOP_ECO_L
 	$(KIT_HASH) $(DONT_USE) $(ECO_SWAP_ARGS),flow/eco/swap_banned.tcl)
 TOP_ECO_ROUTE_HASH := $(call hash,$(TOP_ECO_SWAP_HASH) $(TOP_ECO_ROUTE_ARGS),flow/eco/route_swapped.tcl)
 TOP_ECO_REPAIR_HASH := $(call hash,$(TOP_ECO_ROUTE_HASH) $(LANE_ECO_ABSTRACT_HASH) $(TOP_ECO_REPAIR_ARGS) \
-	$(TOP_ECO_REPAIR_SESSIONS),flow/repair_routed.tcl flow/route_held.tcl)
+	$(TOP_ECO_REPAIR_SESSIONS),flow/repair_routed.tcl flow/route_held.tcl flow/routed_eco.tcl)
 # The mend (flow/mend_routed.tcl) takes the repair's result: it splits a
 # clock leaf whose far registers' clock pins are over 60 ps at the slow corner
 # (about 13% above sign-off's typical reading), adds a BUFx6f repeater at the
@@ -142,7 +143,8 @@ TOP_ECO_REPAIR_HASH := $(call hash,$(TOP_ECO_ROUTE_HASH) $(LANE_ECO_ABSTRACT_HAS
 # left on M2 in the strips (runs/eco-3.rst).
 TOP_ECO_MEND_ARGS := MEND_SOURCE=5_4_repair MEND_CLOCK_SLEW=60 MEND_SLEW_LIMIT=250 MEND_SLEW_MARGIN=70 \
 	MEND_BUFFER=BUFx6f MEND_PROMOTE_SLEW=180 MEND_LONG_NET=100 MEND_STRIP_LAYERS=M4 MEND_ROUTE=all MEND_PASSES=5
-TOP_ECO_MEND_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH) $(TOP_ECO_MEND_ARGS),flow/mend_routed.tcl flow/route_held.tcl)
+TOP_ECO_MEND_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH) $(TOP_ECO_MEND_ARGS),flow/mend_routed.tcl flow/route_held.tcl \
+	flow/routed_eco.tcl)
 # The mend routes every net again, clock nets too, and E9 came out of it with
 # hold at -4.8 ps at the fast corner on three of lane 2's inputs; the fix-up
 # stage (flow/fixup_routed.tcl) steps up the drivers of pins over 230 ps at SS

@@ -77,7 +77,10 @@ Open, so the design is not signed off:
 * The 40 ps setup margin at closure. S25 reads +3.7 ps at SS on the
   paths from `rec_tready` and `pts_tvalid` into the skid buffers' clock
   gate enables, whose gates are clocked 150 to 228 ps ahead of the port
-  registers; the flow had read +47.2 ps.
+  registers. The flow had read +47.2 ps, as its routed stages set the
+  port budgets before their extraction was in. Since commit COMMIT_BUDGETS
+  they set them again after it, which reads +4.2 ps on R16; no stage has
+  run with it yet.
 * The ECO design on the current flow. The ECO lane's route was ended
   twice in the last build, once by the machine's memory limit and once
   so that the frozen top's mend could run, so no ECO database of the
