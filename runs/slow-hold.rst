@@ -273,7 +273,7 @@ the extraction in a scratch session on R16, the worst setup fell from
 +47.2 ps to +4.2 ps, next to sign-off's +3.7 ps, and hold at the lanes'
 clock pins kept the fix-up's 29 ps. The routed repair, the mend and the
 fix-up therefore read the constraints again once their extraction is in
-(commit COMMIT_BUDGETS), so that their repairs see these paths. No stage has
+(commit 7742d52), so that their repairs see these paths. No stage has
 run with it at this record.
 
 The run's pictures, runs/vxe_lane_routed.png and runs/vxe_top_routed.png,

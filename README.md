@@ -78,7 +78,7 @@ Open, so the design is not signed off:
   paths from `rec_tready` and `pts_tvalid` into the skid buffers' clock
   gate enables, whose gates are clocked 150 to 228 ps ahead of the port
   registers. The flow had read +47.2 ps, as its routed stages set the
-  port budgets before their extraction was in. Since commit COMMIT_BUDGETS
+  port budgets before their extraction was in. Since commit 7742d52
   they set them again after it, which reads +4.2 ps on R16; no stage has
   run with it yet.
 * The ECO design on the current flow. The ECO lane's route was ended
