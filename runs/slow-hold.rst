@@ -282,10 +282,14 @@ are RL3's and R16's final databases (``make pictures``).
 Not run
 -------
 
-The ECO design has not been built on this run: the ECO lane's detailed
-route was ended twice, once by the machine's memory limit (5 markers left
-in its stubborn-tile iterations, 2 h 15 min in) so that the frozen top's
-mend could finish, and its third start was running at this record. So
-flat timing and the SLVT check have not run on an ECO database. R15 and
-E11, the databases whose flat figures the README gave before, are gone,
-so their flat hold at SS was never read.
+The ECO design has not been built on this run. Its lane's detailed route
+ran beside the frozen top's stages three times. The first time the
+machine's memory limit ended the top's mend instead. The second time the
+route's OOM score was raised so that the limit would end it first, which
+it did 2 h 15 min in, with 5 markers left in its stubborn-tile
+iterations. The third start had 5 markers in the
+same iterations after 2 h 45 min when the port budgets' change made the
+frozen lane's stamps new, and it was stopped. So flat timing and the SLVT
+check have not run on an ECO database. R15 and E11, the databases whose
+flat figures the README gave before, are gone, so their flat hold at SS
+was never read.
