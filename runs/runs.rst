@@ -114,9 +114,13 @@ R16    top    the run's top on RL3 through its mend, fix-up   routed    +3.7    
 X18    top    R16's three slew nets routed again, typed as    routed    ..      ..     ..            (scratch)
               clock nets, incremental global route
 X19    top    the same from a global route of the whole       route     ..      ..     ..            375, stopped
-              level, M2 to M4 closed in the die-edge strips             (scratch)
+              level, M2 to M4 closed in the die-edge strips
+              (scratch)
 X20    top    R16's flow with the outer lanes' scan ports at  global    +51.9   +1.4   185           (overflow 0)
               the spine's ends (scratch)                      route
+R17    top    the run's top on commit 0c8ea6e: scan ports     global    +50.5   ..     142           (overflow 0)
+              moved, port budgets after extraction; not       route
+              finished at this record
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.

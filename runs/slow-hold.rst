@@ -259,8 +259,10 @@ the flow's timing repair at that stage   813 s         193 s
 (The two pins left in X20 are of the classes that R16's routed repair and
 mend closed: a ``u_cfg_core`` input and a ``u_station1`` output.) The
 pins move, and the fix-up's routing passes go from four to six for the
-marker, in commit 6094d35. The new top has not been
-built at this record.
+marker, in commit 6094d35. The clean-checkout run's top on commit
+0c8ea6e (R17, with the port budgets below as well) read no slew pin over
+250 ps on its own global route's estimated wires, against R16's 13; it
+was in its detailed route at this record and has not been finished.
 
 The setup margin's cause is the flow's reading. The constraints set each
 port budget against the port registers' mean clock arrival when they are
