@@ -4,7 +4,7 @@ include flow/kit/kit.mk
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-repair lane-final lane-report lane-abstract
 .PHONY: lane-view-gap
-.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-mend top-fixup top-patch
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-repair top-mend top-fixup top-shift top-patch
 .PHONY: top-finish top-final top-report
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault pictures ci ci-function ci-lane ci-top bumps signoff measure scan-shift scan-shift-fault
 .PHONY: signoff-lane signoff-top flat-timing flat-timing-fault slvt-share slvt-share-fault slvt-share-eco scan-ports scan-ports-fault
@@ -127,6 +127,7 @@ lane-report: lane-place
 # top, with the lanes as abstracts from the floorplan on
 TOP := vxe_top
 TOP_RESULTS := $(BUILD)/$(TOP)/results/asap7/$(TOP)/base
+TOP_SHIFT_RESULTS := $(BUILD)/$(TOP)/results/asap7/$(TOP)/shift
 top_orfs = $(call orfs,$(TOP),LANE_ABSTRACT=$(LANE_ABSTRACT) LANE_GDS=$(LANE_ABSTRACT)/vxe_lane.gds $(1))
 
 TOP_SYNTH_HASH := $(call hash,$(DONT_USE),designs/$(TOP).json $(call design_files,$(TOP)) \
@@ -155,12 +156,24 @@ TOP_MEND_ARGS := MEND_SOURCE=5_4_repair MEND_CLOCK_SLEW=60 MEND_SLEW_LIMIT=250 M
 	MEND_BUFFER=BUFx6f MEND_PROMOTE_SLEW=180 MEND_LONG_NET=100 MEND_STRIP_LAYERS=M4 MEND_ROUTE=all MEND_PASSES=5
 TOP_FIXUP_ARGS := FIXUP_SOURCE=5_5_mend FIXUP_SLEW_LIMIT=250 FIXUP_SLEW_MARGIN=20 FIXUP_HOLD_MARGIN=5 \
 	FIXUP_PASSES=6 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=29
-TOP_PATCH_ARGS := PATCH_SOURCE=5_5_fixup
+# The fix-up reads the flow's own mode, which times the scan input of chain 35
+# against clk_cfg's mean clock arrival. The shift mode times it against
+# clk_scan's mean arrival over both trees: on R17 that was 321 ps at FF, and
+# the chain's first flop was clocked at 385 ps, so sign-off read hold -0.9 ps
+# there (S26) where the fix-up had left every endpoint at 5 ps or more. So the
+# fix-up runs a second time in the shift mode (SIGNOFF_MODE=shift), in a flow
+# variant of its own that starts from the first fix-up's database and the
+# constraints themselves, and hands its result on as 5_5_shift.
+TOP_SHIFT_ARGS := FIXUP_SOURCE=5_5_fixup FIXUP_SLEW_LIMIT=250 FIXUP_SLEW_MARGIN=20 FIXUP_HOLD_MARGIN=5 \
+	FIXUP_PASSES=6 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=29
+TOP_PATCH_ARGS := PATCH_SOURCE=5_5_shift
 TOP_MEND_HASH := $(call hash,$(TOP_REPAIR_HASH) $(TOP_MEND_ARGS),flow/mend_routed.tcl flow/route_held.tcl \
 	flow/routed_eco.tcl)
 TOP_FIXUP_HASH := $(call hash,$(TOP_MEND_HASH) $(TOP_FIXUP_ARGS),flow/fixup_routed.tcl flow/routed_eco.tcl \
 	flow/route_held.tcl)
-TOP_PATCH_HASH := $(call hash,$(TOP_FIXUP_HASH) $(TOP_PATCH_ARGS),flow/patch_notches.tcl flow/routed_eco.tcl)
+TOP_SHIFT_HASH := $(call hash,$(TOP_FIXUP_HASH) $(TOP_SHIFT_ARGS),flow/fixup_routed.tcl flow/routed_eco.tcl \
+	flow/route_held.tcl)
+TOP_PATCH_HASH := $(call hash,$(TOP_SHIFT_HASH) $(TOP_PATCH_ARGS),flow/patch_notches.tcl flow/routed_eco.tcl)
 TOP_FINISH_HASH := $(call hash,$(TOP_PATCH_HASH),flow/pre_final.tcl)
 TOP_FINAL_HASH := $(call hash,$(TOP_FINISH_HASH) $(LANE_ABSTRACT_HASH),)
 
@@ -174,6 +187,7 @@ top-route: $(call stamp,$(TOP),route,$(TOP_ROUTE_HASH))
 top-repair: $(call stamp,$(TOP),repair,$(TOP_REPAIR_HASH))
 top-mend: $(call stamp,$(TOP),mend,$(TOP_MEND_HASH))
 top-fixup: $(call stamp,$(TOP),fixup,$(TOP_FIXUP_HASH))
+top-shift: $(call stamp,$(TOP),shift,$(TOP_SHIFT_HASH))
 top-patch: $(call stamp,$(TOP),patch,$(TOP_PATCH_HASH))
 top-finish: $(call stamp,$(TOP),finish,$(TOP_FINISH_HASH))
 top-final: $(call stamp,$(TOP),final,$(TOP_FINAL_HASH))
@@ -228,7 +242,16 @@ $(call stamp,$(TOP),fixup,$(TOP_FIXUP_HASH)): | $(call stamp,$(TOP),mend,$(TOP_M
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_fixup.odb
 	$(call restamp,$@)
 
-$(call stamp,$(TOP),patch,$(TOP_PATCH_HASH)): | $(call stamp,$(TOP),fixup,$(TOP_FIXUP_HASH))
+$(call stamp,$(TOP),shift,$(TOP_SHIFT_HASH)): | $(call stamp,$(TOP),fixup,$(TOP_FIXUP_HASH))
+	rm -rf $(TOP_SHIFT_RESULTS) && mkdir -p $(TOP_SHIFT_RESULTS)
+	cp $(TOP_RESULTS)/5_5_fixup.odb $(TOP_SHIFT_RESULTS)/5_5_fixup.odb
+	cp constraints/$(TOP).sdc $(TOP_SHIFT_RESULTS)/5_route.sdc
+	SIGNOFF_MODE=shift $(call top_orfs,run FLOW_VARIANT=shift RUN_SCRIPT=$(CURDIR)/flow/fixup_routed.tcl \
+		RUN_LOG_NAME_STEM=5_5_shift $(TOP_SHIFT_ARGS))
+	cp $(TOP_SHIFT_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_shift.odb
+	$(call restamp,$@)
+
+$(call stamp,$(TOP),patch,$(TOP_PATCH_HASH)): | $(call stamp,$(TOP),shift,$(TOP_SHIFT_HASH))
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/patch_notches.tcl RUN_LOG_NAME_STEM=5_6_patch $(TOP_PATCH_ARGS))
 	$(call restamp,$@)
 

@@ -155,10 +155,16 @@ TOP_ECO_FIXUP_ARGS := FIXUP_SOURCE=5_5_mend FIXUP_SLEW_LIMIT=250 FIXUP_SLEW_MARG
 	FIXUP_HOLD_MARGIN=5 FIXUP_PASSES=6 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=29
 TOP_ECO_FIXUP_HASH := $(call hash,$(TOP_ECO_MEND_HASH) $(TOP_ECO_FIXUP_ARGS),flow/fixup_routed.tcl \
 	flow/routed_eco.tcl flow/route_held.tcl)
+# The fix-up runs a second time in the shift mode, in a flow variant of its
+# own, as in the frozen top (the Makefile gives the cause).
+TOP_ECO_SHIFT_ARGS := $(TOP_ECO_FIXUP_ARGS:FIXUP_SOURCE=5_5_mend=FIXUP_SOURCE=5_5_fixup)
+TOP_ECO_SHIFT_HASH := $(call hash,$(TOP_ECO_FIXUP_HASH) $(TOP_ECO_SHIFT_ARGS),flow/fixup_routed.tcl \
+	flow/routed_eco.tcl flow/route_held.tcl)
+TOP_ECO_SHIFT_RESULTS := $(BUILD)/$(TOP_ECO)/results/asap7/$(TOP)/shift
 # A marker that the mend's passes repeat on one net's via stack is patched
 # with a rectangle over the stack (flow/patch_notches.tcl).
-TOP_ECO_PATCH_ARGS := PATCH_SOURCE=5_5_fixup
-TOP_ECO_PATCH_HASH := $(call hash,$(TOP_ECO_FIXUP_HASH) $(TOP_ECO_PATCH_ARGS),flow/patch_notches.tcl flow/routed_eco.tcl)
+TOP_ECO_PATCH_ARGS := PATCH_SOURCE=5_5_shift
+TOP_ECO_PATCH_HASH := $(call hash,$(TOP_ECO_SHIFT_HASH) $(TOP_ECO_PATCH_ARGS),flow/patch_notches.tcl flow/routed_eco.tcl)
 TOP_ECO_FINAL_HASH := $(call hash,$(TOP_ECO_PATCH_HASH),flow/pre_final.tcl)
 
 TOP_ECO_SYNTH_HASH := $(call hash,$(TOP_SYNTH_HASH) $(KIT_HASH) $(TOP_ECO_LANE_VIEWS),)
@@ -205,7 +211,16 @@ $(call stamp,$(TOP_ECO),fixup,$(TOP_ECO_FIXUP_HASH)): | $(call stamp,$(TOP_ECO),
 	cp $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_5_fixup.odb
 	$(call restamp,$@)
 
-$(call stamp,$(TOP_ECO),patch,$(TOP_ECO_PATCH_HASH)): | $(call stamp,$(TOP_ECO),fixup,$(TOP_ECO_FIXUP_HASH))
+$(call stamp,$(TOP_ECO),shift,$(TOP_ECO_SHIFT_HASH)): | $(call stamp,$(TOP_ECO),fixup,$(TOP_ECO_FIXUP_HASH))
+	rm -rf $(TOP_ECO_SHIFT_RESULTS) && mkdir -p $(TOP_ECO_SHIFT_RESULTS)
+	cp $(TOP_ECO_RESULTS)/5_5_fixup.odb $(TOP_ECO_SHIFT_RESULTS)/5_5_fixup.odb
+	cp constraints/$(TOP).sdc $(TOP_ECO_SHIFT_RESULTS)/5_route.sdc
+	SIGNOFF_MODE=shift $(call top_eco_orfs,run FLOW_VARIANT=shift RUN_SCRIPT=$(CURDIR)/flow/fixup_routed.tcl \
+		RUN_LOG_NAME_STEM=5_5_shift $(TOP_ECO_SHIFT_ARGS))
+	cp $(TOP_ECO_SHIFT_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_5_shift.odb
+	$(call restamp,$@)
+
+$(call stamp,$(TOP_ECO),patch,$(TOP_ECO_PATCH_HASH)): | $(call stamp,$(TOP_ECO),shift,$(TOP_ECO_SHIFT_HASH))
 	$(call top_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/patch_notches.tcl RUN_LOG_NAME_STEM=5_6_patch \
 		$(TOP_ECO_PATCH_ARGS))
 	$(call restamp,$@)
