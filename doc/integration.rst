@@ -203,6 +203,14 @@ the views' check arcs by its own variation, or time the block flat. Setup
 arcs are optimistic by the same 5% of the clock and data paths, so setup
 across the lanes' pins is judged by flat timing as well.
 
+The clock-to-output arcs carry the same gap for hold at the lanes'
+outputs: on R17 the fast view puts ``rc_data[126]`` 192.6 ps after the
+lane's clock pin, where the lane's own path with the derates reaches it
+after 186.0 ps, so a top timed through the views reads hold 6.6 ps better
+at the registers that the lanes' outputs feed than flat timing does
+(runs/slow-hold.rst). A tool that times the top through the views should
+keep that much more hold margin there as well.
+
 Hand-off views
 --------------
 

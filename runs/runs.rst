@@ -118,9 +118,9 @@ X19    top    the same from a global route of the whole       route     ..      
               (scratch)
 X20    top    R16's flow with the outer lanes' scan ports at  global    +51.9   +1.4   185           (overflow 0)
               the spine's ends (scratch)                      route
-R17    top    the run's top on commit 0c8ea6e: scan ports     global    +50.5   ..     142           (overflow 0)
-              moved, port budgets after extraction; not       route
-              finished at this record
+R17    top    the run's top on commit 0c8ea6e: scan ports     routed    +53.5   +3.5   133 fix-up,   0 [16]
+              moved, port budgets after extraction; the                        13 shift
+              fix-up again in the shift mode (commit 839df79)
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -229,6 +229,17 @@ SLVT 15.0%. X18 and X19 ran in scratch sessions on R16's fix-up database.
 X20 ran the top's flow from its floorplan to global route in a scratch copy
 of the build, on RL3's views and R16's synthesis, with eight threads; its
 figures are the flow's after its global-route repair.
+
+[16] this stop (record: flat hold at SS, the lane views' gap at each
+corner, and the SLVT check). R17 is the clean-checkout run's top from its
+floorplan on, on commit 0c8ea6e's flow (at its global route: +50.5 ps,
+142 hold buffers, overflow 0); its shift stage, patch and final views ran
+on commit 839df79's. Its figures are sign-off's, from S27, its whole
+sign-off run with ``--record``: SIGNOFF PASS, setup +53.5 ps at SS, hold
++5.1 ps at FF in the functional mode and +3.5 ps in the shift mode. S26,
+the same run before the shift stage, had failed on hold in the shift mode
+(-0.9 ps on ``scan_in[35]``). Flat timing fails at FF (-1.3 ps on 13 paths
+from lane 5 into station 1), so R17 is not signed off.
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the

@@ -278,8 +278,111 @@ fix-up therefore read the constraints again once their extraction is in
 (commit 7742d52), so that their repairs see these paths. No stage has
 run with it at this record.
 
-The run's pictures, runs/vxe_lane_routed.png and runs/vxe_top_routed.png,
-are RL3's and R16's final databases (``make pictures``).
+The frozen top on the moved scan ports (R17)
+--------------------------------------------
+
+R17 is the clean-checkout run's top on commit 0c8ea6e's flow (the outer
+lanes' scan ports at the spine's ends, the port budgets read again after
+each extraction, six fix-up passes), from its floorplan on, with RL3's
+views. Its routed repair ran beside the ECO lane's route (1 h 43 min):
+setup +52.0 ps and hold +0.7 ps before it with 69 slew pins, two rounds
+of 753 and 645 cells, and +49.9 ps and -2.3 ps after it with none. The
+mend (53 min) split one clock leaf, added 22 repeaters, routed every net
+again and came out of its check with 0 markers in three passes, at
++53.6 ps and -5.2 ps. The machine's memory limit ended the ECO lane's
+route at the mend's check, as its OOM score had been raised for. The
+fix-up (25 min, 29 ps at the lanes' clock pins) read hold at -13.1 ps,
+stepped up one driver for slew (``u_cfg_core/_344_``), inserted 133 hold
+buffers and routed the changed nets in four passes (36, 11, 1 and 0
+markers), leaving +53.5 ps and +5.1 ps. The patch stage found nothing.
+
+S26 is R17's whole sign-off run (``make signoff-top
+SIGNOFF_ARGS=--record`` in the run's clone, commit e2b8367)::
+
+    FAIL  slack        32 of 33 items passed
+          fail hold/shift/FF: -0.000929 ns (at least 0), scan_in[35] to u_cfg_slave/request_wdata[20]$_DFFE_PP_/SI; 1 of 22770 endpoints miss
+    FAIL  levels       0 of 1 items passed
+          fail vxe_lane: no run of its own has judged this GDS
+
+Every other group passed, slew and the router's markers among them: the
+pins' move took away the three slew pins and the marker of S25. The
+levels item failed because the lane's own sign-off run was started
+beside it on the same folder, so that the lane's report was not there
+when the top's run began; the lane's run then passed (below), and the
+item passed in S27.
+
+The hold miss is a mode the flow did not read. The routed stages time
+the flow's own mode, in which chain 35's scan input is timed against
+``clk_cfg``'s mean clock arrival. The shift mode times it against
+``clk_scan``'s mean arrival over both trees: 320.8 ps at FF, while the
+chain's first flop in ``u_cfg_slave`` is clocked at 384.8 ps. The
+configuration port's inputs have the same cause, and the constraints
+had given them 10 ps more hold in the flow's mode since closure run S8;
+chain 35's input had no such allowance. So the fix-up now runs a second
+time in the shift mode (commit 839df79, ``make top-shift`` and its twin
+in the ECO top), in a flow variant of its own, reading the constraints
+with ``SIGNOFF_MODE=shift`` as sign-off does. On R17 it read hold
+-0.1 ps, inserted 13 hold buffers (``scan_in[35]``'s path and twelve
+``cfg_*`` inputs at 2.4 to 4.7 ps), routed them with every other net
+held in three passes (10, 4 and 0 markers) and left +4.3 ps in the shift
+mode. The patch stage found nothing, and the finish and the final views
+followed (8 min for the stage, 17 min to the final views).
+
+S27 is the whole sign-off run of R17 with the shift stage (``make
+signoff-top SIGNOFF_ARGS=--record`` in the run's clone, commit 839df79),
+after the lane's own run on RL3's final database (``make signoff-lane
+SIGNOFF_ARGS=--record``, SIGNOFF PASS, the lane's figures as RL3's
+before)::
+
+    SIGNOFF PASS vxe_top: 31 passed; not applicable: frozen, antenna, record
+
+Its figures: setup +53.5 ps at SS (``u_distributor/need[0]`` into the
+output gate's enable), so the 40 ps kept at closure are there; hold
++5.1 ps at FF and +15.5 ps at SS in the functional mode, +3.5 ps at FF in
+the shift mode (``cfg_araddr[12]``); worst slew 216 ps at SS; clock slew
+50.0 ps; port-register skew 27.1 ps at SS; IR drop 1.59% on VDD and
+1.48% on VSS; 0 router markers and no DRC marker in the sampled windows;
+LVS, mutants, coverage, gate simulation and the fault item pass; 307.6 mW.
+
+Flat timing on R17 (tests/flat_timing.sh on S27's and the lane's sign-off
+netlists and extraction, commit 839df79) fails::
+
+    FLAT func slow max worst 53.5 ps total 0.0 ps failing 0
+    FLAT func slow min worst 8.1 ps total 0.0 ps failing 0
+    FLAT func fast max worst 232.2 ps total 0.0 ps failing 0
+    FLAT func fast min worst -1.3 ps total -6.5 ps failing 13
+    FLAT shift slow max worst 4219.9 ps total 0.0 ps failing 0
+    FLAT shift slow min worst 8.1 ps total 0.0 ps failing 0
+    FLAT shift fast max worst 4727.3 ps total 0.0 ps failing 0
+    FLAT shift fast min worst -1.3 ps total -6.5 ps failing 13
+    flat_timing: FAIL: 2 of 8 checks with negative slack
+
+Its fault case failed at setup and hold at both corners, as it must.
+Flat hold at SS is met by 8.1 ps; flat hold at FF misses by up to 1.3 ps
+on 13 paths, all from lane 5's record outputs (``u_segmax/rc_data``,
+``rc_user``) into ``u_station1``'s slot-1 holding registers, in both
+modes. The top's own timing of the worst of them, read in a scratch
+session with sign-off's libraries, extraction and constraints at FF,
+gives +5.1 ps (the fix-up's 5 ps): the lane's fast view puts
+``rc_data[126]`` 192.6 ps after the lane's clock pin, where the lane's
+own path with the constraints' derates reaches it after 186.0 ps (130.4 ps
+of clock tree, 55.6 ps from the register to the port). The views leave
+the derates out of their clock-to-output arcs as they do out of their
+hold arcs at the inputs, so at the lanes' outputs the top reads hold
+about 6.6 ps better than flat timing on this path, and the fix-up's 29 ps
+at the lanes' clock pins do not reach paths that start inside a lane.
+R17 is therefore not signed off. The cause is not mended in the flow at
+this record.
+
+SLVT share of R17's final database (tests/slvt_share.sh top, commit
+839df79): 15.6% (5,173 of 33,218 cells, PASS); its fault case (8,305
+against 8,304 allowed) failed as it must. The lane's final database
+(RL3's) reads 18.2% as before. Scan shift (36 chains at the top, 4 in the
+lane) and scan port reach pass on R17 and RL3, with their fault cases
+(``make scan-shift scan-shift-fault scan-ports scan-ports-fault``).
+
+The pictures runs/vxe_lane_routed.png and runs/vxe_top_routed.png are
+RL3's and R17's final databases (``make pictures``).
 
 Not run
 -------
@@ -291,7 +394,11 @@ route's OOM score was raised so that the limit would end it first, which
 it did 2 h 15 min in, with 5 markers left in its stubborn-tile
 iterations. The third start had 5 markers in the
 same iterations after 2 h 45 min when the port budgets' change made the
-frozen lane's stamps new, and it was stopped. So flat timing and the SLVT
+frozen lane's stamps new, and it was stopped. A fourth start ran beside R17's
+routed repair and was ended by the memory limit at R17's mend, 2 h 25 min
+in, again with 5 markers in its stubborn-tile iterations (its OOM score
+raised so that the limit would end it and not the top's stage); a fifth
+start was running at this record. So flat timing and the SLVT
 check have not run on an ECO database. R15 and E11, the databases whose
 flat figures the README gave before, are gone, so their flat hold at SS
 was never read.

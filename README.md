@@ -9,83 +9,77 @@ voxel grid. The block is implemented on ASAP7 at 1.0 GHz with
 OpenROAD-flow-scripts: the lane is hardened once and placed eight times under
 the top.
 
-![routed top R16](runs/vxe_top_routed.png)
+![routed top R17](runs/vxe_top_routed.png)
 
 ## Targets and figures
 
-The frozen design on the current flow is the lane RL3 and the top R16, both
-from one clean-checkout run on the installed kit. RL3 signs off; R16 does
-not (sign-off run S25: three slew pins and one routing marker). The last
-frozen top that signed off was R15 (S23), built on the top's flow before
-commit 217d743. The ECO design is the frozen one after the kit update
+The frozen design on the current flow is the lane RL3 and the top R17, both
+from one clean-checkout run on the installed kit. Both pass their own
+sign-off runs (RL3's, and S27 for R17), but flat timing across both levels
+misses hold at FF by 1.3 ps on 13 paths from lane 5 into station 1, so the
+design is not signed off. The ECO design is the frozen one after the kit update
 (banned cells, +10% and +6% wire capacitance), re-closed by `make lane-eco`
 and `make top-eco`. It was last built as E3 and E11 on R11 and R12, and
-has not been built on RL3 and R16. Runs are listed in
+has not been built on RL3 and R17. Runs are listed in
 [runs/runs.rst](runs/runs.rst) with the commit of their flow, and each
 figure names the run that gave it. RL3 ran on commit 1f48a4b's flow and was
-signed off by its own whole run with `--record`. R16 ran on the same stamps
-through its routed repair, then the mend, fix-up and patch stages of commit
-edd5006, and S25 is its whole sign-off run on that commit, without
-`--record`. R15, E3 and E11 are gone from this machine; their figures stand
-as recorded (S23, S13, S24).
+signed off by its own whole run with `--record`, and again, passing, on
+its final database as rewritten on commit e2b8367. R17 ran on commit
+0c8ea6e's flow from its floorplan through its patch stage, then the shift
+stage, patch and final views of commit 839df79, and S27 is its whole
+sign-off run on that commit with `--record`. E3 and E11 are gone from this
+machine; their figures stand as recorded (S13, S24).
 
 | target | specification | frozen design | ECO design |
 |---|---|---|---|
-| verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (RL3); top FAIL (R16, S25), earlier top R15 PASS (S23) | lane PASS (E3, S13); top PASS (E11, S24), not rebuilt on RL3 and R16 |
-| setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +152.9 ps (RL3); top +3.7 ps, flat +6.8 ps (R16, S25), so the 40 ps closure margin is missed | lane +141.9 ps; top +63.5 ps; flat +38.1 ps (E3, E11) |
-| hold at FF and SS | no negative slack | lane +3.7 ps (RL3); top +3.9 ps at FF and +12.8 ps at SS (S25); flat +3.9 ps at FF and +12.8 ps at SS in both modes (R16, commit edd5006) | lane +1.85 ps at FF; top +5.8 ps at FF; flat +1.8 ps at FF (E3, E11), flat hold at SS not read |
-| slew, capacitance, fanout | within the limits at SS | lane met (RL3); top 3 slew pins over the limit, worst 402 ps at SS (S25) | lane met (worst slew 207.8 ps); top met, worst slew 223 ps (S24) |
-| clock slew, port-register skew | clock slew at most 60 ps, skew at most 50 ps | lane 47.5 ps and 12.1 ps at SS (RL3); top met (S25) | lane 47.9 ps and 14.2 ps; top 30.2 ps and 20.3 ps (S24) |
-| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347% (RL3); top VDD 1.59%, VSS 1.48% (S25) | lane 0.353%; top VDD 1.60%, VSS 1.49% (S24) |
-| routing, DRC and LVS | no marker | lane 0 markers, DRC and LVS pass (RL3); top one M3 corner-spacing marker between two nets in the router's check and in DRC, LVS passes (S25) | both levels: 0 markers, DRC and LVS pass (S13, S24) |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (RL3, S25) | met (S13, S24) |
+| verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (RL3); top PASS (R17, S27); the design misses flat hold at FF (below) | lane PASS (E3, S13); top PASS (E11, S24), not rebuilt on RL3 and R17 |
+| setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +152.9 ps (RL3); top +53.5 ps, flat +53.5 ps (R17, S27) | lane +141.9 ps; top +63.5 ps; flat +38.1 ps (E3, E11) |
+| hold at FF and SS | no negative slack | lane +3.7 ps (RL3); top +5.1 ps at FF (+3.5 ps in the shift mode) and +15.5 ps at SS (S27); flat -1.3 ps at FF on 13 paths and +8.1 ps at SS in both modes (R17, commit 839df79), so missed at FF | lane +1.85 ps at FF; top +5.8 ps at FF; flat +1.8 ps at FF (E3, E11), flat hold at SS not read |
+| slew, capacitance, fanout | within the limits at SS | lane met (RL3); top met, worst slew 216 ps at SS (S27) | lane met (worst slew 207.8 ps); top met, worst slew 223 ps (S24) |
+| clock slew, port-register skew | clock slew at most 60 ps, skew at most 50 ps | lane 47.5 ps and 12.1 ps at SS (RL3); top 50.0 ps and 27.1 ps at SS (S27) | lane 47.9 ps and 14.2 ps; top 30.2 ps and 20.3 ps (S24) |
+| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347% (RL3); top VDD 1.59%, VSS 1.48% (S27) | lane 0.353%; top VDD 1.60%, VSS 1.49% (S24) |
+| routing, DRC and LVS | no marker | lane 0 markers, DRC and LVS pass (RL3); top 0 markers, DRC and LVS pass (S27) | both levels: 0 markers, DRC and LVS pass (S13, S24) |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (RL3, S27) | met (S13, S24) |
 | die area | lane at most 14,011 um2, top at most 135,840 um2 | lane 13,959 um2 (RL3), top 135,377 um2 | unchanged (outline kept by the ECO's frozen check; S24) |
-| cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413 (RL3), top 21,136 (R15); placed: top 34,566 on R16 (tests/slvt_share.sh's count) | synthesis on the updated kit: lane 38,357, top 21,438 (S24) |
+| cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413 (RL3), top 21,136 (S27); placed: top 33,218 on R17 (tests/slvt_share.sh's count) | synthesis on the updated kit: lane 38,357, top 21,438 (S24) |
 | banned cells (ECO) | none instantiated | lane 5,011, top 5,833 (the ECO's start, R11 and R12) | 0 at both levels (tests/eco_targets.sh on E3 and E11) |
 | cells changed beyond the replacements (ECO) | at most 5% of a lane's standard cells | - | lane 5 (0.01%); top 394 (1.29%, reported) (tests/eco_targets.sh on E3, and on E11 against its start, R12) |
-| SLVT share | at most 25% at each level | lane 18.2% (RL3's final database); top 15.0% (R16's final database), tests/slvt_share.sh on commit edd5006 | not checked by the script (printed by make measure-eco: lane 18.2% on E3, top 17.6% on E11) |
+| SLVT share | at most 25% at each level | lane 18.2% (RL3's final database); top 15.6% (R17's final database), tests/slvt_share.sh on commit 839df79 | not checked by the script (printed by make measure-eco: lane 18.2% on E3, top 17.6% on E11) |
 | tile time | at most 11,000 cycles | 9,810 cycles at one column (RL3) | 9,810 (S13, S24) |
-| power | (recorded) | lane 37.84 mW (RL3); top 307.7 mW with its lanes (R15, S23) | lane 37.97 mW; top 308.9 mW (S24) |
-| bench, mutants, coverage | self-checking against the model | pass on RTL and netlists, mutants and coverage pass (RL3, S25); mutants 93.3% and 100% of control, 100% of lines, 99.6% of branches in S23 | pass on the ECO netlists (S13, S24) |
-| scan shift | every chain flushes | lane 4 chains on RL3; top 36 chains on R16 (tests/scan_shift.sh, its fault case failing as it must) | lane 4 chains on E3; top 36 chains on E11 |
-| scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels on RL3 and R16, fault cases found (tests/scan_ports.sh) | pass on E3 and E11 |
-| four-state | no control output unknown after reset | pass (tests/four_state.sh, RTL; its fault case in S25) | RTL unchanged by the ECO; the fault case passes in S24 |
-| flat timing | met at SS and FF in both modes | met on R16 in both modes: setup +6.8 ps at SS and +201.2 ps at FF, hold +12.8 ps at SS and +3.9 ps at FF (tests/flat_timing.sh on RL3's and S25's netlists and extraction, commit edd5006; its fault case failed all four functional checks) | setup at SS and hold at FF met on E3 and E11 (S13 and S24); hold at SS and setup at FF not read |
+| power | (recorded) | lane 37.84 mW (RL3); top 307.6 mW with its lanes (S27) | lane 37.97 mW; top 308.9 mW (S24) |
+| bench, mutants, coverage | self-checking against the model | pass on RTL and netlists, mutants and coverage pass (RL3, S27) | pass on the ECO netlists (S13, S24) |
+| scan shift | every chain flushes | lane 4 chains on RL3; top 36 chains on R17 (tests/scan_shift.sh, its fault case failing as it must) | lane 4 chains on E3; top 36 chains on E11 |
+| scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels on RL3 and R17, fault cases found (tests/scan_ports.sh) | pass on E3 and E11 |
+| four-state | no control output unknown after reset | pass (tests/four_state.sh, RTL; its fault case in S27) | RTL unchanged by the ECO; the fault case passes in S24 |
+| flat timing | met at SS and FF in both modes | missed on R17: hold -1.3 ps at FF in both modes (13 paths, lane 5 into station 1); setup +53.5 ps at SS and +232.2 ps at FF, hold +8.1 ps at SS (tests/flat_timing.sh on RL3's and S27's netlists and extraction, commit 839df79; its fault case failed at both corners) | setup at SS and hold at FF met on E3 and E11 (S13 and S24); hold at SS and setup at FF not read |
 
 ## Status
 
-Closed: the lane signs off on the current flow (RL3). Flat timing, with
-setup and hold read at SS and at FF, is met in both modes on the current
-flow's frozen top (R16), and the SLVT share is checked and met on both of
-its final databases (lane 18.2%, top 15.0%). Both checks fail on a bad
-input (their fault cases).
+Closed: both levels of the frozen design pass their own sign-off runs on
+the current flow, the lane RL3 and the top R17 (S27: SIGNOFF PASS, setup
++53.5 ps at SS, so the 40 ps kept at closure are there). The SLVT share is
+checked and met on both final databases (lane 18.2%, top 15.6%). Flat
+timing, with setup and hold read at SS and at FF, meets setup at both
+corners and hold at SS (+8.1 ps). Both checks fail on a bad input (their
+fault cases).
 
 Open, so the design is not signed off:
 
-* The frozen top R16 fails sign-off (S25) on three slew pins and one
-  marker. The pins are the far ends of three repeated scan-input nets
-  that cross under lane 1 on M2 inside its edge ring, 113 um long. The
-  mend left them on M2 with parts on M5, at 284 to 336 ps, and the fix-up
-  stepped up their drivers and routed them again by an incremental global
-  route that ignores their clock type, which took away the M5 and left up
-  to 402 ps. The fix-up's last routing pass left the marker, a corner
-  spacing on M3 between `request_wdata[28]` and `request_word[6]`
-  (runs/slow-hold.rst). Since commit 6094d35 the outer lanes' scan ports
-  stand at the spine's ends, which took the slew pins on those nets at
-  global route from 11 to 0 (X20, scratch), and the fix-up routes the
-  marked nets up to six times. No top has been built with them yet.
-* The 40 ps setup margin at closure. S25 reads +3.7 ps at SS on the
-  paths from `rec_tready` and `pts_tvalid` into the skid buffers' clock
-  gate enables, whose gates are clocked 150 to 228 ps ahead of the port
-  registers. The flow had read +47.2 ps, as its routed stages set the
-  port budgets before their extraction was in. Since commit 7742d52
-  they set them again after it, which reads +4.2 ps on R16; no stage has
-  run with it yet.
-* The ECO design on the current flow. The ECO lane's route was ended
-  twice in the last build, once by the machine's memory limit and once
-  so that the frozen top's mend could run, so no ECO database of the
-  current flow exists, and flat timing and the SLVT check have not run
-  on one.
+* Flat hold at FF. Flat timing on R17 reads -1.3 ps at FF in both modes
+  on 13 paths from lane 5's record outputs into station 1's slot-1
+  holding registers, where the top's own timing reads +5.1 ps. The lane's
+  fast view gives its clock-to-output arcs without the constraints'
+  derates, 6.6 ps later than the lane's own derated path on the worst of
+  them, and the fix-up's hold allowance (29 ps) stands only at the lanes'
+  clock pins, so it does not cover paths that start inside a lane
+  (runs/slow-hold.rst). The flow does not mend this yet; R17 needs a
+  repair of those paths on its routed database and sign-off again.
+* The ECO design on the current flow. The ECO lane's route has been
+  started five times in the run's clone: it was ended by the machine's
+  memory limit beside the frozen top's stages, or stopped, each time after
+  reaching 5 markers in its stubborn-tile iterations, and its fifth start
+  was running at this record. No ECO database of the current flow exists,
+  so flat timing and the SLVT check have not run on one.
 * The release. `make signoff` from a clean checkout has never run to its
   end. A full build takes longer than a working session here (the lane's
   route 1 h 42 min in RL3 and over 3 h in RL2, the swapped lane's over 2 h,
@@ -94,8 +88,9 @@ Open, so the design is not signed off:
 * `make handoff-eco` has not been built for E11.
 
 Weaknesses: the lane views leave the constraints' derates out of their
-arcs (runs/slow-hold.rst: 16 to 20 ps at SS, 9 to 11 ps at FF), so
-sign-off's top check alone can pass a hold miss at the lanes' inputs, and
+arcs (runs/slow-hold.rst: 16 to 20 ps at SS, 9 to 11 ps at FF at the
+inputs, and 6.6 ps at FF on R17's worst output path), so sign-off's top
+check alone can pass a hold miss at the lanes' inputs and outputs, and
 flat timing is the check that counts there (doc/integration.rst). The
 fix-up reads hold at the lanes' clock pins with 29 ps, the constraints'
 8 ps and the slow gap, at both corners, since a clock uncertainty takes no
@@ -106,8 +101,8 @@ differ slightly. The router's full check of the top takes 21 GB, so a top
 stage with it and a lane's route cannot run side by side on this machine.
 The lane's route holds for up to two hours on one spot among `u_linear`'s
 word-clock nets (RL2); the lanes' scan chains are stitched by location
-alone; the lane-to-station hold class came back on R9's views without a
-traced cause. The move of the outer lanes' scan ports to the spine's
+alone. The lane-to-station hold class, seen first on R9's views, is
+the views' clock-to-output gap (R17). The move of the outer lanes' scan ports to the spine's
 ends has had no design review. The specification's SRAM power limit adds
 3 mW to each macro's Liberty power, more severe than the requirement's
 3 mW. Mutant survivors
