@@ -151,11 +151,16 @@ TOP_REPAIR_HASH := $(call hash,$(TOP_ROUTE_HASH) $(TOP_REPAIR_ARGS),flow/repair_
 # the lanes' clock pins: the constraints' 8 ps and the lane views' largest
 # hold gap, 20.2 ps at SS (make lane-view-gap). Its route checks and routes
 # the marked nets again up to six times, as R16's four passes left one
-# marker (27, 8, 2, 1).
+# marker (27, 8, 2, 1). The registers that the lanes' outputs feed get 15 ps
+# of hold uncertainty: the constraints' 8 ps and the fast view's
+# clock-to-output gap, 6.6 ps on R17's worst such path, where flat timing
+# read -1.3 ps at FF and the top +5.1 ps. With 15 ps, 398 of those endpoints
+# read under 5 ps at FF on R17's sign-off extraction and none at SS.
 TOP_MEND_ARGS := MEND_SOURCE=5_4_repair MEND_CLOCK_SLEW=60 MEND_SLEW_LIMIT=250 MEND_SLEW_MARGIN=70 \
 	MEND_BUFFER=BUFx6f MEND_PROMOTE_SLEW=180 MEND_LONG_NET=100 MEND_STRIP_LAYERS=M4 MEND_ROUTE=all MEND_PASSES=5
 TOP_FIXUP_ARGS := FIXUP_SOURCE=5_5_mend FIXUP_SLEW_LIMIT=250 FIXUP_SLEW_MARGIN=20 FIXUP_HOLD_MARGIN=5 \
-	FIXUP_PASSES=6 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=29
+	FIXUP_PASSES=6 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=29 \
+	FIXUP_BLOCK_OUTPUT_HOLD_UNCERTAINTY=15
 # The fix-up reads the flow's own mode, which times the scan input of chain 35
 # against clk_cfg's mean clock arrival. The shift mode times it against
 # clk_scan's mean arrival over both trees: on R17 that was 321 ps at FF, and
@@ -164,8 +169,7 @@ TOP_FIXUP_ARGS := FIXUP_SOURCE=5_5_mend FIXUP_SLEW_LIMIT=250 FIXUP_SLEW_MARGIN=2
 # fix-up runs a second time in the shift mode (SIGNOFF_MODE=shift), in a flow
 # variant of its own that starts from the first fix-up's database and the
 # constraints themselves, and hands its result on as 5_5_shift.
-TOP_SHIFT_ARGS := FIXUP_SOURCE=5_5_fixup FIXUP_SLEW_LIMIT=250 FIXUP_SLEW_MARGIN=20 FIXUP_HOLD_MARGIN=5 \
-	FIXUP_PASSES=6 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=29
+TOP_SHIFT_ARGS := $(patsubst FIXUP_SOURCE=%,FIXUP_SOURCE=5_5_fixup,$(TOP_FIXUP_ARGS))
 TOP_PATCH_ARGS := PATCH_SOURCE=5_5_shift
 TOP_MEND_HASH := $(call hash,$(TOP_REPAIR_HASH) $(TOP_MEND_ARGS),flow/mend_routed.tcl flow/route_held.tcl \
 	flow/routed_eco.tcl)

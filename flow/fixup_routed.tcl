@@ -139,6 +139,34 @@ if {[info exists ::env(FIXUP_BLOCK_CLOCK_PINS)]} {
     puts "Fixup: hold uncertainty $::env(FIXUP_BLOCK_HOLD_UNCERTAINTY) ps at [llength $block_clocks] block clock pins"
 }
 
+# The views' clock-to-output arcs leave the derates out as well, so the top
+# reads hold at the registers that the blocks' outputs feed better than flat
+# timing does: 6.6 ps at FF on R17's worst such path (lane 5's rc_data[126]
+# into station 1, +5.1 ps in the top, -1.3 ps flat). So the clock pins of
+# the registers at the end of every timed path through a block's output get
+# FIXUP_BLOCK_OUTPUT_HOLD_UNCERTAINTY ps of hold uncertainty, the
+# constraints' 8 ps and that gap, in this session only.
+if {[info exists ::env(FIXUP_BLOCK_OUTPUT_HOLD_UNCERTAINTY)]} {
+    if {![info exists block_clocks]} {
+        error "Fixup: FIXUP_BLOCK_OUTPUT_HOLD_UNCERTAINTY needs FIXUP_BLOCK_CLOCK_PINS"
+    }
+    set block_outputs [get_pins -of_objects [get_cells -of_objects $block_clocks] -filter "direction==output"]
+    set fed [dict create]
+    foreach path [find_timing_paths -through $block_outputs -path_delay min -group_path_count 1000000 \
+                      -endpoint_path_count 1] {
+        foreach clock [get_pins -quiet -of_objects [get_cells -of_objects [get_property $path endpoint]] \
+                           -filter "is_clock==1"] {
+            dict set fed [get_full_name $clock] 1
+        }
+    }
+    if {[dict size $fed] == 0} {
+        error "Fixup: no register is fed by the blocks' [llength $block_outputs] outputs"
+    }
+    set_clock_uncertainty -hold $::env(FIXUP_BLOCK_OUTPUT_HOLD_UNCERTAINTY) [get_pins [dict keys $fed]]
+    puts "Fixup: hold uncertainty $::env(FIXUP_BLOCK_OUTPUT_HOLD_UNCERTAINTY) ps at [dict size $fed] clock pins\
+        of registers fed by [llength $block_outputs] block outputs"
+}
+
 set target [expr {$::env(FIXUP_SLEW_LIMIT) - $::env(FIXUP_SLEW_MARGIN)}]
 set source $::env(RESULTS_DIR)/$::env(FIXUP_SOURCE).odb
 vxe_eco_extract 5_5_fixup_before $source

@@ -152,12 +152,13 @@ TOP_ECO_MEND_HASH := $(call hash,$(TOP_ECO_REPAIR_HASH) $(TOP_ECO_MEND_ARGS),flo
 # with every other net held, checking and routing marked nets up to six times
 # as in the frozen top.
 TOP_ECO_FIXUP_ARGS := FIXUP_SOURCE=5_5_mend FIXUP_SLEW_LIMIT=250 FIXUP_SLEW_MARGIN=20 \
-	FIXUP_HOLD_MARGIN=5 FIXUP_PASSES=6 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=29
+	FIXUP_HOLD_MARGIN=5 FIXUP_PASSES=6 FIXUP_BLOCK_CLOCK_PINS=u_lane*/clk_core FIXUP_BLOCK_HOLD_UNCERTAINTY=29 \
+	FIXUP_BLOCK_OUTPUT_HOLD_UNCERTAINTY=15
 TOP_ECO_FIXUP_HASH := $(call hash,$(TOP_ECO_MEND_HASH) $(TOP_ECO_FIXUP_ARGS),flow/fixup_routed.tcl \
 	flow/routed_eco.tcl flow/route_held.tcl)
 # The fix-up runs a second time in the shift mode, in a flow variant of its
 # own, as in the frozen top (the Makefile gives the cause).
-TOP_ECO_SHIFT_ARGS := $(TOP_ECO_FIXUP_ARGS:FIXUP_SOURCE=5_5_mend=FIXUP_SOURCE=5_5_fixup)
+TOP_ECO_SHIFT_ARGS := $(patsubst FIXUP_SOURCE=%,FIXUP_SOURCE=5_5_fixup,$(TOP_ECO_FIXUP_ARGS))
 TOP_ECO_SHIFT_HASH := $(call hash,$(TOP_ECO_FIXUP_HASH) $(TOP_ECO_SHIFT_ARGS),flow/fixup_routed.tcl \
 	flow/routed_eco.tcl flow/route_held.tcl)
 TOP_ECO_SHIFT_RESULTS := $(BUILD)/$(TOP_ECO)/results/asap7/$(TOP)/shift
