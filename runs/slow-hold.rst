@@ -371,8 +371,14 @@ the derates out of their clock-to-output arcs as they do out of their
 hold arcs at the inputs, so at the lanes' outputs the top reads hold
 about 6.6 ps better than flat timing on this path, and the fix-up's 29 ps
 at the lanes' clock pins do not reach paths that start inside a lane.
-R17 is therefore not signed off. The cause is not mended in the flow at
-this record.
+R17 is therefore not signed off. Since commit b6aab1c the fix-up gives
+the clock pins of the registers at the end of every timed path through a
+lane's output 15 ps of hold uncertainty (the constraints' 8 ps and the
+6.6 ps gap, rounded up). Read on S27's extraction in a scratch session,
+2,444 clock pins are so fed, and with 15 ps 398 endpoints read under 5 ps
+at FF and none at SS. Run again on R17's mend, the fix-up found the same
+2,444 pins and inserted 526 hold buffers (133 before); its route, the
+shift stage and sign-off were running or to come at this record.
 
 SLVT share of R17's final database (tests/slvt_share.sh top, commit
 839df79): 15.6% (5,173 of 33,218 cells, PASS); its fault case (8,305

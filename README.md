@@ -72,8 +72,10 @@ Open, so the design is not signed off:
   derates, 6.6 ps later than the lane's own derated path on the worst of
   them, and the fix-up's hold allowance (29 ps) stands only at the lanes'
   clock pins, so it does not cover paths that start inside a lane
-  (runs/slow-hold.rst). The flow does not mend this yet; R17 needs a
-  repair of those paths on its routed database and sign-off again.
+  (runs/slow-hold.rst). Since commit b6aab1c the fix-up gives the
+  registers that the lanes' outputs feed 15 ps of hold uncertainty (the
+  constraints' 8 ps and that gap); it was running again on R17's mend at
+  this record, and neither its result nor a sign-off run of it exists.
 * The ECO design on the current flow. The ECO lane's route has been
   started five times in the run's clone: it was ended by the machine's
   memory limit beside the frozen top's stages, or stopped, each time after
