@@ -403,8 +403,9 @@ same iterations after 2 h 45 min when the port budgets' change made the
 frozen lane's stamps new, and it was stopped. A fourth start ran beside R17's
 routed repair and was ended by the memory limit at R17's mend, 2 h 25 min
 in, again with 5 markers in its stubborn-tile iterations (its OOM score
-raised so that the limit would end it and not the top's stage); a fifth
-start was running at this record. So flat timing and the SLVT
+raised so that the limit would end it and not the top's stage). A fifth
+start was ended the same way in its fourth iteration (1,801 violations
+after the third), when the rerun fix-up's held route reached 33 GB. So flat timing and the SLVT
 check have not run on an ECO database. R15 and E11, the databases whose
 flat figures the README gave before, are gone, so their flat hold at SS
 was never read.
