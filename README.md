@@ -78,10 +78,10 @@ Open, so the design is not signed off:
   this record, and neither its result nor a sign-off run of it exists.
 * The ECO design on the current flow. The ECO lane's route has been
   started five times in the run's clone, and each start was ended by the
-  machine's memory limit beside the frozen top's stages, or stopped: the
-  first four after reaching 5 markers in their stubborn-tile iterations,
-  the fifth in its fourth iteration, when the fix-up's held route took
-  33 GB. No ECO database of the current flow exists,
+  machine's memory limit beside the frozen top's stages, or stopped;
+  three of them had reached 5 markers in their stubborn-tile iterations,
+  and the fifth was ended in its fourth iteration, when the fix-up's held
+  route took 33 GB. No ECO database of the current flow exists,
   so flat timing and the SLVT check have not run on one.
 * The release. `make signoff` from a clean checkout has never run to its
   end. A full build takes longer than a working session here (the lane's
