@@ -121,6 +121,9 @@ X20    top    R16's flow with the outer lanes' scan ports at  global    +51.9   
 R17    top    the run's top on commit 0c8ea6e: scan ports     routed    +53.5   +3.5   133 fix-up,   0 [16]
               moved, port budgets after extraction; the                        13 shift
               fix-up again in the shift mode (commit 839df79)
+R18    top    R17's mend, the fix-up with 15 ps at the        fix-up    ..      ..     526 fix-up    139, ended
+              registers that the lanes' outputs feed                                            [16]
+              (commit b6aab1c)
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -239,7 +242,8 @@ sign-off run with ``--record``: SIGNOFF PASS, setup +53.5 ps at SS, hold
 +5.1 ps at FF in the functional mode and +3.5 ps in the shift mode. S26,
 the same run before the shift stage, had failed on hold in the shift mode
 (-0.9 ps on ``scan_in[35]``). Flat timing fails at FF (-1.3 ps on 13 paths
-from lane 5 into station 1), so R17 is not signed off.
+from lane 5 into station 1), so R17 is not signed off. R18's fix-up was
+ended by the memory limit after its first held route (139 markers).
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the

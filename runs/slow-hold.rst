@@ -376,9 +376,17 @@ the clock pins of the registers at the end of every timed path through a
 lane's output 15 ps of hold uncertainty (the constraints' 8 ps and the
 6.6 ps gap, rounded up). Read on S27's extraction in a scratch session,
 2,444 clock pins are so fed, and with 15 ps 398 endpoints read under 5 ps
-at FF and none at SS. Run again on R17's mend, the fix-up found the same
-2,444 pins and inserted 526 hold buffers (133 before); its route, the
-shift stage and sign-off were running or to come at this record.
+at FF and none at SS. R18 is the fix-up of that commit run again on
+R17's mend in the run's clone. It found the same 2,444 pins, inserted 526
+hold buffers (133 before) and routed the 1,057 nets of the changed cells
+with every other net held: the router's full check then found 139
+markers, and the machine's memory limit ended the stage, its own session
+holding 31 GB after the held route (33 GB at its peak) beside the
+check's session. No other run was on the machine at that moment. So the
+fix-up, as written, cannot route that many changes on this machine: its
+held route runs in the stage's own session, whose memory stays taken,
+while the later passes already run in sessions of their own. R17's final
+database and S27 stand; the design is not signed off.
 
 SLVT share of R17's final database (tests/slvt_share.sh top, commit
 839df79): 15.6% (5,173 of 33,218 cells, PASS); its fault case (8,305

@@ -74,8 +74,12 @@ Open, so the design is not signed off:
   clock pins, so it does not cover paths that start inside a lane
   (runs/slow-hold.rst). Since commit b6aab1c the fix-up gives the
   registers that the lanes' outputs feed 15 ps of hold uncertainty (the
-  constraints' 8 ps and that gap); it was running again on R17's mend at
-  this record, and neither its result nor a sign-off run of it exists.
+  constraints' 8 ps and that gap). Run again on R17's mend (R18), it
+  inserted 526 hold buffers, and the machine's memory limit ended it at
+  its first full check (139 markers): the stage's own session held 31 GB
+  after its held route, beside the check's 21 GB. The held route must
+  move to a session of its own, as the later passes are, before the
+  repair can run; no repaired database or sign-off of it exists.
 * The ECO design on the current flow. The ECO lane's route has been
   started five times in the run's clone, and each start was ended by the
   machine's memory limit beside the frozen top's stages, or stopped;
@@ -101,7 +105,8 @@ corner, so the fast corner gets about 9 ps more than it needs. The
 detailed router does not repeat a layout exactly on the same inputs and
 threads (RL1 against R11, RL3 against RL2), so a rebuilt lane's views
 differ slightly. The router's full check of the top takes 21 GB, so a top
-stage with it and a lane's route cannot run side by side on this machine.
+stage with it and a lane's route cannot run side by side on this machine,
+and the fix-up's held route of 1,057 nets took its own session to 33 GB.
 The lane's route holds for up to two hours on one spot among `u_linear`'s
 word-clock nets (RL2); the lanes' scan chains are stitched by location
 alone. The lane-to-station hold class, seen first on R9's views, is
