@@ -26,8 +26,8 @@
 #      would stand over a lane, and the legalizer takes it to a channel);
 #      then repairs hold to FIXUP_HOLD_MARGIN (repair_timing -hold);
 #      legalizes the new and grown cells with every other cell locked, and
-#      routes the nets of the changed cells with every other net held
-#      (flow/route_held.tcl);
+#      routes the nets of the changed cells with every other net held, in a
+#      session of its own (flow/route_held.tcl);
 #   3. runs the router's full rule check and routes the nets that its markers
 #      name again, every other net held, up to FIXUP_PASSES checks;
 #   4. extracts the result, reads its timing and writes 5_route.odb.
@@ -233,15 +233,12 @@ if {$worst >= $::env(FIXUP_HOLD_MARGIN) && [llength $over] == 0} {
 
     global_connect
     set report $::env(REPORTS_DIR)/5_5_fixup_drc.rpt
-    set hold [vxe_hold]
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
-    vxe_release $hold
+    # The held route runs in a session of its own, as the later passes do:
+    # routed in this one (R18, 1,057 nets), it left this session at 31 GB,
+    # and the router's check beside it passed the machine's memory.
+    orfs_write_db $::env(RESULTS_DIR)/5_5_fixup_guides.odb
     set source $::env(RESULTS_DIR)/5_5_fixup_pass1
-    orfs_write_db $source.odb
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement -verbose
-    orfs_write_db ${source}_filled.odb
+    vxe_eco_reroute $::env(RESULTS_DIR)/5_5_fixup_guides $source {} $report
 
     set clean 0
     for {set pass 1} {$pass <= $::env(FIXUP_PASSES)} {incr pass} {
