@@ -124,6 +124,9 @@ R17    top    the run's top on commit 0c8ea6e: scan ports     routed    +53.5   
 R18    top    R17's mend, the fix-up with 15 ps at the        fix-up    ..      ..     526 fix-up    139, ended
               registers that the lanes' outputs feed                                            [16]
               (commit b6aab1c)
+R19    top    R18 with the first held route in a session of   fix-up    ..      ..     526 fix-up    139, 28,
+              its own (commit ed4f7d9); not finished at this                                    ... [16]
+              record
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.

@@ -385,8 +385,15 @@ holding 31 GB after the held route (33 GB at its peak) beside the
 check's session. No other run was on the machine at that moment. So the
 fix-up, as written, cannot route that many changes on this machine: its
 held route runs in the stage's own session, whose memory stays taken,
-while the later passes already run in sessions of their own. R17's final
-database and S27 stand; the design is not signed off.
+while the later passes already run in sessions of their own. Since
+commit ed4f7d9 the first held route runs in a session of its own too. R19
+is the same fix-up of that commit on R17's mend: the stage's own session
+then held 2.5 GB, the route's about 9 GB and the check's 23 GB. The
+route left 57 violations after its ten iterations, and the full check
+found 139 markers on 120 nets after it and 28 on 46 nets after the second
+pass; the further passes, the shift stage, the final views and their
+sign-off were running or to come at this record. R17's final database and
+S27 stand; the design is not signed off.
 
 SLVT share of R17's final database (tests/slvt_share.sh top, commit
 839df79): 15.6% (5,173 of 33,218 cells, PASS); its fault case (8,305

@@ -77,9 +77,11 @@ Open, so the design is not signed off:
   constraints' 8 ps and that gap). Run again on R17's mend (R18), it
   inserted 526 hold buffers, and the machine's memory limit ended it at
   its first full check (139 markers): the stage's own session held 31 GB
-  after its held route, beside the check's 21 GB. The held route must
-  move to a session of its own, as the later passes are, before the
-  repair can run; no repaired database or sign-off of it exists.
+  after its held route, beside the check's 21 GB. Since commit ed4f7d9
+  that route runs in a session of its own, as the later passes do; run
+  so on R17's mend (R19), the stage held 2.5 GB and its check's markers
+  went from 139 to 28 in two passes, and it was still running at this
+  record. No repaired database or sign-off of it exists.
 * The ECO design on the current flow. The ECO lane's route has been
   started five times in the run's clone, and each start was ended by the
   machine's memory limit beside the frozen top's stages, or stopped;
