@@ -124,9 +124,9 @@ R17    top    the run's top on commit 0c8ea6e: scan ports     routed    +53.5   
 R18    top    R17's mend, the fix-up with 15 ps at the        fix-up    ..      ..     526 fix-up    139, ended
               registers that the lanes' outputs feed                                            [16]
               (commit b6aab1c)
-R19    top    R18 with the first held route in a session of   fix-up    ..      ..     526 fix-up    139, 28,
-              its own (commit ed4f7d9); not finished at this                                    ... [16]
-              record
+R19    top    R18 with the first held route in a session of   fix-up    +53.1   +4.4   526 fix-up    7 after 6
+              its own (commit ed4f7d9); shift stage running                                     passes [16]
+              at this record
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.

@@ -390,9 +390,13 @@ commit ed4f7d9 the first held route runs in a session of its own too. R19
 is the same fix-up of that commit on R17's mend: the stage's own session
 then held 2.5 GB, the route's about 9 GB and the check's 23 GB. The
 route left 57 violations after its ten iterations, and the full check
-found 139 markers on 120 nets after it and 28 on 46 nets after the second
-pass; the further passes, the shift stage, the final views and their
-sign-off were running or to come at this record. R17's final database and
+found 139, 28, 12, 8, 9 and 7 markers after its six passes. The last 7,
+on 6 nets, are six corner spacings and one metal spacing on M2 and M3
+between two nets (such as ``record[561]`` and ``lane_rc_data[911]``),
+which the patch stage does not patch. The stage's own timing of its
+result: setup +53.1 ps, hold +4.4 ps with both allowances, no pin over
+230 ps. So R19 will not pass the router's check or DRC as it stands. The
+shift stage was running on it at this record. R17's final database and
 S27 stand; the design is not signed off.
 
 SLVT share of R17's final database (tests/slvt_share.sh top, commit

@@ -79,9 +79,11 @@ Open, so the design is not signed off:
   its first full check (139 markers): the stage's own session held 31 GB
   after its held route, beside the check's 21 GB. Since commit ed4f7d9
   that route runs in a session of its own, as the later passes do; run
-  so on R17's mend (R19), the stage held 2.5 GB and its check's markers
-  went from 139 to 28 in two passes, and it was still running at this
-  record. No repaired database or sign-off of it exists.
+  so on R17's mend (R19), the stage held 2.5 GB and read setup +53.1 ps
+  and hold +4.4 ps, but its six routing passes left 7 spacing markers
+  between nets in the router's check (139 after the first), which the
+  patch stage does not mend. No repaired database that could sign
+  off, and no sign-off of the repair, exists.
 * The ECO design on the current flow. The ECO lane's route has been
   started five times in the run's clone, and each start was ended by the
   machine's memory limit beside the frozen top's stages, or stopped;
