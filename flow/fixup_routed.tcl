@@ -49,6 +49,37 @@ read_sdc $::env(VXE_SDC)
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The nets that the check's markers name, by name, special nets left out
+# (returns the count of markers and the names). vxe_marker_nets also leaves
+# out every net without a wire in this session, and this session holds no
+# wire of a net that its held route made, since that route runs in a session
+# of its own: on R19 the passes routed only the old neighbours again, and
+# the markers against the new nets stood where they were (8, 9 and 7 after
+# passes 4 to 6). The routing session destroys each named net's wire there.
+proc vxe_fixup_marker_nets {report} {
+    set block [ord::get_db_block]
+    set names [dict create]
+    set markers 0
+    set f [open $report]
+    foreach line [split [read $f] "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        } elseif {[regexp {^\s*srcs:} $line]} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    error "Fixup: $report names the net $name, which this session does not hold"
+                }
+                if {![$net isSpecial]} {
+                    dict set names $name 1
+                }
+            }
+        }
+    }
+    close $f
+    return [list $markers [dict keys $names]]
+}
+
 proc vxe_place {inst} {
     return [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
@@ -242,8 +273,9 @@ if {$worst >= $::env(FIXUP_HOLD_MARGIN) && [llength $over] == 0} {
 
     set clean 0
     for {set pass 1} {$pass <= $::env(FIXUP_PASSES)} {incr pass} {
-        lassign [vxe_marker_nets [vxe_eco_check Fixup 5_5_fixup_check$pass ${source}_filled.odb]] markers loose
-        puts "Fixup: check after pass $pass: $markers markers, [llength $loose] nets in them"
+        lassign [vxe_fixup_marker_nets [vxe_eco_check Fixup 5_5_fixup_check$pass ${source}_filled.odb]] \
+            markers loose
+        puts "Fixup: check after pass $pass: $markers markers, [llength $loose] nets in them: $loose"
         if {$markers == 0} {
             set clean 1
             break
@@ -252,7 +284,7 @@ if {$worst >= $::env(FIXUP_HOLD_MARGIN) && [llength $over] == 0} {
             break
         }
         set next_db $::env(RESULTS_DIR)/5_5_fixup_pass[expr {$pass + 1}]
-        vxe_eco_reroute $source $next_db [lmap net $loose {$net getName}] $report
+        vxe_eco_reroute $source $next_db $loose $report
         set source $next_db
     }
     if {!$clean} {
