@@ -209,7 +209,9 @@ lane's clock pin, where the lane's own path with the derates reaches it
 after 186.0 ps, so a top timed through the views reads hold 6.6 ps better
 at the registers that the lanes' outputs feed than flat timing does
 (runs/slow-hold.rst). A tool that times the top through the views should
-keep that much more hold margin there as well.
+keep that much more hold margin there as well; the top's own fix-up stage
+gives the clock pins of those registers 15 ps of hold uncertainty, the
+constraints' 8 ps and that gap.
 
 Hand-off views
 --------------

@@ -125,8 +125,12 @@ R18    top    R17's mend, the fix-up with 15 ps at the        fix-up    ..      
               registers that the lanes' outputs feed                                            [16]
               (commit b6aab1c)
 R19    top    R18 with the first held route in a session of   fix-up    +53.1   +4.4   526 fix-up    7 after 6
-              its own (commit ed4f7d9); shift stage running                                     passes [16]
-              at this record
+              its own (commit ed4f7d9); its shift stage cut                                     passes [16]
+              by the session's end
+X21    top    R19's sixth pass: one more pass with all 12     fix-up    ..      ..     ..            3 (scratch)
+              nets that its check names
+R20    top    R17's mend, the fix-up routing every net that   routed    +53.2   +4.5   526 fix-up,   0 [17]
+              its markers name (commit fd84597)                                28 shift
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -247,6 +251,17 @@ the same run before the shift stage, had failed on hold in the shift mode
 (-0.9 ps on ``scan_in[35]``). Flat timing fails at FF (-1.3 ps on 13 paths
 from lane 5 into station 1), so R17 is not signed off. R18's fix-up was
 ended by the memory limit after its first held route (139 markers).
+
+[17] this stop (record: flat hold at SS, the lane views' gap at each
+corner, and the SLVT check). R20 is the clean-checkout run's top on R17's
+stamps through its mend, then ``make top-final`` on commit fd84597: the
+fix-up (526 hold buffers; the router's check found 139, 36, 17, 8, 10 and
+1 markers after its six passes), the shift stage (28 hold buffers; 11, 5
+and 0 markers), the patch stage (0 markers, nothing patched) and the final
+views. Its figures are sign-off's, from S28, its whole sign-off run with
+``--record``: SIGNOFF PASS, setup +53.2 ps at SS, hold +5.1 ps at FF in
+the functional mode and +4.5 ps in the shift mode, +15.3 ps at SS. X21 ran
+in a scratch session on R19's sixth pass.
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the

@@ -35,19 +35,19 @@ vxe_top,bench_dense_lead_cycles,526
 vxe_top,bench_dense_tile_cycles,10318
 vxe_top,bench_sparse_tile_cycles,9792
 vxe_top,bench_tile_cycles,9810
-vxe_top,cell_area_um2,4996.32
+vxe_top,cell_area_um2,5026.06
 vxe_top,core_area_um2,132055
 vxe_top,die_area_um2,135377
 vxe_top,excepted_endpoints,84
 vxe_top,exceptions,8
-vxe_top,hold_slack_ns,0.003489
+vxe_top,hold_slack_ns,0.004482
 vxe_top,max_delays_ns,1
 vxe_top,period_ns,1
-vxe_top,power_mw,307.608
-vxe_top,setup_slack_ns,0.053483
+vxe_top,power_mw,307.61
+vxe_top,setup_slack_ns,0.053202
 vxe_top,synth_cells,21136
 vxe_top,timed_endpoints,39093
-vxe_top,wire_length_um,388819
+vxe_top,wire_length_um,389946
 vxe_top_eco,bench_dense_lead_cycles,526
 vxe_top_eco,bench_dense_tile_cycles,10318
 vxe_top_eco,bench_sparse_tile_cycles,9792

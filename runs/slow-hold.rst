@@ -395,9 +395,22 @@ on 6 nets, are six corner spacings and one metal spacing on M2 and M3
 between two nets (such as ``record[561]`` and ``lane_rc_data[911]``),
 which the patch stage does not patch. The stage's own timing of its
 result: setup +53.1 ps, hold +4.4 ps with both allowances, no pin over
-230 ps. So R19 will not pass the router's check or DRC as it stands. The
-shift stage was running on it at this record. R17's final database and
-S27 stand; the design is not signed off.
+230 ps. So R19 will not pass the router's check or DRC as it stands.
+Its shift stage was cut by the end of that session. The cause of the
+repeated markers lies in the stage, not in the router: since the first
+held route runs in a session of its own, the stage's own session holds no
+wire of the nets that route made, and the passes took the marked nets
+through vxe_marker_nets, which leaves out every net without a wire in the
+session that reads the report. Of the 12 nets that the sixth check names,
+the passes routed only the old neighbours (6), beside the new nets held
+as they were, so the same markers came back at the same places (the
+sixth check's markers but one stand in the fourth, with the same
+boxes). In a scratch session
+on R19's sixth pass (X21), one more pass with all 12 nets, named from a
+session that holds every wire, left 3 markers, all new ones against
+other neighbours. Since commit fd84597 the fix-up takes the marked nets
+by name (special nets left out), and the routing session destroys their
+wires.
 
 SLVT share of R17's final database (tests/slvt_share.sh top, commit
 839df79): 15.6% (5,173 of 33,218 cells, PASS); its fault case (8,305
@@ -408,6 +421,70 @@ lane) and scan port reach pass on R17 and RL3, with their fault cases
 
 The pictures runs/vxe_lane_routed.png and runs/vxe_top_routed.png are
 RL3's and R17's final databases (``make pictures``).
+
+The repaired frozen top (R20)
+-----------------------------
+
+R20 is the fix-up of commit fd84597 run again on R17's mend in the run's
+clone (``make top-final``, R17's stamps standing through the mend), then
+the shift stage, the patch stage and the final views. The fix-up found
+the same 2,444 clock pins fed by the lanes' outputs, read hold -13.1 ps
+with both allowances before its repair, stepped up one driver for slew
+and inserted 526 hold buffers. Its held route of the 1,057 changed nets
+left 139 markers in the router's full check, as in R19; its passes then
+routed every net that the markers name, the new ones too (230, 59, 19,
+14 and 11 nets), and the check found 36, 17, 8, 10 and 1 markers. The
+one left is a corner spacing on M2 between two of ``u_station2``'s nets
+(``_1423_`` and ``_1432_``), at the box where R19's sixth check had it
+too. The stage's own timing of its result: setup +53.2 ps, hold +4.4 ps
+with both allowances, no pin over 230 ps. The shift stage read hold
+-0.8 ps in the shift mode with the same allowances, inserted 28 hold
+buffers and left +4.9 ps; its passes routed that marker's nets with the
+rest (11, 5 and 0 markers). The patch stage's check found no marker.
+
+S28 is the whole sign-off run of R20 (``make signoff-top
+SIGNOFF_ARGS=--record`` in the run's clone, commit fd84597), with the
+lane's report on RL3 from its own run before::
+
+    SIGNOFF PASS vxe_top: 31 passed; not applicable: frozen, antenna, record
+
+Its figures: setup +53.2 ps at SS (``u_distributor/need[0]`` into the
+output gate's enable), so the 40 ps kept at closure are there; hold
++5.1 ps at FF and +15.3 ps at SS in the functional mode, +4.5 ps at FF in
+the shift mode (``cfg_araddr[8]``); worst slew 216.5 ps at SS; clock slew
+50.0 ps; port-register skew 27.0 ps at SS; IR drop 1.59% on VDD and
+1.48% on VSS; 0 router markers and no DRC marker in the sampled windows;
+LVS, mutants, coverage, gate simulation and the fault item pass; 307.6 mW.
+
+Flat timing on R20 (tests/flat_timing.sh on S28's and the lane's sign-off
+netlists and extraction, commit fd84597) passes::
+
+    FLAT func slow max worst 53.2 ps total 0.0 ps failing 0
+    FLAT func slow min worst 15.3 ps total 0.0 ps failing 0
+    FLAT func fast max worst 232.1 ps total 0.0 ps failing 0
+    FLAT func fast min worst 4.3 ps total 0.0 ps failing 0
+    FLAT shift slow max worst 4219.5 ps total 0.0 ps failing 0
+    FLAT shift slow min worst 15.3 ps total 0.0 ps failing 0
+    FLAT shift fast max worst 4726.8 ps total 0.0 ps failing 0
+    FLAT shift fast min worst 4.3 ps total 0.0 ps failing 0
+    flat_timing: PASS, 8 checks
+
+Its fault case failed at setup and hold at both corners, as it must. Flat
+hold at FF is +4.3 ps, where the top's own timing reads +5.1 ps: the
+views' gap at the lanes' outputs is now inside the 15 ps that the fix-up
+allows there.
+
+SLVT share of R20's final database (tests/slvt_share.sh top, commit
+fd84597): 15.4% (5,173 of 33,626 cells, PASS, 8,406 allowed). The lane's
+final database (RL3's) reads 18.2% as before (7,818 of 42,943).
+Its fault case (8,407 against 8,406 allowed) failed as it must. Scan
+shift flushes all 36 chains of R20 (tests/scan_shift.sh top), and scan
+port reach passes on R20 and RL3, its fault case on R20 finding the
+faults on ``scan_in[32]`` and ``scan_out[33]`` (``make scan-ports
+scan-ports-fault``).
+
+The picture runs/vxe_top_routed.png is R20's final database (flow/picture.tcl,
+as ``make pictures`` runs it).
 
 Not run
 -------

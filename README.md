@@ -9,93 +9,79 @@ voxel grid. The block is implemented on ASAP7 at 1.0 GHz with
 OpenROAD-flow-scripts: the lane is hardened once and placed eight times under
 the top.
 
-![routed top R17](runs/vxe_top_routed.png)
+![routed top R20](runs/vxe_top_routed.png)
 
 ## Targets and figures
 
-The frozen design on the current flow is the lane RL3 and the top R17, both
+The frozen design on the current flow is the lane RL3 and the top R20, both
 from one clean-checkout run on the installed kit. Both pass their own
-sign-off runs (RL3's, and S27 for R17), but flat timing across both levels
-misses hold at FF by 1.3 ps on 13 paths from lane 5 into station 1, so the
-design is not signed off. The ECO design is the frozen one after the kit update
+sign-off runs (RL3's, and S28 for R20), and flat timing across both levels
+meets setup and hold at SS and at FF in both modes, so the frozen design is
+signed off. The ECO design is the frozen one after the kit update
 (banned cells, +10% and +6% wire capacitance), re-closed by `make lane-eco`
 and `make top-eco`. It was last built as E3 and E11 on R11 and R12, and
-has not been built on RL3 and R17. Runs are listed in
+has not been built on RL3 and R20, so it is not signed off on the current
+flow. Runs are listed in
 [runs/runs.rst](runs/runs.rst) with the commit of their flow, and each
 figure names the run that gave it. RL3 ran on commit 1f48a4b's flow and was
 signed off by its own whole run with `--record`, and again, passing, on
-its final database as rewritten on commit e2b8367. R17 ran on commit
-0c8ea6e's flow from its floorplan through its patch stage, then the shift
-stage, patch and final views of commit 839df79, and S27 is its whole
+its final database as rewritten on commit e2b8367. R20 is R17's run on
+commit 0c8ea6e's flow from its floorplan through its mend, then the fix-up,
+shift, patch and final stages of commit fd84597, and S28 is its whole
 sign-off run on that commit with `--record`. E3 and E11 are gone from this
 machine; their figures stand as recorded (S13, S24).
 
 | target | specification | frozen design | ECO design |
 |---|---|---|---|
-| verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (RL3); top PASS (R17, S27); the design misses flat hold at FF (below) | lane PASS (E3, S13); top PASS (E11, S24), not rebuilt on RL3 and R17 |
-| setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +152.9 ps (RL3); top +53.5 ps, flat +53.5 ps (R17, S27) | lane +141.9 ps; top +63.5 ps; flat +38.1 ps (E3, E11) |
-| hold at FF and SS | no negative slack | lane +3.7 ps (RL3); top +5.1 ps at FF (+3.5 ps in the shift mode) and +15.5 ps at SS (S27); flat -1.3 ps at FF on 13 paths and +8.1 ps at SS in both modes (R17, commit 839df79), so missed at FF | lane +1.85 ps at FF; top +5.8 ps at FF; flat +1.8 ps at FF (E3, E11), flat hold at SS not read |
-| slew, capacitance, fanout | within the limits at SS | lane met (RL3); top met, worst slew 216 ps at SS (S27) | lane met (worst slew 207.8 ps); top met, worst slew 223 ps (S24) |
-| clock slew, port-register skew | clock slew at most 60 ps, skew at most 50 ps | lane 47.5 ps and 12.1 ps at SS (RL3); top 50.0 ps and 27.1 ps at SS (S27) | lane 47.9 ps and 14.2 ps; top 30.2 ps and 20.3 ps (S24) |
-| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347% (RL3); top VDD 1.59%, VSS 1.48% (S27) | lane 0.353%; top VDD 1.60%, VSS 1.49% (S24) |
-| routing, DRC and LVS | no marker | lane 0 markers, DRC and LVS pass (RL3); top 0 markers, DRC and LVS pass (S27) | both levels: 0 markers, DRC and LVS pass (S13, S24) |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (RL3, S27) | met (S13, S24) |
+| verdict of `signoff run` | SIGNOFF PASS at each level | lane PASS (RL3); top PASS (R20, S28) | lane PASS (E3, S13); top PASS (E11, S24), not rebuilt on RL3 and R20 |
+| setup at SS, 1.0 GHz | no negative slack; 40 ps kept at closure for the ECO | lane +152.9 ps (RL3); top +53.2 ps, flat +53.2 ps (R20, S28) | lane +141.9 ps; top +63.5 ps; flat +38.1 ps (E3, E11) |
+| hold at FF and SS | no negative slack | lane +3.7 ps (RL3); top +5.1 ps at FF (+4.5 ps in the shift mode) and +15.3 ps at SS (S28); flat +4.3 ps at FF and +15.3 ps at SS in both modes (R20, commit fd84597) | lane +1.85 ps at FF; top +5.8 ps at FF; flat +1.8 ps at FF (E3, E11), flat hold at SS not read |
+| slew, capacitance, fanout | within the limits at SS | lane met (RL3); top met, worst slew 216.5 ps at SS (S28) | lane met (worst slew 207.8 ps); top met, worst slew 223 ps (S24) |
+| clock slew, port-register skew | clock slew at most 60 ps, skew at most 50 ps | lane 47.5 ps and 12.1 ps at SS (RL3); top 50.0 ps and 27.0 ps at SS (S28) | lane 47.9 ps and 14.2 ps; top 30.2 ps and 20.3 ps (S24) |
+| static IR drop | 0.75% in the lane, 2.25% in the top | lane 0.347% (RL3); top VDD 1.59%, VSS 1.48% (S28) | lane 0.353%; top VDD 1.60%, VSS 1.49% (S24) |
+| routing, DRC and LVS | no marker | lane 0 markers, DRC and LVS pass (RL3); top 0 markers, DRC and LVS pass (S28) | both levels: 0 markers, DRC and LVS pass (S13, S24) |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | met (RL3, S28) | met (S13, S24) |
 | die area | lane at most 14,011 um2, top at most 135,840 um2 | lane 13,959 um2 (RL3), top 135,377 um2 | unchanged (outline kept by the ECO's frozen check; S24) |
-| cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413 (RL3), top 21,136 (S27); placed: top 33,218 on R17 (tests/slvt_share.sh's count) | synthesis on the updated kit: lane 38,357, top 21,438 (S24) |
+| cells | lane at most 52,000, top at most 24,000 (synthesis) | synthesis: lane 38,413 (RL3), top 21,136 (S28); placed: top 33,626 on R20 (tests/slvt_share.sh's count) | synthesis on the updated kit: lane 38,357, top 21,438 (S24) |
 | banned cells (ECO) | none instantiated | lane 5,011, top 5,833 (the ECO's start, R11 and R12) | 0 at both levels (tests/eco_targets.sh on E3 and E11) |
 | cells changed beyond the replacements (ECO) | at most 5% of a lane's standard cells | - | lane 5 (0.01%); top 394 (1.29%, reported) (tests/eco_targets.sh on E3, and on E11 against its start, R12) |
-| SLVT share | at most 25% at each level | lane 18.2% (RL3's final database); top 15.6% (R17's final database), tests/slvt_share.sh on commit 839df79 | not checked by the script (printed by make measure-eco: lane 18.2% on E3, top 17.6% on E11) |
+| SLVT share | at most 25% at each level | lane 18.2% (RL3's final database); top 15.4% (R20's final database), tests/slvt_share.sh on commit fd84597 | not checked by the script (printed by make measure-eco: lane 18.2% on E3, top 17.6% on E11) |
 | tile time | at most 11,000 cycles | 9,810 cycles at one column (RL3) | 9,810 (S13, S24) |
-| power | (recorded) | lane 37.84 mW (RL3); top 307.6 mW with its lanes (S27) | lane 37.97 mW; top 308.9 mW (S24) |
-| bench, mutants, coverage | self-checking against the model | pass on RTL and netlists, mutants and coverage pass (RL3, S27) | pass on the ECO netlists (S13, S24) |
-| scan shift | every chain flushes | lane 4 chains on RL3; top 36 chains on R17 (tests/scan_shift.sh, its fault case failing as it must) | lane 4 chains on E3; top 36 chains on E11 |
-| scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels on RL3 and R17, fault cases found (tests/scan_ports.sh) | pass on E3 and E11 |
-| four-state | no control output unknown after reset | pass (tests/four_state.sh, RTL; its fault case in S27) | RTL unchanged by the ECO; the fault case passes in S24 |
-| flat timing | met at SS and FF in both modes | missed on R17: hold -1.3 ps at FF in both modes (13 paths, lane 5 into station 1); setup +53.5 ps at SS and +232.2 ps at FF, hold +8.1 ps at SS (tests/flat_timing.sh on RL3's and S27's netlists and extraction, commit 839df79; its fault case failed at both corners) | setup at SS and hold at FF met on E3 and E11 (S13 and S24); hold at SS and setup at FF not read |
+| power | (recorded) | lane 37.84 mW (RL3); top 307.6 mW with its lanes (S28) | lane 37.97 mW; top 308.9 mW (S24) |
+| bench, mutants, coverage | self-checking against the model | pass on RTL and netlists, mutants and coverage pass (RL3, S28) | pass on the ECO netlists (S13, S24) |
+| scan shift | every chain flushes | lane 4 chains on RL3; top 36 chains on R20 (tests/scan_shift.sh, its fault case failing as it must) | lane 4 chains on E3; top 36 chains on E11 |
+| scan port reach | scan inputs reach only SI pins, outputs only from chain ends | pass at both levels on RL3 and R20, fault cases found (tests/scan_ports.sh) | pass on E3 and E11 |
+| four-state | no control output unknown after reset | pass (tests/four_state.sh, RTL; its fault case in S28) | RTL unchanged by the ECO; the fault case passes in S24 |
+| flat timing | met at SS and FF in both modes | met on R20: setup +53.2 ps at SS and +232.1 ps at FF, hold +15.3 ps at SS and +4.3 ps at FF, in both modes (tests/flat_timing.sh on RL3's and S28's netlists and extraction, commit fd84597; its fault case failed at both corners) | setup at SS and hold at FF met on E3 and E11 (S13 and S24); hold at SS and setup at FF not read |
 
 ## Status
 
-Closed: both levels of the frozen design pass their own sign-off runs on
-the current flow, the lane RL3 and the top R17 (S27: SIGNOFF PASS, setup
-+53.5 ps at SS, so the 40 ps kept at closure are there). The SLVT share is
-checked and met on both final databases (lane 18.2%, top 15.6%). Flat
-timing, with setup and hold read at SS and at FF, meets setup at both
-corners and hold at SS (+8.1 ps). Both checks fail on a bad input (their
-fault cases).
+Closed: the frozen design is signed off on the current flow. Both levels
+pass their own sign-off runs, the lane RL3 and the top R20 (S28: SIGNOFF
+PASS, setup +53.2 ps at SS, so the 40 ps kept at closure are there), and
+flat timing across both levels, with setup and hold read at SS and at FF in
+both modes, is met (hold +4.3 ps at FF and +15.3 ps at SS). The SLVT share
+is checked and met on both final databases (lane 18.2%, top 15.4%). Scan
+shift and scan port reach pass on RL3 and R20. Each of the project's checks
+fails on its bad input (its fault case).
 
-Open, so the design is not signed off:
+Open, so the ECO design is not signed off on the current flow:
 
-* Flat hold at FF. Flat timing on R17 reads -1.3 ps at FF in both modes
-  on 13 paths from lane 5's record outputs into station 1's slot-1
-  holding registers, where the top's own timing reads +5.1 ps. The lane's
-  fast view gives its clock-to-output arcs without the constraints'
-  derates, 6.6 ps later than the lane's own derated path on the worst of
-  them, and the fix-up's hold allowance (29 ps) stands only at the lanes'
-  clock pins, so it does not cover paths that start inside a lane
-  (runs/slow-hold.rst). Since commit b6aab1c the fix-up gives the
-  registers that the lanes' outputs feed 15 ps of hold uncertainty (the
-  constraints' 8 ps and that gap). Run again on R17's mend (R18), it
-  inserted 526 hold buffers, and the machine's memory limit ended it at
-  its first full check (139 markers): the stage's own session held 31 GB
-  after its held route, beside the check's 21 GB. Since commit ed4f7d9
-  that route runs in a session of its own, as the later passes do; run
-  so on R17's mend (R19), the stage held 2.5 GB and read setup +53.1 ps
-  and hold +4.4 ps, but its six routing passes left 7 spacing markers
-  between nets in the router's check (139 after the first), which the
-  patch stage does not mend. No repaired database that could sign
-  off, and no sign-off of the repair, exists.
-* The ECO design on the current flow. The ECO lane's route has been
-  started five times in the run's clone, and each start was ended by the
-  machine's memory limit beside the frozen top's stages, or stopped;
-  three of them had reached 5 markers in their stubborn-tile iterations,
-  and the fifth was ended in its fourth iteration, when the fix-up's held
-  route took 33 GB. No ECO database of the current flow exists,
-  so flat timing and the SLVT check have not run on one.
+* The ECO design on RL3 and R20. Its lane's route, started again in the
+  run's clone at this stop beside the frozen top's stages, reached 5
+  markers after its optimization iterations and held them into its
+  stubborn-tile iterations, as in every earlier start on this flow; the
+  ECO top's swap and route were running at this record on the frozen
+  lane's views. No ECO database of the current flow exists, so its
+  sign-off, flat timing and SLVT check have not run. E3 and E11, the last
+  ECO design, were built on R11 and R12 and are gone from this machine;
+  their figures stand as recorded, and their flat hold at SS was never
+  read.
 * The release. `make signoff` from a clean checkout has never run to its
   end. A full build takes longer than a working session here (the lane's
   route 1 h 42 min in RL3 and over 3 h in RL2, the swapped lane's over 2 h,
-  the top's routed repair 1 h 30 min and its mend an hour, then the ECO
-  top).
+  the top's routed repair 1 h 30 min, its mend an hour and its fix-up
+  another, then the ECO top).
 * `make handoff-eco` has not been built for E11.
 
 Weaknesses: the lane views leave the constraints' derates out of their
@@ -108,9 +94,14 @@ fix-up reads hold at the lanes' clock pins with 29 ps, the constraints'
 corner, so the fast corner gets about 9 ps more than it needs. The
 detailed router does not repeat a layout exactly on the same inputs and
 threads (RL1 against R11, RL3 against RL2), so a rebuilt lane's views
-differ slightly. The router's full check of the top takes 21 GB, so a top
-stage with it and a lane's route cannot run side by side on this machine,
-and the fix-up's held route of 1,057 nets took its own session to 33 GB.
+differ slightly. The router's full check of the top takes 21 to 23 GB; a
+lane's route (16 GB) ran beside the top's fix-up only once that stage's
+held route had a session of its own (commit ed4f7d9). A held route leaves
+corner spacings against the held nets that only the full check finds: on
+R20 the fix-up's six passes took them from 139 to 1, and the one left was
+cleared by the shift stage's passes, so a fix-up with nothing for the
+shift stage to route would hand a marker to the patch stage, which
+patches only via stacks.
 The lane's route holds for up to two hours on one spot among `u_linear`'s
 word-clock nets (RL2); the lanes' scan chains are stitched by location
 alone. The lane-to-station hold class, seen first on R9's views, is
