@@ -43,17 +43,26 @@ LANE_ECO_FROZEN := $(if $(filter $(LANE_RESULTS)/6_final,$(LANE_ECO_START)),$(ca
 # The routed repair routes only the nets of the cells it changed (REPAIR_ROUTE
 # changed in flow/repair_routed.tcl): a full route of the swapped lane took
 # over four hours (E2), and the first repair round changed one cell.
-LANE_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(LANE_REPAIR_ARGS)) REPAIR_SOURCE=5_eco_routed REPAIR_ROUTE=changed
+LANE_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(LANE_REPAIR_ARGS)) REPAIR_SOURCE=5_eco_marked REPAIR_ROUTE=changed
 # The swapped level is routed again before extraction (flow/eco/route_swapped.tcl),
 # with a first repair on the global route's estimate. The lane's margins stay
-# small, since every cell added counts against its 5% change limit.
-LANE_ECO_ROUTE_ARGS := ECO_SOURCE=5_eco_swapped ECO_TARGET=5_eco_routed ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3
+# small, since every cell added counts against its 5% change limit. The
+# route stops after eight iterations (through the first stubborn-tile one),
+# and the nets that the router's full check then marks are routed again with
+# every other net held (flow/eco/route_marked.tcl): in every start on this
+# flow the route held 1 to 5 violations through its stubborn-tile
+# iterations, about half an hour each.
+LANE_ECO_ROUTE_ARGS := ECO_SOURCE=5_eco_swapped ECO_TARGET=5_eco_routed ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 \
+	DETAILED_ROUTE_END_ITERATION=8
+LANE_ECO_MARK_ARGS := MARK_SOURCE=5_eco_routed MARK_TARGET=5_eco_marked MARK_PASSES=6
 lane_eco_orfs = $(call eco_orfs,$(LANE),$(1))
 
 LANE_ECO_SWAP_HASH := $(call hash,$(LANE_FINAL_HASH) $(CORES_vxe_lane_eco) $(LANE_ECO_START) $(KIT_HASH) $(DONT_USE) $(ECO_SWAP_ARGS), \
 	flow/eco/swap_banned.tcl)
 LANE_ECO_ROUTE_HASH := $(call hash,$(LANE_ECO_SWAP_HASH) $(LANE_ECO_ROUTE_ARGS),flow/eco/route_swapped.tcl)
-LANE_ECO_REPAIR_HASH := $(call hash,$(LANE_ECO_ROUTE_HASH) $(LANE_ECO_REPAIR_ARGS),flow/repair_routed.tcl flow/route_held.tcl \
+LANE_ECO_MARK_HASH := $(call hash,$(LANE_ECO_ROUTE_HASH) $(LANE_ECO_MARK_ARGS),flow/eco/route_marked.tcl flow/route_held.tcl \
+	flow/routed_eco.tcl)
+LANE_ECO_REPAIR_HASH := $(call hash,$(LANE_ECO_MARK_HASH) $(LANE_ECO_REPAIR_ARGS),flow/repair_routed.tcl flow/route_held.tcl \
 	flow/routed_eco.tcl)
 LANE_ECO_FINAL_HASH := $(call hash,$(LANE_ECO_REPAIR_HASH),flow/pre_final.tcl)
 LANE_ECO_ABSTRACT_HASH := $(call hash,$(LANE_ECO_FINAL_HASH),flow/write_abstract.tcl)
@@ -78,7 +87,12 @@ $(call stamp,$(LANE_ECO),route,$(LANE_ECO_ROUTE_HASH)): | $(call stamp,$(LANE_EC
 		$(LANE_ECO_ROUTE_ARGS))
 	$(call restamp,$@)
 
-$(call stamp,$(LANE_ECO),repair,$(LANE_ECO_REPAIR_HASH)): | $(call stamp,$(LANE_ECO),route,$(LANE_ECO_ROUTE_HASH))
+$(call stamp,$(LANE_ECO),mark,$(LANE_ECO_MARK_HASH)): | $(call stamp,$(LANE_ECO),route,$(LANE_ECO_ROUTE_HASH))
+	$(call lane_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/eco/route_marked.tcl RUN_LOG_NAME_STEM=5_2_mark \
+		$(LANE_ECO_MARK_ARGS))
+	$(call restamp,$@)
+
+$(call stamp,$(LANE_ECO),repair,$(LANE_ECO_REPAIR_HASH)): | $(call stamp,$(LANE_ECO),mark,$(LANE_ECO_MARK_HASH))
 	$(call lane_eco_orfs,run RUN_SCRIPT=$(CURDIR)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair \
 		$(LANE_ECO_REPAIR_ARGS))
 	$(call restamp,$@)
