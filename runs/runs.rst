@@ -131,6 +131,11 @@ X21    top    R19's sixth pass: one more pass with all 12     fix-up    ..      
               nets that its check names
 R20    top    R17's mend, the fix-up routing every net that   routed    +53.2   +4.5   526 fix-up,   0 [17]
               its markers name (commit fd84597)                                28 shift
+X24    top    R20's sixth fix-up pass: its marker's nets      fix-up    ..      ..     ..            1, 1, 0
+              routed again by the ECO lane's marked-net                                         (scratch)
+              stage (scratch)
+E13    top    make top-eco on R20: swap and route, on RL3's   global    +40.8   +10.0  ..            0 [17]
+              views                                           route
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -261,7 +266,12 @@ and 0 markers), the patch stage (0 markers, nothing patched) and the final
 views. Its figures are sign-off's, from S28, its whole sign-off run with
 ``--record``: SIGNOFF PASS, setup +53.2 ps at SS, hold +5.1 ps at FF in
 the functional mode and +4.5 ps in the shift mode, +15.3 ps at SS. X21 ran
-in a scratch session on R19's sixth pass.
+in a scratch session on R19's sixth pass, X24 in a scratch copy of R20's
+sixth fix-up pass. E13 is the ECO top of the run's clone on R20's final
+database (commit fd84597): the swap replaced 5,786 banned cells (5,466
+inverters, 317 four-input AOI and OAI cells, 3 flops), and its figures are
+the route stage's after its repair at global route (hold -38.3 ps before
+it); its detailed route ended with 0 violations.
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the

@@ -501,7 +501,21 @@ routed repair and was ended by the memory limit at R17's mend, 2 h 25 min
 in, again with 5 markers in its stubborn-tile iterations (its OOM score
 raised so that the limit would end it and not the top's stage). A fifth
 start was ended the same way in its fourth iteration (1,801 violations
-after the third), when the rerun fix-up's held route reached 33 GB. So flat timing and the SLVT
-check have not run on an ECO database. R15 and E11, the databases whose
+after the third), when the rerun fix-up's held route reached 33 GB. A sixth
+start ran beside R20's stages and sign-off (OOM score raised again; the
+machine's memory held): 15,498 violations after its first route, then
+2,475, 1,801, 107, 13, 5 and 5, and 1 after its first stubborn-tile
+iteration (the 7th, 34 min), which it held through the 11th, each
+stubborn-tile iteration taking about half an hour. It was stopped 3 h in.
+Since commit 1d3e5db the lane's route stops after eight iterations, and a
+stage of its own (flow/eco/route_marked.tcl) routes the nets that the
+router's full check marks again, with every other net held, and stops
+with an error if a marker is left; in a scratch copy of R20's sixth
+fix-up pass (X24) it cleared that pass's one marker in two routes, and
+with two checks allowed it stopped with its error. The seventh start, on
+that commit, was running at this record. The ECO top's swap and route
+(E13, on R20 with RL3's views) are done, with 0 violations in its
+detailed route; its routed repair needs the ECO lane's views. So flat
+timing and the SLVT check have not run on an ECO database. R15 and E11, the databases whose
 flat figures the README gave before, are gone, so their flat hold at SS
 was never read.

@@ -51,7 +51,15 @@ LANE_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(LANE_REPAIR_ARGS)) REPAIR
 # and the nets that the router's full check then marks are routed again with
 # every other net held (flow/eco/route_marked.tcl): in every start on this
 # flow the route held 1 to 5 violations through its stubborn-tile
-# iterations, about half an hour each.
+# iterations, about half an hour each. The stage was tried in a scratch copy
+# of R20's sixth fix-up pass (X24), whose one marker is a corner spacing on
+# M2 between u_station2/_1423_, a net of ten loads, and a held neighbour:
+# routing the two nets again moved the marker 2.2 um along _1423_ to its
+# next neighbour, and routing those two cleared it (0 markers at the third
+# check); with two checks allowed, the stage stopped with its error. Routing
+# every net with a wire within 1 um of the second marker as well (101 nets)
+# left 14 markers against the held nets around them, so the stage routes
+# only the nets that the markers name.
 LANE_ECO_ROUTE_ARGS := ECO_SOURCE=5_eco_swapped ECO_TARGET=5_eco_routed ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 \
 	DETAILED_ROUTE_END_ITERATION=8
 LANE_ECO_MARK_ARGS := MARK_SOURCE=5_eco_routed MARK_TARGET=5_eco_marked MARK_PASSES=6

@@ -67,12 +67,17 @@ fails on its bad input (its fault case).
 
 Open, so the ECO design is not signed off on the current flow:
 
-* The ECO design on RL3 and R20. Its lane's route, started again in the
-  run's clone at this stop beside the frozen top's stages, reached 5
-  markers after its optimization iterations and held them into its
-  stubborn-tile iterations, as in every earlier start on this flow; the
-  ECO top's swap and route were running at this record on the frozen
-  lane's views. No ECO database of the current flow exists, so its
+* The ECO design on RL3 and R20. Its lane's route, started a sixth time
+  in the run's clone beside the frozen top's stages, reached 5
+  violations after its optimization iterations and 1 in its first
+  stubborn-tile iteration, and held that one through the 11th iteration
+  (about half an hour each), as every earlier start had held 1 to 5; it
+  was stopped. Since commit 1d3e5db the lane's route stops after eight
+  iterations and a stage of its own routes the nets that the router's
+  full check marks again (flow/eco/route_marked.tcl); that route was
+  running at this record. The ECO top's swap and route (on the frozen
+  lane's views) are done; its routed repair waits for the ECO lane's
+  views. No final ECO database of the current flow exists, so its
   sign-off, flat timing and SLVT check have not run. E3 and E11, the last
   ECO design, were built on R11 and R12 and are gone from this machine;
   their figures stand as recorded, and their flat hold at SS was never
@@ -130,7 +135,7 @@ RTL freeze: the RTL is frozen at commit 12eed96, the last commit that changed
 | `make measure`, `make bumps`, `make pictures` | own figures on the routed databases; the top's bump feed points; layout pictures |
 | `make lane-report`, `make top-report` | placed figures: cells by unit, outline, utilization, Vt shares, slack |
 | `make kit` | the kit update applied to copies of the installed ASAP7 Liberty, layer RC and extraction rules, in `build/kit` |
-| `make lane-eco`, `make top-eco` | the kit-update ECO on the frozen databases: banned-cell swap, the level placed and routed again, routed repair of the changed nets, at the top the mend (clock leaf split, repeaters, every net routed again, the router's full rule check), the fix-up (drivers stepped up for slew, hold repaired, changed nets routed with the rest held) and the via-stack patch, final views, and the frozen RTL synthesized again on the updated kit |
+| `make lane-eco`, `make top-eco` | the kit-update ECO on the frozen databases: banned-cell swap, the level placed and routed again (in the lane, the route stopped after eight iterations and the nets that the router's full check marks routed again), routed repair of the changed nets, at the top the mend (clock leaf split, repeaters, every net routed again, the router's full rule check), the fix-up (drivers stepped up for slew, hold repaired, changed nets routed with the rest held) and the via-stack patch, final views, and the frozen RTL synthesized again on the updated kit |
 | `make measure-eco` (`measure-lane-eco`, `measure-top-eco`) | the own figures of `make measure` on the ECO databases |
 | `make handoff` (`handoff-frozen`, `handoff-eco`) | hand-off views of the frozen and ECO designs with a manifest, in `build/handoff` |
 | `tests/columns.sh`, `tests/four_state.sh`, `tests/scan_shift.sh`, `tests/scan_ports.sh`, `tests/flat_timing.sh`, `tests/slvt_share.sh`, `tests/kit_update.sh`, `tests/eco_targets.sh` | the project's own checks |
