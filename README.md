@@ -19,9 +19,9 @@ sign-off runs (RL3's, and S28 for R20), and flat timing across both levels
 meets setup and hold at SS and at FF in both modes, so the frozen design is
 signed off. The ECO design is the frozen one after the kit update
 (banned cells, +10% and +6% wire capacitance), re-closed by `make lane-eco`
-and `make top-eco`. It was last built as E3 and E11 on R11 and R12, and
-has not been built on RL3 and R20, so it is not signed off on the current
-flow. Runs are listed in
+and `make top-eco`. It was last built whole as E3 and E11 on R11 and R12;
+on RL3 and R20 only the ECO top's swap and route (E13) are done, so it is
+not signed off on the current flow. Runs are listed in
 [runs/runs.rst](runs/runs.rst) with the commit of their flow, and each
 figure names the run that gave it. RL3 ran on commit 1f48a4b's flow and was
 signed off by its own whole run with `--record`, and again, passing, on
