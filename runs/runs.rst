@@ -119,23 +119,28 @@ X19    top    the same from a global route of the whole       route     ..      
 X20    top    R16's flow with the outer lanes' scan ports at  global    +51.9   +1.4   185           (overflow 0)
               the spine's ends (scratch)                      route
 R17    top    the run's top on commit 0c8ea6e: scan ports     routed    +53.5   +3.5   133 fix-up,   0 [16]
-              moved, port budgets after extraction; the                        13 shift
-              fix-up again in the shift mode (commit 839df79)
+              moved, port budgets after extraction; the                                13 shift
+              fix-up again in the shift mode (commit
+              839df79)
 R18    top    R17's mend, the fix-up with 15 ps at the        fix-up    ..      ..     526 fix-up    139, ended
-              registers that the lanes' outputs feed                                            [16]
+              registers that the lanes' outputs feed                                                 [16]
               (commit b6aab1c)
 R19    top    R18 with the first held route in a session of   fix-up    +53.1   +4.4   526 fix-up    7 after 6
-              its own (commit ed4f7d9); its shift stage cut                                     passes [16]
+              its own (commit ed4f7d9); its shift stage cut                                          passes [16]
               by the session's end
 X21    top    R19's sixth pass: one more pass with all 12     fix-up    ..      ..     ..            3 (scratch)
               nets that its check names
 R20    top    R17's mend, the fix-up routing every net that   routed    +53.2   +4.5   526 fix-up,   0 [17]
-              its markers name (commit fd84597)                                28 shift
+              its markers name (commit fd84597)                                        28 shift
 X24    top    R20's sixth fix-up pass: its marker's nets      fix-up    ..      ..     ..            1, 1, 0
-              routed again by the ECO lane's marked-net                                         (scratch)
+              routed again by the ECO lane's marked-net                                              (scratch)
               stage (scratch)
 E13    top    make top-eco on R20: swap and route, on RL3's   global    +40.8   +10.0  ..            0 [17]
               views                                           route
+E14    lane   make lane-eco on RL3 (commit 1d3e5db): swap,    global    +11.0   +8.2   ..            14 in the
+              route stopped after eight iterations, the       route                                  check, then
+              marked-net stage                                                                       10 to 25,
+                                                                                                     stopped [17]
 =====  =====  ==============================================  ========  ======  =====  ============  ==========
 
 [2] after the stubborn-tile pass; R9 had routed in its ordinary iterations.
@@ -271,7 +276,9 @@ sixth fix-up pass. E13 is the ECO top of the run's clone on R20's final
 database (commit fd84597): the swap replaced 5,786 banned cells (5,466
 inverters, 317 four-input AOI and OAI cells, 3 flops), and its figures are
 the route stage's after its repair at global route (hold -38.3 ps before
-it); its detailed route ended with 0 violations.
+it); its detailed route ended with 0 violations. E14 is the ECO lane of the
+same clone on commit 1d3e5db; its figures are the route stage's after its
+repair at global route, and its markers the router's full check's.
 
 R1 to R4 ran on the flow of commits 886b413 to ccc88fe (the README names
 the commit of the figures). TT1 to TT3 and R1, R2 ran in scratch copies of the

@@ -513,7 +513,21 @@ router's full check marks again, with every other net held, and stops
 with an error if a marker is left; in a scratch copy of R20's sixth
 fix-up pass (X24) it cleared that pass's one marker in two routes, and
 with two checks allowed it stopped with its error. The seventh start, on
-that commit, was running at this record. The ECO top's swap and route
+that commit (E14), routed in 1 h 53 min: +11.0 ps and +8.2 ps at global
+route after its repair (-4.8 ps before), then 15,498, 2,475, 1,801, 107,
+13, 5, 5 and 1 violations in its eight iterations (1 h 47 min of detailed
+route). The router's full check of that result found 14 markers where the
+router had counted 1: eight end-of-line keep-outs and one end-of-line
+spacing, most on M5 at one spot (41.3, 74.9 um), two metal spacings, two
+minimum widths and a corner spacing, on 9 nets among ``u_linear``'s
+word-clock nets, ``u_fifo`` and the mean FIFO's divider. The marked-net stage's
+routes, every other net held, left 10, 13 and 18 markers after its first
+three, against the held neighbours around them, as at the top on E4, so
+the stage does not converge in the lane's crowded spot. After its five routes (10, 13,
+18, 25 and 21 markers) it stopped with its error, and ``make lane-eco``
+stops there on the current flow. A route of the first check's nets with
+no net held, so that the router may move their neighbours under its own
+rules (X25, a scratch copy of E14's route), was running at this record. The ECO top's swap and route
 (E13, on R20 with RL3's views) are done, with 0 violations in its
 detailed route; its routed repair needs the ECO lane's views. So flat
 timing and the SLVT check have not run on an ECO database. R15 and E11, the databases whose

@@ -59,7 +59,10 @@ LANE_ECO_REPAIR_ARGS := $(filter-out REPAIR_SOURCE=%,$(LANE_REPAIR_ARGS)) REPAIR
 # check); with two checks allowed, the stage stopped with its error. Routing
 # every net with a wire within 1 um of the second marker as well (101 nets)
 # left 14 markers against the held nets around them, so the stage routes
-# only the nets that the markers name.
+# only the nets that the markers name. On the ECO lane of RL3 (E14) the
+# route ended with 1 violation, the full check found 14 markers in
+# u_linear's crowded word-clock nets, and the stage's routes did not
+# converge (10, 13, 18, 25 and 21 markers after its five routes): it stops there with its error.
 LANE_ECO_ROUTE_ARGS := ECO_SOURCE=5_eco_swapped ECO_TARGET=5_eco_routed ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 \
 	DETAILED_ROUTE_END_ITERATION=8
 LANE_ECO_MARK_ARGS := MARK_SOURCE=5_eco_routed MARK_TARGET=5_eco_marked MARK_PASSES=6

@@ -74,10 +74,15 @@ Open, so the ECO design is not signed off on the current flow:
   (about half an hour each), as every earlier start had held 1 to 5; it
   was stopped. Since commit 1d3e5db the lane's route stops after eight
   iterations and a stage of its own routes the nets that the router's
-  full check marks again (flow/eco/route_marked.tcl); that route was
-  running at this record. The ECO top's swap and route (on the frozen
-  lane's views) are done; its routed repair waits for the ECO lane's
-  views. No final ECO database of the current flow exists, so its
+  full check marks again, every other net held, and stops with an error
+  if a marker is left (flow/eco/route_marked.tcl). On the seventh start
+  (E14) the route ended with 1 violation, the full check found 14
+  markers, and the stage's routes did not converge (10, 13, 18, 25 and 21 markers after its five routes), so
+  `make lane-eco` stops there on the current flow. A route of the marked
+  nets with no net held, so that the router may move their neighbours,
+  was running in a scratch copy at this record. The ECO top's swap and
+  route (E13, on the frozen lane's views) are done; its routed repair
+  waits for the ECO lane's views. No final ECO database of the current flow exists, so its
   sign-off, flat timing and SLVT check have not run. E3 and E11, the last
   ECO design, were built on R11 and R12 and are gone from this machine;
   their figures stand as recorded, and their flat hold at SS was never
